@@ -1,0 +1,82 @@
+# Chilcotin-MBR, one flat level: the specification's limits.
+kind = "block"
+kit = "asap7"
+
+# Planned placed size is about 50,000 cells; this is a ceiling of twice that.
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Macro power for IR analysis, in mW per instance.
+[power]
+macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 3.0, fakeregfile_128x64 = 3.0 }
+
+# Clocks. cfg_clk is the core clock divided by two at the chip, edge-aligned.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets, functional mode.
+[[timing.port]]
+name = ["cmd_*", "coef_*", "pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["s_axil_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Port budgets, scan shift at 100 MHz.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Every other port: clocks, resets and test controls.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput: cycles per macroblock times interpolation lanes.
+[[goal]]
+figure = "mb_cycles_times_lanes"
+value = "bench_cycles_per_mb * bench_lanes"
+max = 768
