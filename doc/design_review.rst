@@ -1,0 +1,119 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case.
+The plan was changed for every finding below, and no requirement was eased.
+The specification in ``plan.rst`` and ``interface.rst`` is the plan as fixed.
+In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb`` or a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - high
+     - With a nonzero vertical phase the address, SRAM and rotate cycles reach only the vertical stage, so the horizontal filter gets its row at cycle 4 or later.
+     - Every row passes the vertical stage, with an identity tap at phase 0. The rotate register loads at edge 2 and the horizontal filter's input register at edge 3, for every phase.
+     - ``latency`` run of ``mbr_refcache_tb`` (3 cycles, hit alone and behind a miss).
+   * - DR2
+     - high
+     - The column engine emits columns and the prediction buffer holds rows, so adding one column needs 8 prediction reads through one port, 384 cycles a macroblock against 192.
+     - Two 8x8 residual buffers at the input of ``mbr_recon`` turn columns into rows, and the residual is saturated to -256..255 at the adder. The entries are 16 bits because signed intra blocks share the buffers.
+     - ``workload`` (cycles per macroblock times LANES), ``random``.
+   * - DR3
+     - high
+     - Bidirectional macroblock, equal vectors, references a multiple of 8 KB apart. A hit on line A is queued, a miss on line C in the same set must evict A, a second hit on A is queued behind it and pins A again, so C is never filled and the in-order queue hangs.
+     - A miss writes its new tag at lookup, and the fill's bank writes wait only for the reads queued for the old line before the miss, counted per line.
+     - ``bidir``, and the ``conflict`` run of ``mbr_refcache_tb``.
+   * - DR4
+     - high
+     - Core reset alone in mid-traffic leaves the entropy decoder and deblocking filter out of step. After 40 of 96 coefficient beats of a macroblock, every later macroblock is 40 beats off.
+     - ``rst_n`` is the reset of both ends of the command, coefficient, pixel and fetch links, and ``cfg_rst_n`` of the AXI4-Lite link.
+     - ``core_reset``, ``cfg_reset``.
+   * - DR5
+     - high
+     - A port accepts while its logic is in reset. An AXI4-Lite write that starts core action during the core reset gets OKAY and is lost, and a write in the first cycle after the control reset is dropped with no B response.
+     - Ready rises only when the logic behind it is out of reset, from the synchronizer output. A write that needs the core while it is in reset answers SLVERR with no effect.
+     - ``core_reset``, ``cfg_reset`` (a transfer on every port in the first cycle after release, SLVERR during the core reset).
+   * - DR6
+     - medium
+     - A clock gate that is closed by back-pressure stays closed through the synchronous reset, so a lane keeps its row counter and history and writes an old block into the next macroblock.
+     - Every functional clock gate is open while its domain's synchronized reset is asserted.
+     - ``core_reset`` (``pix_ready`` held low through the reset).
+   * - DR7
+     - medium
+     - A read error leaves a valid line of undefined data that later macroblocks and pictures hit silently.
+     - The error fill is delivered to the reads already queued for it, and the line is then left invalid, so the next lookup fetches it again and reports again.
+     - ``errors``, ``random``.
+   * - DR8
+     - high
+     - Cell count and outline disagreed (70,000 cells against about 50,000 placed), and the outline took the bottom of the area range, which at 0.125 um2 a cell gives 60% utilization, not 54%.
+     - One count, about 50,000 placed cells after scan and repair. The outline is sized from the trial synthesis's measured area with scan flops and fixed at RTL freeze.
+     - ``make check-layout`` (utilization of the placed design against the target). The cell count of the trial synthesis is not yet recorded.
+   * - DR9
+     - medium
+     - One 800 ps budget for every stage. The column engine's first multiply stage off the transpose banks, with the un-rotate and channel wire, fails by about 200 ps.
+     - Budgets of about 600 ps after a macro and 700 ps before one. Transpose and queue read data are registered after the un-rotate and before any multiply.
+     - not yet covered
+   * - DR10
+     - medium
+     - With two lanes, bidirectional macroblocks at half rate make an IBBP group average 527 cycles against the 510 that the chip needs.
+     - LANES is at least 3.
+     - not yet covered
+   * - DR11
+     - medium
+     - The IR feed rested on assumed bumps, and the chip's drop above M9 adds to the block's, so 3 mV more takes a block at the limit to 2.4%.
+     - The bump feed is a requirement on the chip, and the block's own drop is designed to 1.6% within the 2% limit.
+     - ``make power-sources`` (feed points), ``make ir`` (1.6% design target, estimate) and the sign-off IR check (2% limit).
+   * - DR12
+     - high
+     - One block per lane with three priming rows, each macroblock waiting for the last, takes 181 cycles at 4 lanes (4MV, two-dimensional phases, all hits), leaving 6% for misses.
+     - A free lane takes the next block across macroblock boundaries, with at most two open, and its priming rows overlap the current block (about 138 cycles).
+     - ``workload``.
+   * - DR13
+     - high
+     - Eight lanes cannot reach 96 cycles a macroblock, since the coefficient port alone needs 96 beats and the cache 105 cycles.
+     - LANES is set from 3 to 6. If six lanes fall short of 50,000 cells the planned size is corrected.
+     - not yet covered
+   * - DR14
+     - high
+     - Fills were not budgeted. Each 128-bit beat took a bank cycle, and both lines of a read were fetched even when one held no window pixel, so 4MV with independent vectors needed 236 cycles against 192.
+     - A fill gathers both beats and writes all four banks in one cycle, and only lines with window pixels are fetched (about 126 cycles for the same case).
+     - ``workload``, and the ``bank`` run of ``mbr_refcache_tb``.
+   * - DR15
+     - high
+     - Direct-mapped aliasing. Forward and backward references at zero motion share sets, a 2048-byte stride puts rows 4 apart in one set, and a plain XOR fold can put the two lines of one read in one set, so the read waits on itself.
+     - The set index folds in the reference slot and higher address bits, and its bit 0 is address bit 5, so the two lines of one read always fall in different sets.
+     - ``bidir``.
+   * - DR16
+     - high
+     - Stale lines across pictures. A P picture reads buffer X, an I picture is reconstructed into X, and the next P picture hits lines left from the first.
+     - Every tag is invalidated at each picture start, once outstanding fills have drained.
+     - ``sequence``.
+   * - DR17
+     - medium
+     - Intra, uncoded and skipped blocks hang a release rule that waits for both residual and prediction, and 4MV macroblocks can mix intra and inter blocks.
+     - The command carries the coded block pattern, an intra flag for each block and the direction. Reconstruction uses the intra constant or a zero residual, and the lanes skip intra blocks.
+     - ``intra``, ``random``.
+   * - DR18
+     - high
+     - Overlap smoothing works on signed, unclipped intra output. The row (150, 150, -20, -20) smoothed from clipped pixels gives 237, 218, 145, 126 instead of 255, 235, 151, 129.
+     - For macroblocks with overlap on, intra blocks are sent as signed 16-bit samples, 8 a beat.
+     - ``intra``.
+   * - DR19
+     - medium
+     - Interpolation shortcuts give wrong samples: an 8-bit intermediate (26% of samples), a shift from the vertical phase alone (23%), a rounded chroma vertical pass (16%).
+     - The specification gives the shift and rounding for every pair of phases and both values of the rounding control.
+     - ``phases``.
+   * - DR20
+     - low
+     - Once lookups run ahead, the start of the hit latency is ambiguous, since a hit queued behind a miss waits for it.
+     - The latency is counted from the data-read address register after the lookup queue, and hits return in order behind misses.
+     - ``latency`` run of ``mbr_refcache_tb``.

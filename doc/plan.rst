@@ -1,0 +1,1129 @@
+=============
+Chilcotin-MBR
+=============
+
+Chilcotin-MBR is the VC-1 macroblock reconstruction slice of the decoder chip.
+It takes quantized coefficients and macroblock commands from the entropy decoder, reads reference pixels over an AXI4 read port, and sends reconstructed pixels to the deblocking filter.
+Entropy decoding, overlap smoothing, intensity compensation and the loop filter are outside the block.
+
+The block is one flat level, ``mbr``, on ASAP7.
+It runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), has about 50,000 placed cells and contains eleven SRAM macros of the new macro release.
+It sustains one 4:2:0 macroblock every 768/LANES cycles (192 cycles at the planned four interpolation lanes) with two-dimensional quarter-pel prediction and all six blocks coded.
+
+The chip carries two slices, which together serve eight 1080p60 streams.
+A 1080p picture has 120 x 68 macroblocks, so eight streams need 3.92 million macroblocks a second, and each slice must average 510 cycles per macroblock.
+The rate target leaves room for cache misses and for bidirectional macroblocks, which run at half rate.
+
+The block is implemented flat because at this size it fits one sign-off run, and a partition boundary would cut its two busiest paths (cache to lanes, engines to transpose memory).
+Its limits are the specification's limits for the level ``mbr``.
+
+Units and pipeline
+==================
+
+Two streams meet at the reconstruction unit.
+The residual stream runs west to east through the coefficient queue, the inverse quantizer, the row engine, the transpose memory and the column engine.
+The prediction stream runs from the fetch port on the north edge through the reference cache and the interpolation lanes into the prediction buffer.
+The sequencer takes each command, allocates one of two macroblock slots, and issues three job streams in macroblock order: a residual job for every coded block, a prediction job for every inter block and a reconstruction job for every block.
+The reconstruction unit takes a block when its residual (or a zero residual for an uncoded block) and its prediction (or the intra constant for an intra block) are both present.
+The slot is freed when the last output beat of its macroblock is accepted.
+
+The rates below are for a macroblock with six coded inter blocks, two-dimensional phases and LANES = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 44 22
+
+   * - Unit
+     - Module
+     - Function
+     - Cycles per macroblock
+   * - Sequencer
+     - ``mbr_seq``
+     - command decode, picture latch, slot allocation, job streams, sticky read error
+     - 1 to 4 (one command beat a cycle)
+   * - Coefficient queue
+     - ``mbr_coef_queue``
+     - FIFO of coded blocks in two 1R1W 128x64 macros, 4 coefficients in and 8 out a cycle
+     - 96 writes (port bound), 48 reads
+   * - Inverse quantizer
+     - ``mbr_iq``
+     - uniform and non-uniform reconstruction, intra DC scaling, 8 multipliers in three stages
+     - 48
+   * - Row engine
+     - ``mbr_itx_row``
+     - one 8-point or two 4-point transforms a cycle in three stages, first-pass rounding, 16-bit outputs
+     - 48
+   * - Transpose memory
+     - ``mbr_transpose``
+     - four 1R1W 64x64 macros, one row in and one column out a cycle
+     - 48 writes, 48 reads
+   * - Column engine
+     - ``mbr_itx_col``
+     - one 8-point or two 4-point transforms a cycle in three stages, second-pass rounding
+     - 48
+   * - Reference cache
+     - ``mbr_refcache``, ``mbr_fetch``
+     - 8 KB in four 256x64 single-port banks, direct-mapped tags in flops, AXI4 read master for fills
+     - about 105 bank cycles (uniform motion), about 126 (4MV, independent vectors), with 29.6 and 58.8 fills measured
+   * - Interpolation
+     - ``mbr_mc``, ``mbr_mc_lane``, ``mbr_mc_filter``
+     - LANES lanes, each a vertical and a horizontal 4-tap filter taking one sample a cycle, bicubic luma, bilinear chroma, bidirectional average
+     - about 138 with all hits (twice that for bidirectional), 150 to 172 measured with misses
+   * - Prediction buffer
+     - ``mbr_pred_buf``
+     - one 1R1W 128x64 macro, 8 pixels a word, two slots
+     - 48 writes, 48 reads
+   * - Reconstruction
+     - ``mbr_recon``
+     - residual transpose buffer, residual add, clip, packing into 16-pixel beats
+     - 48
+   * - Output port
+     - ``mbr_recon``
+     - 128-bit beats to the deblocking filter
+     - 24 beats (8 more for each signed intra block)
+   * - Control registers
+     - ``mbr_csr``
+     - AXI4-Lite slave on ``cfg_clk``, picture and reference registers, status, interrupt
+     -
+
+Luma is predicted in 8x8 units, so a 1MV macroblock is four luma blocks with one vector, and the command carries the chroma vector.
+The lanes skip intra blocks, so no block waits for a prediction that never comes.
+For a bidirectional macroblock a lane runs both predictions and its output stage averages them before the prediction buffer is written, at half the rate.
+The interpolation lanes set the rate.
+At 138 cycles against the target of 192, about a quarter of the macroblock time is left for miss stalls.
+A free lane takes the next block across macroblock boundaries, with at most two macroblocks open, and the three priming rows of its next block overlap the end of the current one, so no lane idles between blocks.
+If every macroblock instead waited for the last, the same case would take about 181 cycles.
+The measured rates are given under sizing.
+
+Residual path
+-------------
+
+Every residual unit from the inverse quantizer to the column engine is a pipeline that never stalls.
+Flow control acts at two points.
+The inverse quantizer starts a block only while the transpose memory has a free slot.
+The transpose memory starts reading a block only while reconstruction has a free residual buffer, which it learns from a credit returned as each buffer drains (two credits after reset), and the column engine's output has no ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event, counted from the edge that writes the 16th coefficient beat of a block
+     - Cycles
+   * - row 7 taken by the inverse quantizer
+     - 3
+   * - row 7 out of the inverse quantizer
+     - 6
+   * - row 7 out of the row engine and written to the transpose memory
+     - 9
+   * - column 0 out of the transpose memory
+     - 12
+   * - column 7 out of the column engine
+     - 22
+   * - first output beat accepted, signed intra block
+     - 26
+   * - first output beat accepted, 8-bit block
+     - 27
+
+These latencies are measured with no back-pressure.
+In steady state the path is bound by the coefficient port at 96 cycles per macroblock, with no bubble between blocks or macroblocks.
+From a full coefficient queue it delivers one coded block every 10 cycles (60 per macroblock of six coded blocks), because a residual buffer is refilled only after its last row has been issued, and the credit then passes through the transpose read and the three column stages before the first column arrives.
+Blocks without a residual take 8 cycles.
+Back-pressure on ``pix_ready`` stops the issue of new rows once four beats are in flight.
+
+Prediction path
+---------------
+
+Each inter block passes a setup of five stages (window corner, clamp, the partial products of wy times the stride, and two additions), once for a single prediction and twice for a bidirectional one, and then waits in one prepared register.
+A block is prepared 5 cycles after its job is accepted, or 6 cycles for a bidirectional block.
+The issue logic visits the lanes in turn.
+A lane without a block takes the prepared block if its list of four blocks has room.
+On its turn a lane issues its priming rows and then one output row, so the priming rows of the next block reach the cache right after the last row of the current one.
+Luma reads all 11 window rows and chroma all 9, for every phase.
+A bidirectional block issues the priming rows of the first prediction, then those of the second, and then alternates output rows, and the second prediction of each row is averaged into the first inside the lane.
+A lane takes an output row at most every 8 cycles, the time its horizontal filter takes for one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Lane stage
+     - Edge
+     - Contents
+   * - issue
+     - 0
+     - the read in the cache's address register, row control decoded from the lane's block list
+   * - rotate
+     - 2
+     - window row in the rotate register
+   * - vertical
+     - 3
+     - eleven vertical filters over the row history and the new row, into the horizontal filter's input register in carry-save form
+   * - taps
+     - 4 to 11
+     - four columns added and shifted by the vertical shift, one pixel position a cycle
+   * - sum
+     - 5 to 12
+     - horizontal filter in carry-save form
+   * - clip
+     - 6 to 13
+     - add, shift and clip of one pixel
+   * - row
+     - 7 to 14
+     - average with the first prediction, row assembly, then the prediction buffer write request
+
+The row history keeps three rows for each prediction.
+An output row is written to the prediction buffer 15 cycles after its read leaves the queue, plus the wait for the write arbiter, which grants one lane a cycle in turn.
+A lane waits at most LANES - 1 cycles for the arbiter, so its single row register is free in time for LANES up to 8.
+Each lane has one clock gate, enabled while it holds a block or a row waits for the buffer.
+
+Wrappers
+--------
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``mbr_sram_sp256x64``, ``mbr_rf1r1w64x64``, ``mbr_rf1r1w128x64``, ``mbr_clock_gate`` and ``mbr_reset_sync``.
+``mbr_pkg`` holds LANES, the slot count and the shared types.
+Every unit resets synchronously from its own domain's synchronized reset.
+
+Memories
+========
+
+All eleven macros are shapes of the new release.
+The 256x128 single-port shape of the original plan is withdrawn and must not appear in any netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - Instances
+     - Shape
+     - Size (um)
+     - Use
+   * - RC0 to RC3
+     - 256x64 single port
+     - 16.72 x 42.0
+     - reference cache, one bank each
+   * - TP0 to TP3
+     - 64x64 1R1W
+     - 8.36 x 28.0
+     - transpose memory, one bank each
+   * - CQ0, CQ1
+     - 128x64 1R1W
+     - 8.36 x 33.6
+     - coefficient queue, columns 0 to 3 and 4 to 7
+   * - PB
+     - 128x64 1R1W
+     - 8.36 x 33.6
+     - prediction buffer
+
+Coefficient queue
+-----------------
+
+A coded block is stored as 8 rows, and each row is split over the two macros, with columns 0 to 3 in CQ0 and columns 4 to 7 in CQ1, 16 bits each.
+The queue has 16 block slots, which covers two macroblocks of six coded blocks with room to spare.
+Beat k of the block in slot b is written to word 8b + floor(k/2), even beats to CQ0 and odd beats to CQ1, since beat k holds row floor(k/2) and columns 4 (k mod 2) to 4 (k mod 2) + 3.
+A read takes the same word from both macros and returns one whole row of 8 coefficients, and a row can be read from the cycle after its odd beat is written.
+The queue is written at the port rate of 4 coefficients a cycle and read at 8.
+The macro's read data hold until the next read, so the macro output counts as a pipeline stage, and a new read is issued only when that stage is empty or moving into the output register.
+
+Transpose memory
+----------------
+
+The row engine writes one row of 16-bit values a cycle and the column engine reads one column a cycle.
+Each 64-bit word holds a 2x2 sub-block of 16-bit values.
+Sub-block (i, j) of the block in slot s, where i is the row pair and j the column pair (0 to 3 each), is stored in bank (i + j) mod 4 at word 4s + i.
+Element (r, c) of a sub-block (r and c 0 or 1) is held in bits [16 (2r + c) + 15 : 16 (2r + c)] of its word.
+A row write therefore touches each bank once, as a half-word write under the write mask, and a column read touches each bank once.
+The same four words are read once for each of the two columns of a sub-block column, and the un-rotated column is registered before the column engine.
+A block takes 4 words in each bank, and the ring of twelve slots (two macroblocks, ping-pong) takes 48 of the 64 words.
+A slot is claimed when the inverse quantizer takes row 0 of a block, can be read from the cycle after its row 7 is written, and is freed when the read of its column 7 is issued.
+The 8x4, 4x8 and 4x4 types use the same layout, because each engine runs two 4-point transforms side by side.
+
+Reference cache
+---------------
+
+The cache holds 8 KB of reference pixels in 256 lines of 32 bytes.
+A line is 32 pixels of one picture row at a 32-byte aligned address, held as one 64-bit word in each bank, with bytes 8b to 8b+7 of the line in bank b.
+The cache is direct mapped and its 256 tags are held in flops, each set with its own clock gate enabled by its claim.
+
+One read serves one window row, 11 pixels for luma and 9 for chroma.
+It covers 32 pixels from the 8-aligned x at or below the window's left edge, so it spans one or two lines.
+The second line is looked up and fetched only when the window reaches into it, that is when address bits [4:0] of the window's first pixel exceed 21 for luma or 23 for chroma.
+Bank b reads the set of the second line when b is less than address bits [4:3], and the set of the first line otherwise, and only the banks that hold window pixels are enabled.
+The byte rotate then takes the 11 bytes that start at byte [4:0] of the four bank words into the 88-bit rotate register, window pixel k in byte k, which feeds every lane.
+
+For line address L (address bits [31:5]) and reference slot s, the set index and tag are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Value
+   * - set [0]
+     - L[0] (address bit 5)
+   * - set [2:1]
+     - L[2:1] XOR s (address bits 7 and 6 XOR the slot)
+   * - set [7:3]
+     - L[7:3] XOR (L[12:8] + L[17:13] + L[22:18] + L[26:23]) modulo 32, the sum of the 5-bit groups of address bits 31 to 13
+   * - tag
+     - {s, address bits [31:13]}, 21 bits
+
+Because set bit 0 is address bit 5, the two lines of one read never share a set.
+Lines at the same position in references of different slots differ in set bits 2 and 1, whatever their distance.
+Rows 8 KB apart (every fourth row at a 2048-byte stride) differ in the sum, which changes by one or two for each 8 KB step and repeats only after at least 16 steps.
+A set conflict can be forced with one slot for both references and two bases whose sums are equal.
+Since the tag holds the slot, one line read through two slots is held twice.
+
+The lookup pipeline has an input register, an index stage, a tag stage that compares and claims, and a result register that pushes the read into the read queue and any miss into the fill list.
+Lookups run ahead of the data reads, so misses overlap with the fabric's latency, and a lookup takes 3 cycles from its acceptance to its place in the queue.
+The read queue and the fill list hold 48 entries each.
+The data reads leave the queue strictly in order, so a hit queued behind a miss waits for that miss.
+The rules for fills are these:
+
+* A miss claims its set at lookup by writing the new tag and setting its valid bit, so a later lookup of the old line misses too.
+* The oldest fill writes all four banks in one cycle once its line has arrived, when no read is issued in that cycle, no fill was written in the cycle before, and no read queued ahead of its miss still reads its set.
+  The last condition is the count of queued reads for each line, found by comparing the fill's set with the sets of the queued reads older than the miss, and it keeps the in-order queue free of deadlock.
+* Reads have priority over fills for the banks.
+* A fill issues one AXI read of two 128-bit beats (ARLEN 1) for the line, and the two beats are gathered into one line before the bank write.
+  The fetch master keeps up to 48 fills outstanding and holds two gathered lines.
+* Only lines that hold pixels of a window are fetched.
+* A fill that ends with an error response is written and read like any other, so the reads already queued for it get its data.
+  Its set is left invalid from the cycle after the bank write, so the next lookup of the line fetches it again and reports the error again.
+  If another line has claimed the same set since the miss, that line loses its valid bit too and is fetched once more, which costs a fill and never gives wrong data.
+* Every valid bit is cleared at each picture start, which the sequencer issues only once outstanding fills have drained, because frame buffers are rewritten and reused as references.
+
+The fetch master uses one AXI ID, INCR bursts of 16-byte beats and in-order data.
+Its AR request follows the claiming miss by 2 cycles or more, and the bank write follows the last R beat of the line by 1 cycle or more.
+
+Prediction buffer
+-----------------
+
+The prediction buffer is one 1R1W 128x64 macro.
+A word is one row of 8 predicted pixels, pixel j in byte j, at address {slot, block, row} (1, 3 and 3 bits).
+Each slot has room for eight block positions, of which blocks 0 to 5 are used, so the two slots form a ping-pong of two macroblocks.
+A ready flag for each {slot, block} is set with the write of the last row of the block and cleared when the reconstruction unit releases the block.
+
+Residual transpose buffer
+-------------------------
+
+The column engine delivers one column of a block a cycle, while the prediction buffer holds rows.
+Two 8x8 residual buffers at the input of ``mbr_recon`` turn columns into rows, so reconstruction reads one prediction word and adds one row a cycle.
+Columns fill the buffers alternately, and a buffer is drained one row a cycle in the order of the coded blocks.
+The entries are 16 bits wide, because signed intra blocks pass through the same buffers and the filling side cannot tell them from 8-bit blocks.
+For 8-bit blocks the residual is saturated to -256..255 on the way to the adder, which leaves the clipped sum unchanged.
+Each buffer column has its own clock gate in place of a write enable (sixteen gates).
+
+Arithmetic
+==========
+
+This section is bit-exact.
+A reference model written from it must match the block on every output sample.
+All shifts are arithmetic (floor) shifts of signed values.
+
+Block numbering
+---------------
+
+Blocks 0 to 3 are luma (0 top left, 1 top right, 2 bottom left, 3 bottom right), block 4 is Cb and block 5 is Cr.
+A block is inter when its intra bit is 0 and the macroblock's direction is not 0.
+When the direction is 0, every block is intra.
+
+Inverse quantizer
+-----------------
+
+MQUANT and the quantizer kind follow from ``qmode`` and ``qindex``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - qmode
+     - MQUANT
+     - Quantizer
+   * - 0
+     - qindex
+     - uniform
+   * - 1
+     - qindex
+     - non-uniform
+   * - 2
+     - qindex for qindex 8 or less, NU_TABLE[qindex] for qindex 9 or more
+     - uniform for qindex 8 or less, non-uniform for qindex 9 or more
+   * - 3
+     - as qmode 0
+     - as qmode 0
+
+NU_TABLE[9..31] is 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 27, 29, 31 (VC-1 Tables, Implicit Non-Uniform Quantizers).
+
+With ``double_quant`` = 2 MQUANT + halfqp, every level L except the intra DC becomes::
+
+    C = L * double_quant + (nonuniform ? sign(L) * MQUANT : 0)      sign(0) = 0
+
+The intra DC (row 0, column 0 of an intra block) becomes ``C = L * DCSTEP`` with:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - MQUANT
+     - DCSTEP
+   * - 0
+     - 0
+   * - 1 or 2
+     - 2 MQUANT
+   * - 3 or 4
+     - 8
+   * - 5 or more
+     - floor(MQUANT / 2) + 6
+
+C is then saturated to -2048..2047.
+
+Inverse transform
+-----------------
+
+T8 and T4 are the VC-1 transform matrices (VC-1 Tables, Transform Matrix 8x8 and Transform Matrix 4x4), indexed T[k][j] with k the basis index::
+
+    T8 = {{ 12,  12,  12,  12,  12,  12,  12,  12},
+          { 16,  15,   9,   4,  -4,  -9, -15, -16},
+          { 16,   6,  -6, -16, -16,  -6,   6,  16},
+          { 15,  -4, -16,  -9,   9,  16,   4, -15},
+          { 12, -12, -12,  12,  12, -12, -12,  12},
+          {  9, -16,   4,  15, -15,  -4,  16,  -9},
+          {  6, -16,  16,  -6,  -6,  16, -16,   6},
+          {  4,  -9,  15, -16,  16, -15,   9,  -4}}
+
+    T4 = {{ 17,  17,  17,  17},
+          { 22,  10, -10, -22},
+          { 17, -17, -17,  17},
+          { 10, -22,  22, -10}}
+
+The transform type codes are 0 for 8x8, 1 for 8x4, 2 for 4x8 and 3 for 4x4 (width x height).
+The row pass takes each row D[0..7] of the dequantized block:
+
+* 8 wide (8x8, 8x4): ``E[j] = (sum D[k] * T8[k][j] + 4) >> 3`` over k = 0 to 7, for j = 0 to 7.
+* 4 wide (4x8, 4x4): each half h (0 for columns 0 to 3, 1 for columns 4 to 7) separately, ``E[4h + j] = (sum D[4h + k] * T4[k][j] + 4) >> 3`` over k = 0 to 3, for j = 0 to 3.
+
+The column pass takes each column E[0..7] of the row pass's output:
+
+* 8 high (8x8, 4x8): ``R[i] = (sum E[k] * T8[k][i] + C8[i] + 64) >> 7`` over k = 0 to 7, with C8 = {0, 0, 0, 0, 1, 1, 1, 1} (VC-1 Tables, Constants 8).
+* 4 high (8x4, 4x4): each half h (0 for rows 0 to 3, 1 for rows 4 to 7) separately, ``R[4h + i] = (sum E[4h + k] * T4[k][i] + 64) >> 7`` over k = 0 to 3.
+
+E and R are held in 16 bits, which cannot overflow after the saturation of C.
+An uncoded block has R = 0.
+
+Prediction
+----------
+
+The origin of a block in its plane is (16 mb_x + 8 (b mod 2), 16 mb_y + 8 floor(b / 2)) for luma block b, and (8 mb_x, 8 mb_y) for chroma.
+The plane is Wp = 16 width_mb by Hp = 16 height_mb luma pixels, or 8 width_mb by 8 height_mb chroma pixels.
+For a vector v in quarter pels of its own plane, the integer position is ix = origin_x + (v.x >> 2) and iy = origin_y + (v.y >> 2), and the phases are fx = v.x & 3 and fy = v.y & 3.
+Forward prediction reads the reference slot ``fwd_ref`` and backward prediction the slot ``bwd_ref`` of the current picture.
+Ref(x, y) is the byte at address base + y stride + x, where base is the slot's REF_BASE for the plane and stride the plane's stride.
+x and y may be negative.
+
+Window clamping.
+The window is the region that the block reads.
+For luma it is 11 x 11 pixels with its top left corner at (ix - 1, iy - 1), and for chroma 9 x 9 pixels with its corner at (ix, iy).
+The corner (wx, wy) is clamped to -PAD <= wx <= Wp + PAD - wsize, and likewise wy to -PAD <= wy <= Hp + PAD - wsize, with PAD = 16 and wsize = 11 for luma or 9 for chroma.
+The whole window moves with its corner, so after clamping the block's integer position becomes (wx + 1, wy + 1) for luma and (wx, wy) for chroma, and the phases are unchanged.
+Frame memory must hold at least PAD pixels of edge replication around every plane.
+Output pixel (u, v) of the block, u and v from 0 to 7, is at x = ix + u, y = iy + v, using the clamped position.
+
+Luma (bicubic).
+The taps are F1 = {-4, 53, 18, -3}, F2 = {-1, 9, 9, -1} and F3 = {-3, 18, 53, -4} (VC-1 Tables, Bicubic Filter Coefficients).
+Fv(p) applies Fp to the rows y - 1, y, y + 1 and y + 2 at one column, and Fh(p) applies Fp to the columns x - 1 to x + 2 of one row.
+RND is the picture's rounding control, and clip() limits to 0..255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phases
+     - Predicted pixel P
+   * - fx = 0, fy = 0
+     - ``P = Ref(x, y)``
+   * - fx = 0, fy = 1 or 3
+     - ``P = clip((Fv(fy) + 32 - 1 + RND) >> 6)``
+   * - fx = 0, fy = 2
+     - ``P = clip((Fv(2) + 8 - 1 + RND) >> 4)``
+   * - fx = 1 or 3, fy = 0
+     - ``P = clip((Fh(fx) + 32 - RND) >> 6)``
+   * - fx = 2, fy = 0
+     - ``P = clip((Fh(2) + 8 - RND) >> 4)``
+   * - fx and fy not 0
+     - vertical pass, then horizontal pass, as below
+
+When both phases are non-zero, the vertical pass comes first, with its own rounding (SMPTE 421M, bicubic interpolation).
+With S = {0, 5, 1, 5} and s = (S[fx] + S[fy]) >> 1, the vertical pass gives, for the columns x' = x - 1 to x + 2::
+
+    V(x', y) = (Fv(fy) at column x' + (1 << (s - 1)) + RND - 1) >> s
+
+V is not clipped and needs about 13 signed bits.
+The horizontal pass over V gives ``P = clip((Fh(fx) over V + 64 - RND) >> 7)``.
+Note that an 8-bit V, or a shift s taken from one phase alone, gives wrong samples.
+
+Chroma (bilinear)::
+
+    P = ((4 - fx)(4 - fy) Ref(x, y) + fx (4 - fy) Ref(x + 1, y)
+         + (4 - fx) fy Ref(x, y + 1) + fx fy Ref(x + 1, y + 1) + 8 - RND) >> 4
+
+The vertical pass is not rounded (its sums need up to 10 bits), and there is one final shift.
+A rounded vertical pass gives wrong samples.
+
+Bidirectional.
+Both predictions are made and clipped, and then ``P = (Pf + Pb + 1) >> 1``.
+
+Reconstruction
+--------------
+
+With sat9() saturating to -256..255:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Block
+     - Output
+   * - inter
+     - ``pixel = clip(P + sat9(R))``
+   * - intra, overlap 0
+     - ``pixel = clip(128 + sat9(R))``
+   * - intra, overlap 1
+     - ``sample = R``, signed 16 bits, with no offset and no clip
+
+An uncoded block has R = 0, so an uncoded intra block gives 128 and an uncoded inter block gives its prediction.
+Overlap smoothing, which is outside the block, works on the signed intra output before the offset and the clip, which is why the command can ask for signed intra samples.
+
+Cache hit latency
+=================
+
+A cache hit delivers the aligned reference row to the horizontal filter within 3 cycles of the address, for every phase.
+The latency is measured from the data-read address register after the lookup queue, so a hit that waits behind a miss is counted from the cycle in which it leaves the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - data-read address register (the SRAM address and enable are driven from it)
+   * - 1
+     - SRAM read, each bank at its own address
+   * - 2
+     - rotate register, after bank select and byte rotate
+   * - 3
+     - horizontal filter input register, after the vertical taps
+
+The vertical stage keeps three previous rows of the lane and uses an identity tap at vertical phase 0, so every row passes through it and the latency does not depend on the phase.
+The SRAM read, bank select and byte rotate fit in one cycle.
+
+The latency is observed at two load strobes, each high in the cycle before the edge that loads its register: ``u_mc.u_refcache.rd_addr_load`` for the address register (edge 0) and ``u_mc.g_lane[i].u_lane.hin_load`` for the horizontal filter input register of lane i.
+The read at the head of the queue names its lane in ``u_mc.u_refcache.q_lane[q_rd]``.
+``hin_load`` pulses only for rows that give an output row, so the priming rows (the first three of a luma block and the first of a chroma block) load the row history alone.
+
+The ``latency`` run of the cache unit testbench times every output row of a macroblock with phases (1, 3) for luma and (3, 2) for chroma, at LANES = 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Rows
+     - Edge 0 to edge 3
+   * - every line a hit
+     - 48
+     - 3
+   * - first rows miss, the rest hit behind them
+     - 48
+     - 3
+
+A hit with an empty queue reaches edge 0 four cycles after its lookup is accepted.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle, wider than tall, at about 1.3:1 and 54% starting utilization.
+It is sized from the cell area of the trial synthesis after the scan flops are swapped in, and fixed at RTL freeze.
+Utilization is counted as the area of standard cells and macros over the core area.
+The planning range, before synthesis, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Low
+     - High
+   * - Cells, after scan and repair
+     - 50,000
+     - 50,000
+   * - Cell area, at 0.10 to 0.15 um2 a cell
+     - 5,000 um2
+     - 7,500 um2
+   * - Macro area (4 x 702 + 4 x 234 + 3 x 281)
+     - 4,588 um2
+     - 4,588 um2
+   * - Core area at 54%
+     - 17,760 um2
+     - 22,390 um2
+   * - Core at 1.3:1
+     - 152 x 117 um
+     - 171 x 131 um
+
+The die is 223.13 by 171.99 um (1.30:1), and the core is inset by 1.08 um on every side, which gives a core of 220.97 by 169.83 um (37,527 um2).
+At 54% the core holds 20,265 um2 of cells and macros, so it is drawn for 15,677 um2 of standard cells, about twice the high end of the planning range.
+
+Macro placement
+---------------
+
+Every macro has its signal pins on M4 along its left edge as drawn.
+Each macro is oriented so that its pins face the logic that uses them.
+Every macro has a 2 um halo.
+Rows narrower than 14 um get no tap cell, so every gap beside a macro is either closed by the halos or leaves at least 14 um of rows.
+Tap cells are placed every 25 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins face
+   * - RC0, RC2
+     - one row along the north core edge, west to east RC0, channel, RC1, RC2, channel, RC3, ending at the east core edge, with 19.98 um channels
+     - MY
+     - east, into a channel
+   * - RC1, RC3
+     - same row
+     - R0
+     - west, into a channel
+   * - TP0, TP1
+     - on the south core edge, TP0 below TP1, west of a 30.24 um channel centred on the core
+     - MY
+     - east, into the channel
+   * - TP2, TP3
+     - on the south core edge, TP2 below TP3, east of the channel
+     - R0
+     - west, into the channel
+   * - CQ0, CQ1
+     - on the west core edge, CQ0 just below and CQ1 just above mid height
+     - MY
+     - east, towards the inverse quantizer
+   * - PB
+     - centred at mid height, 20.09 um in from the east core edge
+     - R0
+     - west, towards the lanes
+
+RC0 with RC1 and RC2 with RC3 face one read channel each, so the bank select and rotate sit between each pair, and RC1 and RC2 stand back to back.
+The channel between the transpose columns holds the row engine in its west half and the column engine in its east half, so their paths to and from the banks stay inside it.
+The fetch master, tags and fill control sit west of the cache row, and the interpolation lanes directly south of it.
+The sequencer sits between the command pins and the inverse quantizer.
+The reconstruction unit and output packer sit between the prediction buffer and the east edge, and the control registers and reset synchronizers along the south edge.
+The floorplan script finds each macro by its shape and the unit in its instance path, and stops if one is missing, off the manufacturing grid, outside the core or overlapping another.
+
+Pins
+----
+
+Each interface is placed in the stretch of its edge nearest its unit.
+West and east pins are on M4 and M6, north and south pins on M5, and no pin is placed within 2 um of a corner.
+Stretches are given as shares of the edge, measured from the south end of a west or east edge and from the west end of a north or south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 18 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Stretch
+     - Layers
+   * - west
+     - ``cmd_*``
+     - 66
+     - 0.14 to 0.36
+     - M4, M6
+   * - west
+     - ``coef_*``
+     - 66
+     - 0.38 to 0.64
+     - M4, M6
+   * - east
+     - ``pix_*``
+     - 131
+     - 0.28 to 0.72
+     - M4, M6
+   * - north
+     - ``m_axi_*``
+     - 175
+     - 0.02 to 0.50
+     - M5
+   * - south
+     - ``s_axil_*``, ``irq``
+     - 107
+     - 0.04 to 0.40
+     - M5
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - 4
+     - 0.45 to 0.55
+     - M5
+   * - south
+     - ``scan_*``
+     - 34
+     - 0.60 to 0.96
+     - M5
+
+The busiest stretch, the fetch port's 175 pins in 107 um, has over 2,200 M5 tracks at the 48 nm pitch, and the others have a similar margin.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (M1 serves the cell pins), and clock nets on M4 to M7.
+M8 and M9 carry power only.
+The top level owns every third M7 track over the block for its own routes.
+The floorplan puts a routing obstruction on each of those tracks, the first track and every third after it, over the whole die, and the abstract leaves them free.
+M7 is vertical at a 64 nm pitch, so the block keeps two thirds of its M7 capacity.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - row
+   * - M5
+     - core straps
+     - 0.120
+     - 5.40
+   * - M5
+     - straps over each macro, joining its M4 supply bars to the M6 straps
+     - 0.120
+     - 2.16
+   * - M6
+     - core straps
+     - 0.288
+     - 5.40
+   * - M8
+     - upper mesh
+     - 0.900
+     - 5.40
+   * - M9
+     - upper mesh and the block's supply pins
+     - 2.200
+     - 6.528
+
+M7 carries no strap.
+M6 reaches M9 through single-column stacked vias at their crossings, and M8 joins M9 where they cross.
+Each M9 strap is centred between two free M7 tracks, so the M7 pads of the stacks keep clear of the reserved tracks, and half the M9 pitch is a multiple of the reserved track pitch of 192 nm.
+The M8 straps leave a gap over each M6 strap for the M8 pads of the same stacks.
+The stacked cuts are set at a 0.114 um pitch because the default via arrays do not keep the 45 nm spacing of V6 and the 57 nm spacing of V8 that the rule deck asks for.
+The reserved M7 obstructions are added after the grid is built.
+The flow stops if any supply pin is on no net, any macro has no via from its M4 supply bars to the grid, or any M7 metal lies on a reserved track.
+
+Static IR drop is judged with feed points on the M9 straps under the chip's bumps, taken as one bump for each rail every 50 um, and with the macros at 4 mW for each 256x64 and 3 mW for each 1R1W macro (37 mW in all).
+The bumps of each rail stand on a 50 um grid centred on the die, with the VSS grid half a pitch off in both directions (a chequerboard), and each bump feeds the M9 strap of its net nearest to it.
+This bump feed is a requirement on the chip.
+The limit is 2% of the supply on each rail.
+The drops of the block and of the chip above M9 add, so the block's own drop is designed to 1.6%, which is 11.2 mV at the 0.7 V typical supply at which it is judged.
+That leaves 2.8 mV for the bumps and the chip's metal above M9.
+The flow's own drop estimate (``make ir``) checks the 1.6% design target on the placed design, at the typical corner, with a flat activity of 0.1 until the workload's simulation gives the activity.
+Before the clock tree each clock gate drives its flops alone and makes a local hot spot, so the estimate gives the 99th percentile of the drop beside the worst.
+
+Clocks and resets
+=================
+
+``clk`` has a 1.000 ns period.
+``cfg_clk`` has a 2.000 ns period, is divided from the same root by the chip, and rises with every second ``clk`` edge.
+The constraints declare both clocks with aligned edges and no clock groups, so paths between them are timed as ordinary single-cycle paths and need no synchronizer.
+A core event that the control side must see is held until it is read, and a register write that starts core action is taken once.
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the control domain.
+Each asserts asynchronously and releases through the two-flop synchronizer ``mbr_reset_sync`` of its domain.
+All other flops reset synchronously from the synchronizer's output, because ASAP7's scan flops have no asynchronous reset.
+Every functional clock gate is open while its domain's synchronized reset is asserted, so gated flops see the reset.
+The reset behaviour seen at the ports is specified in the interface document.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.0 ns, ``cfg_clk`` at 2.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports driven by the 10 ns shift clock, in phase
+
+The block is full scan, with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chain 15 holds the control domain's flops alone, chains 0 to 14 the core domain's, and no chain mixes clocks.
+Every flop is swapped for its scan twin after the floorplan (ASAP7's SDFH has the same single inverted output as DFFHQN, so every net keeps its polarity), and the chains are stitched by location after the first global placement.
+Each flop's domain is traced from its clock pin through the clock gates back to ``clk`` or ``cfg_clk``.
+The core flops are cut into 15 vertical stripes of equal flop count, one chain each, numbered from west to east.
+A chain climbs the west half of its stripe and comes down the east half, so both of its ends lie near the scan pins on the south edge, and the control chain is laid out the same way.
+Because SDFH has only the inverted output, data is inverted at every flop along a chain.
+Each scan output is driven by a buffer from the last flop of its chain.
+The four reset synchronizer flops have an asynchronous clear, which no scan flop offers, so they stay off the chains, and in scan mode each synchronizer is bypassed from its reset port.
+Clock gates are inferred or instantiated per unit through ``mbr_clock_gate`` and are transparent while ``scan_en`` is high.
+
+Timing budget
+=============
+
+Corners and margins.
+Setup is checked at SS (0.63 V, 100 C) with 30 ps of uncertainty and hold at SS and FF with 8 ps, both with extracted parasitics and a 5% derate.
+The SRAM views are typical-only, so they carry a further 10% derate (218 ps access becomes 240 ps, 50 ps setup becomes 55 ps), and every figure that rests on them is an estimate.
+The SRAM inputs need 50 ps of hold at every corner.
+
+Stage budgets.
+A flop's clock-to-output at SS is about 90 ps at ordinary slew and load, and its setup about 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ps
+     - flop to flop
+     - macro to flop
+     - flop to macro
+   * - period
+     - 1000
+     - 1000
+     - 1000
+   * - setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - 5% derate
+     - -45
+     - -45
+     - -45
+   * - clock to output, or access
+     - -90
+     - -240
+     - -90
+   * - setup at the capture
+     - -30
+     - -30
+     - -55
+   * - hold padding on macro inputs
+     -
+     -
+     - -80
+   * - left for logic and wire
+     - about 800
+     - about 650
+     - about 700
+
+A stage launched by a macro has about 600 ps of logic once the wire from the macro's pins to its channel is taken out.
+The transpose and queue read data are therefore registered after the bank un-rotate and before any multiply.
+The inverse quantizer's multipliers and the column engine's constant multiplies are split so that no stage exceeds its budget.
+Clock gating must be inferred by synthesis, because without it the cache's read issue drives several hundred register enables through multiplexers, and the prediction path misses by about 350 ps.
+
+Cache read path.
+The worst known path runs from the four cache banks (256 bits) through the bank select and byte rotate into the 88-bit rotate register, across an M7 that is one third taken.
+The rotate register then feeds every lane in the next cycle, and that wire is not yet in any estimate.
+It is 240 ps of derated access, about 100 ps of bank select and rotate, about 60 um of wire (about 50 ps buffered) and 30 ps of setup, plus the 75 ps of uncertainty and derate, so it uses about 500 ps of the cycle.
+The remaining margin of about 500 ps covers detours around the reserved M7 tracks.
+
+Port budgets.
+Both neighbours of the streaming ports adjoin the block, the fabric is far, and the control side runs at half rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``cmd_*``, ``coef_*``, ``pix_*``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+   * - ``m_axi_*``
+     - 550 ps
+     - 550 ps
+     - ``clk``
+   * - ``s_axil_*``, ``irq``
+     - 1.0 ns
+     - 1.0 ns
+     - ``cfg_clk``
+   * - every port in ``shift``
+     - 3.0 ns
+     - 3.0 ns
+     - shift clock
+
+An input or output of a streaming port has 570 ps of the cycle after its delay and the uncertainty (420 ps on the fetch port), so port logic is kept to a few gates next to the pins.
+``m_axi_arvalid`` and ``m_axi_rready`` each come from a flop of their own, with an equal flop for the internal logic, so the fetch port sees no fan-out, and synthesis must keep registers as written to avoid joining them.
+Placed slack at SS must be within 50 ps of the period before the layout goes further.
+SLVT cells are at most 35% of all cells.
+There are two timing exceptions, each with its reason written in the constraints:
+
+* ``rst_n`` and ``cfg_rst_n`` are timed only to the asynchronous clears of the synchronizer flops, bounded by a maximum delay of one core period, with no hold check.
+  The assertion has no clock edge to hold against, and the release is synchronized again.
+* In ``func`` the scan ports are bounded by a maximum delay of one core period, and ``scan_in`` has no hold check.
+  A scan input reaches only SI pins, which ``scan_en`` holds off, and a scan output follows the last flop of its chain, so the chains carry data only in ``shift``, where the scan ports have their budgets.
+
+Sizing
+======
+
+The parameter that moves the size most is LANES in ``mbr_pkg``, planned at 4.
+Cells are counted at the first synthesis, and LANES is then set from 3 to 6 to come nearest 50,000 placed cells, counted after scan and repair.
+The throughput goal is cycles per macroblock times LANES, at most 768.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - LANES
+     - Target
+     - 4MV, latency 50 to 100
+     - 4MV, latency 100
+     - Remark
+   * - 2
+     - 384
+     -
+     -
+     - Not used, because bidirectional macroblocks at half rate make an IBBP group average about 527 cycles, over the 510 that the chip needs.
+   * - 3
+     - 256
+     - 161
+     - 166
+     - An IBBP group averages at most (256 + 2 x 512) / 3 = 427 cycles.
+   * - 4
+     - 192
+     - 166
+     - 173
+     - Planned.
+   * - 5
+     - 154
+     - 190
+     - 199
+     - Misses the target.
+   * - 6
+     - 128
+     - 168
+     - 173
+     - Misses the target. The cache alone needs about 126 cycles for 4MV with independent vectors.
+   * - 8
+     - 96
+     -
+     -
+     - Not used, because the coefficient port alone needs 96 beats and the cache 105 to 126 cycles.
+
+The measured columns are cycles per macroblock from a unit bench of the prediction path run during design (not kept in the repository), with every block at two-dimensional quarter-pel phases, 4MV with independent vectors, and the fabric latency in cycles.
+With uniform 1MV motion at a latency of 50 to 100 cycles the same bench gives 152, 165, 175 and 159 cycles for three to six lanes.
+Five and six lanes miss 768/LANES because the two open macroblocks and the fabric latency, not the lanes, limit the rate.
+The read queue and fill list depths of 48 were set by this workload, since 32 of each gave 208 and 232 cycles at a latency of 100.
+
+The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT cells, registers kept as written, clock gating inferred), of which 8,100 are in each lane and 13,200 in the eleven vertical filters of the four lanes that the three-edge hit latency needs for every phase.
+That is above the 50,000 cells planned for the whole block.
+The whole block has not yet been synthesized, so LANES is not yet chosen.
+
+If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
+The outline is sized from the same measured cell area.
+
+The figures below are filled in as runs complete.
+A figure marked as an estimate rests on the typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Measured
+   * - LANES
+     - 3 to 6
+     - 4 planned, not yet chosen
+   * - Placed cells, after scan and repair
+     - about 50,000
+     - not yet measured
+   * - Residual path cells, synthesized alone (estimate)
+     -
+     - 17,211, of which 4,807 flops
+   * - Prediction path cells at LANES = 4, synthesized alone (estimate)
+     -
+     - 55,800, of which 16,640 flops
+   * - Standard-cell area
+     -
+     - not yet measured
+   * - Die outline, as set in the flow
+     - about 1.3:1
+     - 223.13 x 171.99 um, not yet frozen
+   * - Starting utilization
+     - 54%
+     - not yet measured
+   * - Cycles per macroblock times LANES (RTL, ``workload`` run)
+     - at most 768
+     - 151 x 4 = 604
+   * - Cache bank cycles per macroblock (RTL, ``bank`` run)
+     -
+     - 85 (62 reads and 22 fills)
+   * - Cache hit latency
+     - at most 3 cycles
+     - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
+   * - Worst setup slack at SS, placed
+     - within 50 ps of the period
+     - not yet measured
+   * - Worst hold slack, SS and FF
+     - at least 0
+     - not yet measured
+   * - SLVT share of cells
+     - at most 35%
+     - not yet measured
+   * - Static IR drop, each rail, sign-off
+     - 1.6% designed, 2% limit
+     - not yet measured
+   * - Static IR drop, flow estimate on a trial placement before the clock tree (estimate)
+     - 1.6%
+     - VDD 4.7% worst and 1.36% at the 99th percentile, VSS 6.4% worst and 1.25% at the 99th percentile, worst at the lanes' clock gates
+
+Verification
+============
+
+The specification and a reference model come before the RTL.
+The self-checking top-level testbench ``mbr_tb`` is written from this specification and the interface document by an engineer other than the RTL's author.
+It drives ``mbr`` at its ports only, and the models at the far end of the command, coefficient, pixel and fetch links follow ``rst_n``, and the AXI4-Lite master follows ``cfg_rst_n``.
+Every run compares every accepted pixel beat and ``pix_last`` with a reference model of the arithmetic and output sections, and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and an error.
+Frame memory is a function of the byte address and the seed, with a smooth texture and 16 pixels of edge replication around every plane, and the fetch model returns correct data with its error responses, so a failed fill still gives checkable pixels.
+All stimulus is generated from the seed (``+seed=N``, default 1), and no test input is kept in files.
+The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - 192 P macroblocks over a 16 x 12 picture, all blocks coded, half 1MV and half 4MV with independent vectors, both phases non-zero on every vector, fetch latency 60 to 100 cycles, no back-pressure.
+       Prints ``FIGURE cycles_per_mb`` (measured from macroblock 16 to macroblock 176) and ``FIGURE lanes``, which the sign-off goal multiplies, and gives the activity for power.
+   * - ``random`` (seeds 1 and 2)
+     - four pictures of 16 macroblocks of every kind, unknown command kinds included, every quantizer mode, vectors up to 150 pixels, back-pressure on every port in three profiles, reference bases and RND changed between pictures, random error fills
+   * - ``transform``
+     - every qmode with both halfqp values over a spread of quantizer indices, all four transform types in every macroblock, extreme and sparse levels, signed intra output and clipping
+   * - ``phases``
+     - every phase pair for luma and chroma and for bidirectional macroblocks, under both values of RND
+   * - ``bidir``
+     - luma stride 2048, references 255 x 8 KB and 96 x 8 KB apart, bidirectional macroblocks with equal vectors
+   * - ``intra``
+     - intra, uncoded and skipped macroblocks, partial coded block patterns, 4MV with one and with three intra luma blocks, then an intra picture with overlap on at quantizer index 9 to 31 with step edges
+   * - ``edges``
+     - macroblocks on all four picture edges with vectors up to the 16-bit limits, windows at each clamp limit and one and two samples beyond it
+   * - ``sequence``
+     - a P picture from buffer X, an I picture written back into X, and a second P picture from X
+   * - ``errors``
+     - register access (reset values, implemented bits, byte lanes, read-only writes, unmapped addresses, pipelined writes, a read and a write of one register together), then an error on one line with its delivery, refetch, second report, ERR_ADDR, W1C, ``irq`` and invalidation at a picture command
+   * - ``core_reset``
+     - ``rst_n`` for 40 cycles with ``pix_ready`` held low for 300 cycles and fills and streams in flight, W1C answered SLVERR during the reset, every core port offered a transfer in the first cycle after release, then 12 macroblocks checked, and a second reset while every ready is high
+   * - ``cfg_reset``
+     - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read in the first ``cfg_clk`` cycle after release, the picture completing with its latched parameters, and a second reset while every ready is high
+
+Every run also checks the port rules: ``pix_*`` held under back-pressure, AR addresses aligned, ARLEN 1 and AR held until accepted, every fetched line inside the window of an open macroblock, the ready and valid outputs low in each reset and at the two edges after its release, AXI4-Lite responses held until accepted, MB_COUNT and STATUS at the end of the run, and a watchdog on progress.
+
+The cache unit testbench ``mbr_refcache_tb`` drives ``mbr_mc`` with the same fetch model and frame memory and probes the cache and lanes by hierarchical name.
+It is not part of the sign-off testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents
+   * - ``latency``
+     - a macroblock fetched, then repeated with every line a hit, then repeated four rows higher so that the first rows miss and the rest hit behind them, every output row timed from edge 0 to edge 3 (``FIGURE hit_latency``)
+   * - ``conflict``
+     - forward and backward planes in one slot, 63 x 8 KB apart with equal set indices on every window row, bidirectional and forward macroblocks alternating with two open, the set-conflict sequence of the design review
+   * - ``bank``
+     - 48 macroblocks of the workload kind (``FIGURE bank_cycles_per_mb``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Result on the RTL
+     - Value
+     - Limit
+   * - ``cycles_per_mb`` at LANES = 4
+     - 151
+     -
+   * - cycles per macroblock times LANES
+     - 604
+     - 768
+   * - ``hit_latency``
+     - 3
+     - 3
+   * - ``bank_cycles_per_mb``
+     - 85
+     -
+
+Every run of both testbenches passes on the RTL, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values.
+A trial sign-off run passed the testbench, coverage and mutant checks, with 26 of 30 drawn mutants killed.
+The rate is printed and never fails a run, so a fault that only slows the design, as three of the surviving mutants do, is not caught by the testbench.
+The exact case in which a queued read's second line shares the set of a later miss is reached only now and then by the random run.
+Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.
+Scan is held off in both testbenches.
+
+The project's own scripts cover what the sign-off command does not measure.
+``make ci`` runs the design check, the testbench through the sign-off command, the flow to detailed placement, and the checks marked CI below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Check
+     - Script
+     - Where
+   * - no withdrawn or unlisted macro shape in any netlist
+     - ``scripts/check_macros.py`` (``make check-macros``)
+     - CI
+   * - floorplan and scan targets of the placed design and the settings (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
+     - ``scripts/check_layout.tcl`` (``make check-layout``)
+     - CI
+   * - IR feed points match the die and its M9 straps
+     - ``scripts/power_sources.py`` (``make power-sources``)
+     - CI
+   * - placed netlist equal to the RTL, scan held off
+     - ``make equiv``
+     - CI
+   * - early sign-off on the placed design
+     - ``make early``
+     - CI
+   * - IR drop against the 1.6% design target
+     - ``flow/ir.tcl`` (``make ir``)
+     - outside CI
+   * - scan shift simulation through every chain
+     - not yet written
+     -
+   * - four-state simulation, no control output unknown after reset
+     - not yet written
+     -
+   * - SLVT share of cells
+     - not yet written
+     -
+   * - cache hit latency at most 3 cycles
+     - ``latency`` run of ``mbr_refcache_tb``, not yet run by ``make``
+     -
+
+Flat timing across a hierarchy is not checked because it does not apply.
+The block is one flat level with no hardened partition inside it, so its sign-off timing is already flat.
