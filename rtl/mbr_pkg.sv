@@ -1,7 +1,7 @@
 package mbr_pkg;
 
   // interpolation lanes, set from the trial synthesis
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // macroblocks open at once
   localparam int SLOTS = 2;
