@@ -1,0 +1,132 @@
+source flow/load.tcl
+
+open_stage place_detail
+run_hook cts
+set_wire_rc -clock -layer $cts_wire_layer
+
+# macro clock pins
+# The SRAM clock pins are taken off the clock nets before the tree is built and hung on the
+# register tree afterwards. Left on, the tree builder gives them a tree of their own that arrives
+# far earlier than the flops, and hold repair pays for the difference.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set macro_clock_pins {}
+foreach port $clock_ports {
+    set net [[block] findNet $port]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        lappend macro_clock_pins [list $iterm $port]
+        $iterm disconnect
+    }
+}
+report_figure macro_clock_pins [llength $macro_clock_pins]
+
+# tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# register tree nets
+# Each net of the tree is followed from its clock port through buffers only, so that a macro
+# never lands behind a clock gate.
+proc leaf_nets {port} {
+    set found {}
+    set queue [list [[block] findNet $port]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend found $net }
+    }
+    return $found
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+    }
+    foreach bterm [$net getBTerms] {
+        return [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    error "cts: [$net getName] has no driver"
+}
+
+set leaves {}
+foreach port $clock_ports {
+    dict set leaves $port [lmap net [leaf_nets $port] {list $net {*}[driver_location $net]}]
+}
+
+# macro clock pins back on the nearest leaf of their own clock
+foreach entry $macro_clock_pins {
+    lassign $entry iterm port
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $port for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "macro clock %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+
+# clocks left without a tree
+# A clock with only a few registers may get no buffer at all, which sign-off counts as no tree.
+foreach port $clock_ports {
+    set net [[block] findNet $port]
+    set sinks [llength [$net getITerms]]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {!$buffered && $sinks <= $cts_least_sinks} {
+        insert_buffer -net $port -buffer_cell $cts_fix_buffer -buffer_name ${port}_root -net_name ${port}_root
+        puts "cts: $port had $sinks sinks and no tree, root buffer added"
+    } elseif {!$buffered} {
+        error "cts: $port drives $sinks pins with no tree"
+    }
+}
+
+# timing after the tree
+# The constraints are read again so that the port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $cts_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_placement
+set clock_stage cts
+source scripts/clock_report.tcl
+report_timing_figures
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage_dir/logs/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/logs/cts_hold_paths.txt
+
+save_stage cts

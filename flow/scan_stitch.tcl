@@ -1,0 +1,89 @@
+source flow/load.tcl
+
+open_stage place_global
+run_hook scan_stitch
+
+# clock domain of each scan flop, traced back through the clock gates to a clock port
+proc clock_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [clock_port [[$inst findITerm CLK] getNet]]
+        }
+    }
+    return ""
+}
+
+set flops [dict create]
+foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {$port ni {clk cfg_clk}} {
+        error "scan: [$inst getName] is clocked from no clock port"
+    }
+    set box [$inst getBBox]
+    dict lappend flops $port [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# chains by location
+# The core flops are cut into vertical stripes, one chain each, of equal length. A chain climbs the
+# west half of its stripe and comes down the east half, so that both ends lie near the scan pins on
+# the south edge. The control domain has a chain of its own, laid out the same way.
+proc order_stripe {members} {
+    set sorted [lsort -integer -index 1 $members]
+    set half [expr {[llength $sorted] / 2}]
+    set up [lsort -integer -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $sorted $half end]]
+    return [concat $up $down]
+}
+
+set core_chains [expr {$scan_chains - 1}]
+set core_flops [lsort -integer -index 1 [dict get $flops clk]]
+set chains {}
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    dict set chains $chain [order_stripe [lrange $core_flops $first $last]]
+}
+dict set chains $scan_control_chain [order_stripe [dict get $flops cfg_clk]]
+
+# stitching
+# SDFH has only QN, so every chain inverts at each flop. The scan outputs lose their tie cells and
+# get a buffer from the last flop of their chain.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+dict for {chain members} $chains {
+    set in_net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+    set out_term [[block] findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_term getNet]
+    foreach iterm [$out_net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach term [$tie getITerms] {
+            if {[$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} { incr used }
+        }
+        if {!$used} { odb::dbInst_destroy $tie }
+    }
+
+    set previous $in_net
+    foreach member $members {
+        set inst [[block] findInst [lindex $member 0]]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    set buffer [odb::dbInst_create [block] $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set pin [lindex [[lindex [$out_term getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$pin xMin] [expr {[$pin yMin] + [dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    report_figure "chain_$chain" "[llength $members] flops"
+}
+
+save_stage scan_stitch

@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TOP = "mbr"
+BENCH_TOP = "mbr_tb"
+
+
+def rtl_files(listing):
+    words = []
+    for line in (ROOT / listing).read_text().splitlines():
+        line = re.sub(r"(//|#).*", "", line).strip()
+        if line:
+            words.append(line)
+    return words
+
+
+# Unit testbenches of their own (a module named *_tb other than the top bench) stay out of the list.
+def bench_files():
+    found = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("mbr_*.sv")
+                   if not re.search(rf"^\s*module\s+(?!{BENCH_TOP}\b)\w+_tb\b", path.read_text(), re.M))
+    first = ["tb/mbr_model_pkg.sv"]
+    last = [f"tb/{BENCH_TOP}.sv"]
+    packages = [name for name in found if name.endswith("_pkg.sv") and name not in first]
+    modules = [name for name in found if name not in first + last + packages]
+    return first + packages + modules + last
+
+
+# The runs are the tests that the bench's own run selection names, the random streams with two seeds.
+SEEDS = {"random": [1, 2]}
+
+
+def bench_runs():
+    text = (ROOT / f"tb/{BENCH_TOP}.sv").read_text()
+    tests = re.findall(r'^\s*"(\w+)"\s*:\s*run_\w+', text, re.M)
+    if not tests:
+        sys.exit("design_json: no tests found in the bench's run selection")
+    runs = []
+    for test in tests:
+        if test in SEEDS:
+            runs += [f"+test={test} +seed={seed}" for seed in SEEDS[test]]
+        else:
+            runs.append(f"+test={test}")
+    return runs
+
+
+def design(listing):
+    macros = [
+        {"name": name, "model": f"tb/models/{name}.sv"}
+        for name in ("fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")
+    ]
+    return {
+        "top": TOP,
+        "files": rtl_files(listing),
+        "inc": [],
+        "clocks": [
+            {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+            {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
+        ],
+        "reset": {"port": "rst_n", "active": "low", "sync": False},
+        "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": False}],
+        "bench": {
+            "top": BENCH_TOP,
+            "files": bench_files(),
+            "inc": [],
+            "data": [],
+            "plusargs": bench_runs(),
+        },
+        "spec": "doc/plan.rst",
+        "model": "tb/mbr_model_pkg.sv",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {
+            "config": "flow/settings.tcl",
+            "sdc": ["constraints/mbr_func.sdc", "constraints/mbr_shift.sdc"],
+        },
+        "goal": {"figure": "mb_cycles_times_lanes", "claimed": None},
+        "lineage": {
+            "kind": "own",
+            "documents": [
+                "SMPTE 421M, VC-1 Compressed Video Bitstream Format and Decoding Process",
+                "MultimediaWiki, VC-1 Tables",
+            ],
+        },
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl-list", default="rtl/files.f")
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--write", action="store_true")
+    mode.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+
+    path = ROOT / "design.json"
+    text = json.dumps(design(args.rtl_list), indent=2) + "\n"
+    if args.write:
+        path.write_text(text)
+        print(f"design_json: wrote {path.name}")
+    elif not path.exists() or path.read_text() != text:
+        sys.exit("design_json: design.json differs from rtl/files.f and the bench; run make design-json")
+    else:
+        print("design_json: PASS")
+
+
+if __name__ == "__main__":
+    main()
