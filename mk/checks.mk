@@ -1,0 +1,98 @@
+.PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-netlists check-utilization
+
+OWN_CHECKS := check-scan check-xprop check-vt check-latency check-netlists check-utilization
+CHECK_TIMEOUT := timeout 900
+CHECKS := $(OUT)/checks
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
+
+# the last netlist the flow has written
+GATE_NETLIST = $(firstword $(wildcard $(OUT)/final.v) $(OUT)/place_detail.v)
+
+# every check runs, and the last line counts them
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    echo "own-checks: $$check $$result"; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# scan description for the top level, traced from the netlist
+scan-description: $(OUT)/$(DESIGN)_scan.json
+
+$(OUT)/$(DESIGN)_scan.json: scripts/scan_chains.py $(GATE_NETLIST)
+	$(PYTHON) scripts/scan_chains.py --netlist $(GATE_NETLIST) --out $@
+
+# kit cell models in all three threshold flavours
+# The kit ships RVT models only. The LVT and SLVT copies are renamed from them, without the
+# primitives, which may be defined once.
+$(CHECKS)/cells.v: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
+	@mkdir -p $(CHECKS)
+	cat $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v > $@.tmp
+	for flavour in L SL; do \
+	    awk '/^primitive/,/^endprimitive/ {next} {print}' $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v \
+	        | sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g"; \
+	done >> $@.tmp
+	mv $@.tmp $@
+
+# scan shift through every chain of the stitched netlist
+check-scan: $(OUT)/$(DESIGN)_scan.json $(CHECKS)/cells.v tb/mbr_scan_tb.sv
+	@mkdir -p $(LOGS)
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(GATE_NETLIST) tb/mbr_scan_tb.sv > $(CHECKS)/scan.f
+	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags) \
+	    $(shell $(PYTHON) scripts/scan_chains.py --out $(OUT)/$(DESIGN)_scan.json --plusargs)) \
+	    > $(LOGS)/check_scan.log 2>&1 || true
+	@grep -E '^(scan|SCAN)' $(LOGS)/check_scan.log | tail -n 20
+	@tail -n 1 $(LOGS)/check_scan.log | grep -q '^SCAN PASS$$'
+
+# control outputs known after each reset, on the RTL and on the netlist, from X
+check-xprop: $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv
+	@mkdir -p $(LOGS)
+	@printf '%s\n' $(RTL) $(MACRO_MODELS) $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_rtl.f
+	@printf '%s\n' $(MACRO_MODELS) $(CHECKS)/cells.v $(GATE_NETLIST) tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_gates.f
+	@for view in rtl gates; do \
+	    $(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/xcheck_$$view.f,mbr_xcheck_tb,$(sim_gate_flags)) \
+	        > $(LOGS)/check_xprop_$$view.log 2>&1; \
+	    echo "check-xprop $$view: $$(grep -E '^XCHECK' $(LOGS)/check_xprop_$$view.log | tail -n 21)"; \
+	done
+	@tail -n 1 $(LOGS)/check_xprop_rtl.log | grep -q '^XCHECK PASS$$'
+	@tail -n 1 $(LOGS)/check_xprop_gates.log | grep -q '^XCHECK PASS$$'
+
+# SLVT share of the last netlist
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(GATE_NETLIST) --max-slvt 35
+
+# hit latency and the other runs of the prediction-path bench
+# The Makefile reads the RTL list after this file, so it is expanded late.
+REFCACHE_BENCH = $(filter-out rtl/mbr.sv,$(RTL)) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv \
+    tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv tb/mbr_fetch_slave.sv tb/mbr_refcache_tb.sv
+
+check-latency: tb/mbr_refcache_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(CHECKS) $(LOGS)
+	@printf '%s\n' $(REFCACHE_BENCH) > $(CHECKS)/refcache.f
+	@for run in latency conflict bank; do \
+	    $(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/refcache.f,mbr_refcache_tb,+test=$$run) \
+	        > $(LOGS)/check_latency_$$run.log 2>&1; \
+	    echo "check-latency $$run: $$(grep -E '^(FIGURE|BENCH)' $(LOGS)/check_latency_$$run.log | tr '\n' ' ')"; \
+	done
+	@for run in latency conflict bank; do tail -n 1 $(LOGS)/check_latency_$$run.log | grep -q '^BENCH PASS$$' || exit 1; done
+	@awk '$$1 == "FIGURE" && $$2 == "hit_latency" { found = 1; late = ($$3 !~ /^[0-9]+$$/ || $$3 > 3) } \
+	    END { exit !(found && !late) }' $(LOGS)/check_latency_latency.log
+
+# withdrawn shapes in every netlist the flow has written
+check-netlists:
+	@test -f $(NETLIST) || { echo "check-netlists: no synthesized netlist $(NETLIST)"; exit 1; }
+	$(PYTHON) scripts/check_macros.py --kit $(KIT) $(NETLIST) $(wildcard $(OUT)/*.v)
+
+# starting utilization from the floorplan, then the placed layout against the plan
+check-utilization:
+	@test -f $(OUT)/place_detail.odb || { echo "check-utilization: no placed layout $(OUT)/place_detail.odb"; exit 1; }
+	@awk '$$1 == "figure" && $$2 == "utilization_pct" { found = 1; value = $$3 } \
+	    END { print "floorplan utilization " (found ? value "%" : "not reported") ", planned 54%"; \
+	          exit !(found && value >= 53.5 && value <= 54.5) }' $(LOGS)/floorplan.log
+	$(call pnr_run,scripts/check_layout.tcl,$(LOGS)/check_utilization.log) > /dev/null || true
+	@grep -E '^(check|  )' $(LOGS)/check_utilization.log
+	@grep -q '^check_layout: PASS' $(LOGS)/check_utilization.log
