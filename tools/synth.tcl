@@ -15,7 +15,7 @@ proc read_lines {path} {
     return $lines
 }
 
-# libraries: std cells of the chosen flavours, then the macros
+# libraries, cells of the chosen flavours before the macros
 foreach lib [read_lines $kit/lib_SS.list] {
     set name [file tail $lib]
     if {[string match fake* $name]} {
