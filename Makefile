@@ -109,7 +109,7 @@ bench:
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := design bench flow macros power layout equiv early
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci:
 	@passed=0; failed=0; \

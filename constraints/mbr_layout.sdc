@@ -6,7 +6,6 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
-
 # The scan ports are timed here as the core ports beside them, in place of the functional mode's
 # bounds, so that every SI pin is a clocked endpoint and the port buffers stay near the pins.
 unset_path_exceptions -from [get_ports scan_in*]

@@ -1079,7 +1079,7 @@ It is not part of the sign-off testbench.
 
 Every run of both testbenches passes on the RTL, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values.
 A trial sign-off run passed the testbench, coverage and mutant checks, with 26 of 30 drawn mutants killed.
-The rate is printed and never fails a run, so a fault that only slows the design, as three of the surviving mutants do, is not caught by the testbench.
+The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
 The exact case in which a queued read's second line shares the set of a later miss is reached only now and then by the random run.
 Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.
 Scan is held off in both testbenches.
@@ -1112,18 +1112,24 @@ The project's own scripts cover what the sign-off command does not measure.
    * - IR drop against the 1.6% design target
      - ``flow/ir.tcl`` (``make ir``)
      - outside CI
-   * - scan shift simulation through every chain
-     - not yet written
-     -
-   * - four-state simulation, no control output unknown after reset
-     - not yet written
-     -
-   * - SLVT share of cells
-     - not yet written
-     -
-   * - cache hit latency at most 3 cycles
-     - ``latency`` run of ``mbr_refcache_tb``, not yet run by ``make``
-     -
+   * - scan shift simulation through every chain of the last netlist, chain lengths from the scan description
+     - ``tb/mbr_scan_tb.sv``, ``scripts/scan_chains.py`` (``make check-scan``)
+     - outside CI
+   * - four-state simulation from X, no control output unknown after each reset, RTL and last netlist
+     - ``tb/mbr_xcheck_tb.sv`` (``make check-xprop``)
+     - outside CI
+   * - SLVT at most 35% of cells (every instance but fill, tap and decap)
+     - ``scripts/check_vt.py`` (``make check-vt``)
+     - outside CI
+   * - cache hit latency at most 3 cycles, other unit runs pass
+     - ``mbr_refcache_tb`` (``make check-latency``)
+     - outside CI
+   * - starting utilization 54% from the floorplan, then the placed layout
+     - ``scripts/check_layout.tcl`` (``make check-utilization``)
+     - outside CI
+
+``make own-checks`` runs the scan, four-state, SLVT, latency, macro and utilization checks on the last netlist and layout, and fails if any of them fails or cannot run.
+The scan description for the top level is built by ``make scan-description`` from the last netlist.
 
 Flat timing across a hierarchy is not checked because it does not apply.
 The block is one flat level with no hardened partition inside it, so its sign-off timing is already flat.

@@ -87,7 +87,7 @@ if {$share > 35.0} {
     passed [format "SLVT cells are %.1f%% of %d" $share $cells]
 }
 
-# macros: count, orientation and side
+# macro count, orientation and side
 puts "check macros"
 set expected {
     fakeram_256x64     *refcache*   {MY R0 MY R0} north
@@ -142,7 +142,7 @@ foreach {master unit orientations side} $expected {
     passed "[llength $orientations] $master in $unit: [join $orientations { }], $side"
 }
 
-# keep-outs: no cell inside a halo, and no row too narrow for a tap beside a macro
+# keep-outs and short rows
 puts "check keep-outs"
 set halo [dbu $macro_halo]
 set intruders {}

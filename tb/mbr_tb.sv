@@ -436,6 +436,16 @@ module mbr_tb;
     end
   end
 
+  // fetches per line while a run counts them
+  bit count_fetches = 1'b0;
+  int line_fetches [logic [31:0]];
+
+  always @(posedge clk) begin
+    if (rst_n && count_fetches && m_axi_arvalid && m_axi_arready) begin
+      line_fetches[m_axi_araddr] = line_fetches.exists(m_axi_araddr) ? line_fetches[m_axi_araddr] + 1 : 1;
+    end
+  end
+
   // the stimulus side follows the core reset
   function automatic void forget_core_traffic();
     mb_total += mb_done;
@@ -567,6 +577,10 @@ module mbr_tb;
              span, SKIP, SKIP + measured, cycles_per_mb, LANES, cycles_per_mb * LANES);
     $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
     $display("FIGURE lanes %0d", LANES);
+    if (cycles_per_mb * LANES > 768) begin
+      report_error($sformatf("workload rate %0d cycles per macroblock at %0d lanes, over 768 / LANES", cycles_per_mb,
+                             LANES));
+    end
     check_status_idle();
   endtask
 
@@ -808,6 +822,30 @@ module mbr_tb;
       wait_outputs(mb_sent);
     end
     drain();
+
+    // Slots 0 and 3 name one buffer. The tag holds the slot, so every line of a bidirectional macroblock with
+    // equal vectors is fetched once for each slot.
+    for (int n = 0; n < 2; n++) begin
+      line_fetches.delete();
+      count_fetches = 1'b1;
+      picture = make_picture(1'(n), 0, 3);
+      send_picture(picture);
+      mb = generator.make(picture, MB_BIDIR, 3 + n, 1 + n);
+      mb.mv4 = 1'b0;
+      mb.set_luma_vector(1, mb.mv_x[0][0], mb.mv_y[0][0]);
+      mb.set_vector(1, 4, mb.mv_x[0][4], mb.mv_y[0][4]);
+      send_macroblock(mb);
+      drain();
+      count_fetches = 1'b0;
+      foreach (line_fetches[line]) begin
+        if (line_fetches[line] < 2) begin
+          report_error($sformatf("line %h was fetched %0d times for a macroblock that reads it through slots 0 and 3",
+                                 line, line_fetches[line]));
+          break;
+        end
+      end
+      if (line_fetches.size() == 0) report_error("no line fetched for the macroblock read through slots 0 and 3");
+    end
     check_status_idle();
   endtask
 
@@ -903,6 +941,31 @@ module mbr_tb;
     if (overshoot == 0) report_error("bench: no overlapped intra sample leaves -128..127");
     step($sformatf("%0d overlapped intra samples outside -128..127", overshoot));
     drain();
+
+    // A full coefficient queue delivers a coded block every 10 cycles, 60 a macroblock. The output is held
+    // until the queue is full, and the macroblocks taken from it are then timed.
+    begin
+      int first;
+      int queue_rate;
+      first = mb_done;
+      u_pixel.hold_low = 1'b1;
+      generator.style = LEVELS_TYPICAL;
+      for (int n = 0; n < 8; n++) begin
+        mb = generator.make(picture, MB_INTRA, n % 5, n / 5);
+        mb.cbp = 6'h3F;
+        generator.fill_levels(mb);
+        send_macroblock(mb);
+      end
+      wait_cycles(3000);
+      u_pixel.ready_percent = 100;
+      u_pixel.hold_low = 1'b0;
+      drain();
+      queue_rate = int'((first_beat_cycle[first + 5] - first_beat_cycle[first + 2] + 2) / 3);
+      step($sformatf("macroblocks from a full coefficient queue every %0d cycles", queue_rate));
+      if (queue_rate > 60) begin
+        report_error($sformatf("intra macroblocks from a full coefficient queue every %0d cycles, over 60", queue_rate));
+      end
+    end
     check_status_idle();
   endtask
 
