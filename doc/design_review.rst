@@ -5,7 +5,7 @@ Design review
 Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case.
 The plan was changed for every finding below, and no requirement was eased.
-The specification in ``plan.rst`` and ``interface.rst`` is the plan as fixed.
+The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb`` or a make target.
 
 .. list-table::
@@ -46,7 +46,7 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - medium
      - A clock gate that is closed by back-pressure stays closed through the synchronous reset, so a lane keeps its row counter and history and writes an old block into the next macroblock.
      - Every functional clock gate is open while its domain's synchronized reset is asserted.
-     - ``core_reset`` (``pix_ready`` held low through the reset).
+     - ``core_reset`` (``pix_ready`` held low through the reset). A mutant that drops the reset term of a gate's enable has not been caught: in this RTL no gated register was seen to hold a state that differs from its reset value when the reset arrives with its gate closed, so the run cannot tell the two apart. It is listed as a weakness.
    * - DR7
      - medium
      - A read error leaves a valid line of undefined data that later macroblocks and pictures hit silently.
@@ -56,17 +56,17 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - high
      - Cell count and outline disagreed (70,000 cells against about 50,000 placed), and the outline took the bottom of the area range, which at 0.125 um2 a cell gives 60% utilization, not 54%.
      - One count, about 50,000 placed cells after scan and repair. The outline is sized from the trial synthesis's measured area with scan flops and fixed at RTL freeze.
-     - ``make check-layout`` (utilization of the placed design against the target). The cell count of the trial synthesis is not yet recorded.
+     - ``make check-utilization`` (54% at the floorplan, then the placed design), and the run record of the trial synthesis (88,842 cells at four lanes, 80,816 at three). The measured count is above the planned 50,000, and the plan's sizing section corrects it.
    * - DR9
      - medium
      - One 800 ps budget for every stage. The column engine's first multiply stage off the transpose banks, with the un-rotate and channel wire, fails by about 200 ps.
      - Budgets of about 600 ps after a macro and 700 ps before one. Transpose and queue read data are registered after the un-rotate and before any multiply.
-     - not yet covered
+     - The run record of the first placement, with the worst slack of each path group (transpose banks to the column engine +426 ps, column engine multiplies +21 ps at SS).
    * - DR10
      - medium
      - With two lanes, bidirectional macroblocks at half rate make an IBBP group average 527 cycles against the 510 that the chip needs.
      - LANES is at least 3.
-     - not yet covered
+     - The run record of the trial synthesis (LANES = 3), and ``workload``.
    * - DR11
      - medium
      - The IR feed rested on assumed bumps, and the chip's drop above M9 adds to the block's, so 3 mV more takes a block at the limit to 2.4%.
@@ -81,7 +81,7 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - high
      - Eight lanes cannot reach 96 cycles a macroblock, since the coefficient port alone needs 96 beats and the cache 105 cycles.
      - LANES is set from 3 to 6. If six lanes fall short of 50,000 cells the planned size is corrected.
-     - not yet covered
+     - The run record of the trial synthesis, which sets LANES = 3.
    * - DR14
      - high
      - Fills were not budgeted. Each 128-bit beat took a bank cycle, and both lines of a read were fetched even when one held no window pixel, so 4MV with independent vectors needed 236 cycles against 192.

@@ -8,7 +8,7 @@ Entropy decoding, overlap smoothing, intensity compensation and the loop filter 
 
 The block is one flat level, ``mbr``, on ASAP7.
 It runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), has about 50,000 placed cells and contains eleven SRAM macros of the new macro release.
-It sustains one 4:2:0 macroblock every 768/LANES cycles (192 cycles at the planned four interpolation lanes) with two-dimensional quarter-pel prediction and all six blocks coded.
+It sustains one 4:2:0 macroblock every 768/LANES cycles (256 cycles at the three interpolation lanes chosen at the trial synthesis, 192 at the four first planned) with two-dimensional quarter-pel prediction and all six blocks coded.
 
 The chip carries two slices, which together serve eight 1080p60 streams.
 A 1080p picture has 120 x 68 macroblocks, so eight streams need 3.92 million macroblocks a second, and each slice must average 510 cycles per macroblock.
@@ -520,7 +520,7 @@ The latency is observed at two load strobes, each high in the cycle before the e
 The read at the head of the queue names its lane in ``u_mc.u_refcache.q_lane[q_rd]``.
 ``hin_load`` pulses only for rows that give an output row, so the priming rows (the first three of a luma block and the first of a chroma block) load the row history alone.
 
-The ``latency`` run of the cache unit testbench times every output row of a macroblock with phases (1, 3) for luma and (3, 2) for chroma, at LANES = 4:
+The ``latency`` run of the cache unit testbench times every output row of a macroblock with phases (1, 3) for luma and (3, 2) for chroma. At LANES = 3 it is run in the four-state simulator (``make check-latency``), because its own latency bookkeeping reads 726 cycles in the two-state simulator at three lanes while the row events trace alike in both, a fault of the bench that is not yet mended. At both lane counts the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -937,7 +937,9 @@ The read queue and fill list depths of 48 were set by this workload, since 32 of
 
 The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT cells, registers kept as written, clock gating inferred), of which 8,100 are in each lane and 13,200 in the eleven vertical filters of the four lanes that the three-edge hit latency needs for every phase.
 That is above the 50,000 cells planned for the whole block.
-The whole block has not yet been synthesized, so LANES is not yet chosen.
+The first synthesis of the whole block at LANES = 4 gave 88,842 cells (23,028 registers), and LANES was then set to 3, the setting nearest 50,000 cells, which gave 80,816 cells (21,635 registers) and 86,183 placed cells after scan and repair.
+The planned size is therefore corrected to about 86,000 placed cells before the clock tree and about 96,000 after it, with no cut in function.
+The cells go mostly to the 256 tags in flops (about 18,000 cells with their gates) and to the lanes (about 8,000 each).
 
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
@@ -954,28 +956,31 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - Measured
    * - LANES
      - 3 to 6
-     - 4 planned, not yet chosen
+     - 3
+   * - Synthesized cells, LANES = 4 and LANES = 3
+     - about 50,000 planned
+     - 88,842 and 80,816
    * - Placed cells, after scan and repair
-     - about 50,000
-     - not yet measured
+     - about 50,000 planned, corrected to about 86,000
+     - 86,183 (95,596 after the clock tree and routing repair)
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
    * - Prediction path cells at LANES = 4, synthesized alone (estimate)
      -
      - 55,800, of which 16,640 flops
-   * - Standard-cell area
+   * - Standard-cell area, synthesized and placed
      -
-     - not yet measured
+     - 12,748 um2 and 14,767 um2 (15,691 um2 after routing repair)
    * - Die outline, as set in the flow
      - about 1.3:1
-     - 223.13 x 171.99 um, not yet frozen
+     - 215.568 x 166.320 um (1.296:1), core 213.408 x 164.160 um, not yet frozen
    * - Starting utilization
      - 54%
-     - not yet measured
+     - 54.0% at the floorplan, 55.7% placed
    * - Cycles per macroblock times LANES (RTL, ``workload`` run)
      - at most 768
-     - 151 x 4 = 604
+     - 147 x 3 = 441 (151 x 4 = 604 at four lanes)
    * - Cache bank cycles per macroblock (RTL, ``bank`` run)
      -
      - 85 (62 reads and 22 fills)
@@ -983,14 +988,14 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - at most 3 cycles
      - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
    * - Worst setup slack at SS, placed
-     - within 50 ps of the period
-     - not yet measured
-   * - Worst hold slack, SS and FF
+     - no worse than -50 ps
+     - +16.8 ps, TNS 0
+   * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
-     - not yet measured
+     - setup +26.2 ps at SS, hold +27.2 ps at SS and +11.0 ps at FF
    * - SLVT share of cells
      - at most 35%
-     - not yet measured
+     - 3.8% placed, 5.5% of the routed netlist
    * - Static IR drop, each rail, sign-off
      - 1.6% designed, 2% limit
      - not yet measured
@@ -1064,11 +1069,11 @@ It is not part of the sign-off testbench.
    * - Result on the RTL
      - Value
      - Limit
-   * - ``cycles_per_mb`` at LANES = 4
-     - 151
+   * - ``cycles_per_mb`` at LANES = 3
+     - 147
      -
    * - cycles per macroblock times LANES
-     - 604
+     - 441
      - 768
    * - ``hit_latency``
      - 3

@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that reached a new stage or decided something, in order. Slack is the worst at SS for setup
+and the worst of SS and FF for hold, in ps, from the flow's own reports unless the stage says sign-off. Area is
+standard-cell area without macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synthesis, LANES = 4
+     - synthesis
+     - -31 (estimate)
+     -
+     -
+     -
+     -
+     - 88,842
+     - 13,835
+     - Trial synthesis and the lane count
+   * - synthesis, LANES = 3
+     - synthesis
+     - -39 (estimate)
+     -
+     -
+     -
+     -
+     - 80,816
+     - 12,748
+     - Trial synthesis and the lane count
+   * - placement
+     - detailed placement
+     - +16.8
+     - 0
+     -
+     -
+     -
+     - 86,183
+     - 14,767
+     - First placement at 1.0 GHz
+   * - clock tree, SRAM pins on far leaves
+     - clock tree
+     - -11.0
+     -
+     - -247
+     -
+     -
+     - 91,510
+     -
+     - Clock tree and the SRAM clock pins
+   * - clock tree, SRAM pins on near leaves
+     - clock tree
+     - +6.9
+     - 0
+     - +10.0
+     -
+     -
+     - 93,562
+     - 15,522
+     - Clock tree and the SRAM clock pins
+   * - route, macros off the M4 pitch
+     - detailed route (stopped)
+     -
+     -
+     -
+     - 0
+     - no pin access
+     -
+     -
+     - Routing to a clean database
+   * - route, abutted banks and side pins
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 15
+     -
+     -
+     - Routing to a clean database
+   * - route and ECO hold round
+     - final database, GDS
+     - +26.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 95,596
+     - 15,691
+     - Routing to a clean database
