@@ -98,3 +98,13 @@ standard-cell area without macros, taps and fill.
      - 95,596
      - 15,691
      - Routing to a clean database
+   * - whole sign-off on the routed database
+     - sign-off, SIGNOFF FAIL
+     - +32.8
+     - 0
+     - -33.6 (removal, shift)
+     - 0
+     - 0
+     - 97,152
+     - 15,813
+     - First whole sign-off run

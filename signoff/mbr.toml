@@ -1,6 +1,10 @@
 include = "signoff/mbr.limits.toml"
 design = "design.json"
 
+# cfg_clk is clk divided by two at the chip, rising with every second clk edge, so the two keep a
+# fixed phase and their paths are timed as single-cycle paths.
+related_clocks = [["cfg_clk", "clk"]]
+
 [files]
 synth = "build/mbr/synth/mbr.v"
 def = "build/mbr/final.def"
