@@ -17,3 +17,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set_output_delay {*}$side -max 400 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$side -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Shift mode times the reset ports against their clocks and checks removal at the synchronizer
+# flops. They are timed so here too, so that hold repair pads the short way from the port.
+unset_path_exceptions -from [get_ports {rst_n cfg_rst_n}] -to [all_registers -async_pins]
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$control -max 0 [get_ports cfg_rst_n]
+set_input_delay {*}$control -min 0 [get_ports cfg_rst_n]

@@ -68,10 +68,26 @@ foreach port $clock_ports {
     dict set leaves $port [lmap net [leaf_nets $port] {list $net {*}[driver_location $net]}]
 }
 
-# macro clock pins back on the nearest leaf of their own clock
+# macro clock pins back on the register tree
+# Each macro gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its
+# clock, so that it is clocked with the flops around it. Hung on that leaf directly, the macro's
+# clock pins slowed the leaf's edges past the clock slew limit for all its flops.
+set macro_pins {}
+set macro_ports {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm port
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    dict set macro_ports [[$iterm getInst] getName] $port
+}
+dict for {name iterms} $macro_pins {
+    set port [dict get $macro_ports $name]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $iterms]}]
+        set y [expr {$y + double($pin_y) / [llength $iterms]}]
+    }
     set best ""
     set best_distance inf
     foreach leaf [dict get $leaves $port] {
@@ -83,11 +99,25 @@ foreach entry $macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of $port for [[$iterm getInst] getName]"
+        error "cts: no leaf of $port for $name"
     }
-    $iterm connect $best
-    puts [format "macro clock %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+    foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal]} break
+    }
+    set leaf_buffer [$driver getInst]
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] clkbuf_macro_$label]
+    set net [odb::dbNet_create [block] clknet_macro_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s on %s, beside %s, %.1f um from it" $name [$buffer getName] \
+        [$leaf_buffer getName] [microns $best_distance]]
 }
 
 # clocks left without a tree

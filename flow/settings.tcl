@@ -64,8 +64,11 @@ set tap_distance 25
 # so their pitches keep to those. The block's own design target is 1.6% of drop from feed points
 # on M9, one for each rail every 50 um, which the estimate in flow/ir.tcl checks.
 set rail_width 0.018
+# M5 straps stand at half the platform's pitch. Sign-off found the cells' drop made up mostly in
+# the M1 and M2 rails between straps (7.5 mV on average right under the feed points), which falls
+# with the square of the strap spacing.
 set m5_width 0.120
-set m5_pitch 5.400
+set m5_pitch 2.700
 set m5_offset 0.300
 set m6_width 0.288
 set m6_pitch 5.400
@@ -74,7 +77,9 @@ set m8_width 0.900
 set m8_pitch 5.400
 set m9_width 2.200
 set m9_pitch 6.528
-set macro_m5_width 0.120
+# The macros' own straps are wider than the core's, since each SRAM draws 3 to 4 mW through its
+# M4 bars and was the worst point on both rails.
+set macro_m5_width 0.216
 set macro_m5_pitch 2.160
 set macro_grid_halo 1.0
 # The deck wants 45 nm between V6 cuts and 57 nm between V8 cuts, which pdngen's default arrays
@@ -111,6 +116,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 40
 set cts_max_slew 60
+set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_fix_buffer BUFx4_ASAP7_75t_L
 set cts_least_sinks 10
 

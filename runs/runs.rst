@@ -108,3 +108,13 @@ standard-cell area without macros, taps and fill.
      - 97,152
      - 15,813
      - First whole sign-off run
+   * - reset timing, SRAM leaf buffers, denser M5 (trial build)
+     - final database
+     - +28.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     -
+     -
+     - First whole sign-off run

@@ -62,3 +62,41 @@ Clock slew
    The SRAM clock pins hung on register leaves load those leaves, and 379 flops on them see slow edges at TT.
 
 These figures are in the run record file that the sign-off command writes (runs/signoff.csv).
+
+After the run
+-------------
+
+Three changes went into the flow and were built in a scratch copy of the database, which routed clean. They are not
+yet signed off.
+
+* The layout constraints time the reset ports against their clocks, so hold repair pads the short path to the
+  synchronizer clears. A sign-off run of the slack check alone on a build with this change passed all 45 items.
+* Each SRAM gets a clock leaf buffer of its own, fed from the net of its nearest leaf buffer. Clock slew at the
+  registers came to 38.6 ps in the trial build.
+* The M5 straps stand at half the pitch and the macro straps are wider. The drop only fell to 3.57% (VDD) and 3.52%
+  (VSS), so the rails are not its main cause. Cells 5 um from a feed point already lose 7.5 mV, which points at the
+  single-point feeds on the thin M9, where each bump is taken as one point rather than the straps under its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the trial build
+     - Setup WNS SS
+     - Hold SS
+     - Hold FF
+     - Router DRC
+     - Clock skew (clk)
+   * - clock tree
+     - +21.1 ps
+     - +16.3 ps
+     - +10.0 ps
+     -
+     - 24.5 ps
+   * - final, after the ECO hold round
+     - +28.8 ps
+     - +28.5 ps
+     - +10.5 ps
+     - 0
+     - 30.9 ps
+
+CI passed on a clean clone with these changes (8 of 8 steps, about 18 minutes).
