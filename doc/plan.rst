@@ -998,7 +998,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3.8% placed, 5.5% of the routed netlist
    * - Static IR drop, each rail, sign-off
      - 1.6% designed, 2% limit
-     - not yet measured
+     - VDD 3.83%, VSS 3.70% at 116.1 mW (first whole sign-off run), not met
    * - Static IR drop, flow estimate on a trial placement before the clock tree (estimate)
      - 1.6%
      - VDD 4.7% worst and 1.36% at the 99th percentile, VSS 6.4% worst and 1.25% at the 99th percentile, worst at the lanes' clock gates
