@@ -83,12 +83,11 @@ $(HANDOFF)/$(DESIGN).lef: $(OUT)/final.odb flow/abstract.tcl scripts/abstract_tr
 	$(PYTHON) scripts/abstract_tracks.py --lef $@ --def $(OUT)/final.def --tech $$(head -n 1 $(KIT)/lef.list)
 
 # sign-off
-# The whole run, then the project's own checks; both must pass.
+# The whole run, then the project's own checks. Both run, and either one failing fails the target.
 SIGNOFF_JOBS := 4
 
 signoff: $(OUT)/final.gds
-	@$(MAKE) -n own-checks > /dev/null 2>&1 || (echo "signoff: no own-checks target"; exit 1)
-	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	@grep -qs '^own-checks:' mk/*.mk || (echo "signoff: no own-checks target"; exit 1)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); echo $$? > $(LOGS)/signoff_status.txt
+	$(MAKE) own-checks
+	@test "$$(cat $(LOGS)/signoff_status.txt)" = 0
