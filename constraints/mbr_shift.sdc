@@ -7,6 +7,16 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clk and cfg_clk reach their ports through separate paths of the chip's tree, and the chip keeps
+# their edges within 30 ps of each other at every corner, either one first (interface, Clocks, resets
+# and test). Paths between the two clocks carry that skew on top of the uncertainty, in both
+# directions and for setup and hold.
+set port_skew 30
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+    set_clock_uncertainty -setup [expr {30 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # scan_en and scan_mode are held high while the chains shift, so that every scan flop takes its SI
 # input, every clock gate is open and the reset ports bypass the synchronizers.
 set_case_analysis 1 [get_ports scan_en]
