@@ -52,6 +52,21 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $scan_control_chain [order_stripe [dict get $flops cfg_clk]]
 
+# No chain ends on a stage of a reset synchronizer: the last other flop of such a chain is moved to
+# its end.
+dict for {chain members} $chains {
+    if {![string match *reset_sync* [lindex $members end 0]]} continue
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match *reset_sync* [lindex $members $i 0]]} break
+    }
+    if {$i < 0} {
+        error "scan: chain $chain holds only reset synchronizer flops"
+    }
+    set moved [lindex $members $i]
+    dict set chains $chain [concat [lreplace $members $i $i] [list $moved]]
+    puts "scan: chain $chain would end on a reset synchronizer; [lindex $moved 0] moved to its end"
+}
+
 # stitching
 # SDFH has only QN, so every chain inverts at each flop. The scan outputs lose their tie cells and
 # get a buffer from the last flop of their chain.
