@@ -84,10 +84,12 @@ $(HANDOFF)/$(DESIGN).lef: $(OUT)/final.odb flow/abstract.tcl scripts/abstract_tr
 
 # sign-off
 # The whole run, then the project's own checks. Both run, and either one failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS ?=
 
 signoff: $(OUT)/final.gds
 	@grep -qs '^own-checks:' mk/*.mk || (echo "signoff: no own-checks target"; exit 1)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); echo $$? > $(LOGS)/signoff_status.txt
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(LOGS)/signoff_status.txt
 	$(MAKE) own-checks
 	@test "$$(cat $(LOGS)/signoff_status.txt)" = 0

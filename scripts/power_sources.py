@@ -7,6 +7,7 @@ from pathlib import Path
 
 LAYER = "M9"
 PITCH_UM = 50.0
+PAD_UM = 16.0
 # The bumps of each rail stand on a 50 um grid centred on the die, those of VSS half a pitch off
 # both ways, as a chequerboard.
 SHIFT = {"VDD": (0.0, 0.0), "VSS": (25.0, 25.0)}
@@ -18,6 +19,7 @@ def read_def(path):
     die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     special = text[text.index("SPECIALNETS"):text.index("END SPECIALNETS")]
     straps = {}
+    widths = {}
     for block in re.split(r"\n\s*-\s+", special)[1:]:
         net = block.split()[0]
         for width, x0, y0, x1, y1 in re.findall(
@@ -25,7 +27,8 @@ def read_def(path):
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
             if x0 == x1:
-                straps.setdefault(net, []).append((float(x0) / units, float(y0) / units, float(y1) / units))
+                straps.setdefault(net, []).append((float(x0) / units, float(y0) / units, float(y1) / units,
+                                                   float(width) / units))
     return die, straps
 
 
@@ -35,17 +38,24 @@ def grid(low, high, shift):
     return [first + PITCH_UM * step for step in range(int((high - first) // PITCH_UM) + 1)]
 
 
+# A bump's pad feeds every strap of its net that it covers, at its centre row and at both edges
+# of the pad; a bump whose pad covers no strap of its net is an error.
 def sources(die, straps):
     found = {}
+    half = PAD_UM / 2
     for net, (shift_x, shift_y) in SHIFT.items():
         if not straps.get(net):
             sys.exit(f"power_sources: no {LAYER} straps of {net} in the DEF")
         points = []
         for y in grid(die[1], die[3], shift_y):
             for x in grid(die[0], die[2], shift_x):
-                near = min(straps[net], key=lambda strap: abs(strap[0] - x))
-                low, high = sorted(near[1:])
-                points.append((LAYER, round(near[0], 3), round(min(max(y, low), high), 3)))
+                under = [strap for strap in straps[net] if abs(strap[0] - x) <= half + strap[3] / 2]
+                if not under:
+                    sys.exit(f"power_sources: the {net} bump at ({x:.3f}, {y:.3f}) covers no {LAYER} strap")
+                for strap in sorted(under):
+                    low, high = sorted(strap[1:3])
+                    rows = sorted({round(min(max(y + offset, low), high), 3) for offset in (-half + 1, 0.0, half - 1)})
+                    points += [(LAYER, round(strap[0], 3), row) for row in rows]
         found[net] = points
     return found
 
