@@ -2,11 +2,11 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by reviewers who had no part in it and were given only the requirements and the plan.
-They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case.
+Before any design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets, and only faults that could be shown with a failing case were kept.
 The plan was changed for every finding below, and no requirement was eased.
+Findings DR21 to DR25 come from a second reading of the plan, made once the RTL was complete, and each was run on the design as it then stood.
 The specification and the interface description give the plan as fixed.
-In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb`` or a make target.
+In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - Once lookups run ahead, the start of the hit latency is ambiguous, since a hit queued behind a miss waits for it.
      - The latency is counted from the data-read address register after the lookup queue, and hits return in order behind misses.
      - ``latency`` run of ``mbr_refcache_tb``.
+   * - DR21
+     - high
+     - With overlap smoothing on, an intra sample of 300 beside a block edge is saturated to 255 if every residual passes a 9-bit register, and the smoothing filter then spreads the error into the next block (166 becomes 160).
+     - Already so in the design: the residual buffers hold 16 bits, and only the path that adds the prediction or 128 and clips saturates. The specification now says so.
+     - ``intra`` (overlapped intra samples beyond -256..255, counted, and the same blocks without overlap).
+   * - DR22
+     - high
+     - The bitstream's coded block pattern clears the bit of an intra block that has only its DC (or only predicted AC), so a decoder that passes it on gets 128 for a bright flat block, or shifts every later block if it still sends the 16 beats.
+     - The command's bit means that 16 coefficient beats follow, and the entropy decoder must set it for every block with any nonzero coefficient after prediction, DC included.
+     - ``intra`` (DC-only intra blocks with overlap on and off, an uncoded intra block beside them).
+   * - DR23
+     - medium
+     - ``cfg_clk`` reaches its port through a path of its own, so its edge can come 30 ps after that of ``clk``, and a crossing path that closed with zero hold slack at ideal ports fails at the chip.
+     - The interface states a port skew of at most 30 ps, either clock first, and the constraints add it to the setup and hold uncertainty between the two clocks in both directions and both modes.
+     - sign-off ``slack`` in ``func`` and ``shift``.
+   * - DR24
+     - high
+     - A reset port that falls between edges drops the synchronizer's output at once, so flops of the other domain that sample it (the core-in-reset flag of a register write) or flops reset synchronously from it can see the change between edges.
+     - Two ordinary aligning flops follow each synchronizer, and the domain's reset and the core-in-reset flag come from them. Ready outputs and ``pix_valid`` still close at once from the clearing stages.
+     - ``core_reset`` (reset port falling just before a ``cfg_clk`` edge with a write that needs the core), ``mbr_reset_tb`` (``make check-reset``), sign-off ``crossings``.
+   * - DR25
+     - high
+     - With the fabric 250 cycles away the rate is lost, because every read waits behind the misses ahead of it in the in-order queue and two open macroblocks cannot cover the latency.
+     - The read queue is 80 deep (48 before), which holds the sustained workload at 234 cycles against 256 at a fixed latency of 250. The interface states the supported latency.
+     - ``workload_far``.

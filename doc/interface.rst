@@ -67,6 +67,11 @@ Clocks, resets and test
      - shift clock
      - chain outputs, low in functional mode
 
+``cfg_clk`` is divided from the root of ``clk`` by the chip and reaches its port through a path of its own, so the two edges that should coincide arrive apart.
+The chip keeps them within 30 ps of each other at the two ports, either one first, at SS, TT and FF, in functional and in shift mode.
+Paths between the two clocks have no synchronizer, and the block's constraints add these 30 ps to the setup uncertainty (30 ps) and the hold uncertainty (8 ps) of every path from ``clk`` to ``cfg_clk`` and from ``cfg_clk`` to ``clk``, so that the block closes against any skew within the bound.
+A chip that cannot hold the bound must time the block again with its own figure.
+
 Macroblock commands (west)
 --------------------------
 
@@ -218,6 +223,8 @@ The master uses one ID and has no ID ports.
 The burst is INCR with 16-byte beats (ARSIZE 4), and the read data return in order.
 The port has no other AXI4 signals.
 Up to 48 reads can be outstanding.
+The block keeps its rate (768/LANES cycles per macroblock in the sustained workload) with a fetch latency of up to 250 cycles from the AR handshake to the first R beat of the read, data in order.
+A longer latency lowers the rate, since the read queue no longer covers it.
 ``m_axi_rready`` comes from a flop, and is low in the first cycle after reset and while both line buffers of the fetch master are full.
 
 Control, AXI4-Lite slave (south)
@@ -405,7 +412,7 @@ Kind 1 is a header beat followed by 0 to 3 vector beats.
      - bit b set when block b is intra
    * - [21:16]
      - ``cbp``
-     - bit b set when block b is coded and has 16 coefficient beats
+     - bit b set when 16 coefficient beats of block b follow in the coefficient stream
    * - [15:8]
      - ``mb_y``
      - macroblock row
@@ -417,6 +424,11 @@ Blocks 0 to 3 are luma (0 top left, 1 top right, 2 bottom left, 3 bottom right),
 A block is inter when its ``intra`` bit is 0 and ``dir`` is not 0.
 When ``dir`` is 0 every block is intra.
 A skipped macroblock is a macroblock command with ``cbp`` = 0.
+
+``cbp`` is not the coded block pattern of the bitstream.
+An intra block always has a DC coefficient, and AC prediction can add more, even where the bitstream's pattern bit is 0.
+The entropy decoder must set bit b for every block that has any nonzero coefficient after DC and AC prediction, DC included, and send its 16 beats, and it may clear the bit only for a block whose coefficients are all zero.
+A block whose bit is clear has a zero residual, so an intra block sent that way comes out as 128 everywhere (or 0 as signed samples).
 
 Each vector beat holds vector A in bits [31:0] and vector B in bits [63:32].
 A vector holds x in its bits [15:0] and y in bits [31:16], signed, in quarter pels of its own plane (luma vectors in luma quarter pels, chroma vectors in chroma quarter pels).
@@ -558,16 +570,19 @@ Every other access answers as usual while the core is in reset.
 Reset
 =====
 
-Each reset port asserts its domain's reset at once and is released through a two-flop synchronizer clocked by the domain's clock.
-The synchronized reset ends at the second rising edge of the domain's clock at which the reset port is seen high.
-Every other flop of the domain is reset synchronously at each edge before that.
+Each reset port is taken by the two clearing stages of its domain's synchronizer, which clear at once and release at the second rising edge of the domain's clock at which the port is seen high, and then by two aligning stages, ordinary flops that take the clearing stages' output at each edge.
+The domain's reset, which every other flop takes synchronously, comes from the second aligning stage.
+It therefore asserts at the second rising edge of the domain's clock after the reset port falls, and ends at the fourth rising edge at which the port is seen high.
+Both ends of it are clock edges, so neither the flops of the domain nor those of the other domain, which sample its state, ever see a change between edges.
+Every other flop of the domain is reset synchronously at each edge from the third after the port falls until the reset ends, so a reset pulse needs no minimum width beyond the three edges that carry it.
 In scan mode the synchronizers are bypassed and the reset ports act directly.
 
-Every ready output (``cmd_ready``, ``coef_ready``, ``m_axi_rready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) is low from the moment its domain's reset asserts and stays low until the edge at which the synchronized reset ends.
-Every valid output (``pix_valid``, ``m_axi_arvalid``, ``s_axil_bvalid``, ``s_axil_rvalid``) and ``irq`` is low from the first rising edge of its domain's clock after the reset asserts (``pix_valid`` at once) until after the first cycle after the reset ends.
+Every ready output (``cmd_ready``, ``coef_ready``, ``m_axi_rready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) and ``pix_valid`` is low from the moment its domain's reset port falls, from the clearing stages, and stays low until the edge at which the domain's reset ends.
+The other valid outputs (``m_axi_arvalid``, ``s_axil_bvalid``, ``s_axil_rvalid``) and ``irq`` come from flops, and are low from the third rising edge of the domain's clock after the reset port falls until after the first cycle after the reset ends; in the two cycles before that the logic behind them still runs, but no port accepts a transfer, because every ready is already low.
 No port accepts a transfer while the logic behind it is in reset.
-The first cycle after a reset is the cycle that follows the edge at which the synchronized reset ends.
+The first cycle after a reset is the cycle that follows the edge at which the domain's reset ends.
 In it ``cmd_ready``, ``coef_ready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are already high, so a transfer offered in that cycle is taken at its closing edge.
+STATUS.CORE_RESET follows the core domain's reset, not the reset port, so it changes only at ``clk`` edges, and a write that needs the core is answered and acted on by one view of the core's state.
 ``m_axi_rready`` comes from a flop and rises one cycle later, which loses nothing because no read can be outstanding then.
 
 ``rst_n`` is also the reset of the far end of the command, coefficient, pixel and fetch links, because the streams carry no macroblock marker.
@@ -667,3 +682,28 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - ``cfg_rst_n`` alone, in mid-traffic
      - See the reset table.
        The core's streams are not disturbed.
+
+Integration
+===========
+
+The chip must meet the following for the block's sign-off to hold at the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Requirement on the chip
+   * - Clock ports
+     - The edges of ``clk`` and ``cfg_clk`` arrive within 30 ps of each other at the two ports, either one first, at SS, TT and FF.
+   * - Supply bumps
+     - One bump for each rail every 50 um, on a grid centred on the die, with the VSS grid half a pitch off in both directions, each on a 16 um square pad over the block's M9 straps.
+       The block's own static drop from the pads is designed to 1.6% of the supply, which leaves 0.4% for the bumps and the chip's metal above M9.
+   * - Macro power
+     - The IR figures take each 256x64 macro at 4 mW and each 1R1W macro at 3 mW.
+   * - M7 tracks
+     - Every third M7 track over the block belongs to the top level, and the block's abstract leaves those tracks open.
+   * - Resets
+     - ``rst_n`` also resets the far ends of the command, coefficient, pixel and fetch links, and ``cfg_rst_n`` the AXI4-Lite master.
+   * - Fetch latency
+     - At most 250 cycles from the AR handshake to the first R beat, for the rate.

@@ -275,7 +275,7 @@ Since the tag holds the slot, one line read through two slots is held twice.
 
 The lookup pipeline has an input register, an index stage, a tag stage that compares and claims, and a result register that pushes the read into the read queue and any miss into the fill list.
 Lookups run ahead of the data reads, so misses overlap with the fabric's latency, and a lookup takes 3 cycles from its acceptance to its place in the queue.
-The read queue and the fill list hold 48 entries each.
+The read queue holds 80 entries and the fill list 48.
 The data reads leave the queue strictly in order, so a hit queued behind a miss waits for that miss.
 The rules for fills are these:
 
@@ -490,6 +490,8 @@ With sat9() saturating to -256..255:
      - ``sample = R``, signed 16 bits, with no offset and no clip
 
 An uncoded block has R = 0, so an uncoded intra block gives 128 and an uncoded inter block gives its prediction.
+A block counts as coded when the command says that its 16 coefficient beats follow, which the entropy decoder must do for every intra block, because its DC is always present, unless all its coefficients after prediction are zero.
+Samples of an intra block with overlap smoothing pass the residual buffer at 16 bits, and only the path that adds the prediction or 128 and clips saturates to -256..255, so a sample of 300 beside a block edge leaves as 300.
 Overlap smoothing, which is outside the block, works on the signed intra output before the offset and the clip, which is why the command can ask for signed intra samples.
 
 Cache hit latency
@@ -572,8 +574,10 @@ The planning range, before synthesis, was:
      - 152 x 117 um
      - 171 x 131 um
 
-The die is 223.13 by 171.99 um (1.30:1), and the core is inset by 1.08 um on every side, which gives a core of 220.97 by 169.83 um (37,527 um2).
-At 54% the core holds 20,265 um2 of cells and macros, so it is drawn for 15,677 um2 of standard cells, about twice the high end of the planning range.
+The die is 219.672 by 169.560 um (1.296:1), and the core is inset by 1.08 um on every side, which gives a core of 217.512 by 167.400 um (36,411.5 um2).
+The synthesized netlist with its scan flops swapped in has 15,057 um2 of standard cells, which with 4,588 um2 of macros gives 54.0% at the floorplan, about twice the cell area of the high end of the planning range.
+The die grew from 215.568 by 166.320 um when the read queue was deepened from 48 to 80 entries, which had taken the starting utilization to 56.1%.
+The width is a whole number of 0.216 um steps (four placement sites) and the height of 1.08 um steps (four rows).
 
 Macro placement
 ---------------
@@ -732,8 +736,10 @@ The reserved M7 obstructions are added after the grid is built.
 The flow stops if any supply pin is on no net, any macro has no via from its M4 supply bars to the grid, or any M7 metal lies on a reserved track.
 
 Static IR drop is judged with feed points on the M9 straps under the chip's bumps, taken as one bump for each rail every 50 um, and with the macros at 4 mW for each 256x64 and 3 mW for each 1R1W macro (37 mW in all).
-The bumps of each rail stand on a 50 um grid centred on the die, with the VSS grid half a pitch off in both directions (a chequerboard), and each bump feeds the M9 strap of its net nearest to it.
+The bumps of each rail stand on a 50 um grid centred on the die, with the VSS grid half a pitch off in both directions (a chequerboard).
+Each bump has a 16 um square pad, which feeds every M9 strap of its net that it covers (two or three straps) at the pad's centre row and near its two edges.
 This bump feed is a requirement on the chip.
+A first model that fed each bump at one point of the nearest strap read 3.83% on the routed block, because the current then crowds into one thin M9 strap; with the pad's straps the same database read 2.54%.
 The limit is 2% of the supply on each rail.
 The drops of the block and of the chip above M9 add, so the block's own drop is designed to 1.6%, which is 11.2 mV at the 0.7 V typical supply at which it is judged.
 That leaves 2.8 mV for the bumps and the chip's metal above M9.
@@ -748,9 +754,15 @@ Clocks and resets
 The constraints declare both clocks with aligned edges and no clock groups, so paths between them are timed as ordinary single-cycle paths and need no synchronizer.
 A core event that the control side must see is held until it is read, and a register write that starts core action is taken once.
 
+The chip keeps the edges of the two clocks within 30 ps of each other at the ports, either one first, at every corner.
+The constraints add that skew to the setup and hold uncertainty of every path between the clocks, in both directions and in both modes, so the block closes against any port skew within the bound, which the interface document states for the chip.
+
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the control domain.
-Each asserts asynchronously and releases through the two-flop synchronizer ``mbr_reset_sync`` of its domain.
-All other flops reset synchronously from the synchronizer's output, because ASAP7's scan flops have no asynchronous reset.
+Each reset port clears the two clearing stages of its domain's ``mbr_reset_sync`` at once, and they release at the second clock edge at which the port is seen high.
+Two aligning stages, ordinary flops, follow them, and the domain's reset comes from the second, so it asserts two edges after the port falls and ends four edges after the port rises, both on clock edges.
+All other flops reset synchronously from it, because ASAP7's scan flops have no asynchronous reset, and a flop of the other domain that samples it (STATUS.CORE_RESET in the control registers) sees only a clocked change, so an access can never find the core in reset for one flop and running for another.
+Ready outputs and ``pix_valid`` are gated from the clearing stages as well, so they close at once when the port falls.
+The scan-mode bypass gates the reset port with ``scan_mode`` in a gate of its own, so that with ``scan_mode`` held at 0 the raw reset reaches only the clearing stages.
 Every functional clock gate is open while its domain's synchronized reset is asserted, so gated flops see the reset.
 The reset behaviour seen at the ports is specified in the interface document.
 
@@ -782,7 +794,8 @@ The core flops are cut into 15 vertical stripes of equal flop count, one chain e
 A chain climbs the west half of its stripe and comes down the east half, so both of its ends lie near the scan pins on the south edge, and the control chain is laid out the same way.
 Because SDFH has only the inverted output, data is inverted at every flop along a chain.
 Each scan output is driven by a buffer from the last flop of its chain.
-The four reset synchronizer flops have an asynchronous clear, which no scan flop offers, so they stay off the chains, and in scan mode each synchronizer is bypassed from its reset port.
+The four clearing stages of the reset synchronizers have an asynchronous clear, which no scan flop offers, so they stay off the chains, and in scan mode each synchronizer is bypassed from its reset port.
+The four aligning stages are ordinary flops on the chains, and no chain ends on any stage of a reset synchronizer.
 Clock gates are inferred or instantiated per unit through ``mbr_clock_gate`` and are transparent while ``scan_en`` is high.
 
 Timing budget
@@ -933,7 +946,15 @@ The throughput goal is cycles per macroblock times LANES, at most 768.
 The measured columns are cycles per macroblock from a unit bench of the prediction path run during design (not kept in the repository), with every block at two-dimensional quarter-pel phases, 4MV with independent vectors, and the fabric latency in cycles.
 With uniform 1MV motion at a latency of 50 to 100 cycles the same bench gives 152, 165, 175 and 159 cycles for three to six lanes.
 Five and six lanes miss 768/LANES because the two open macroblocks and the fabric latency, not the lanes, limit the rate.
-The read queue and fill list depths of 48 were set by this workload, since 32 of each gave 208 and 232 cycles at a latency of 100.
+The read queue and fill list depths of 48 were first set by this workload, since 32 of each gave 208 and 232 cycles at a latency of 100.
+
+Fetch latency.
+The data reads leave the queue in order, so every read waits for the fabric's latency L unless enough reads are queued ahead of it.
+A macroblock makes about 64 data reads, so at 256 cycles a macroblock about L/4 reads must be queued, and the two open macroblocks bound the rate at about (L + 200)/2 cycles beyond that.
+With a queue of 48 the sustained workload at LANES = 3 gave 206, 266 and 326 cycles at fixed latencies of 150, 200 and 250 cycles.
+A queue of 80 gives 174, 202, 234 and 271 cycles at 150, 200, 250 and 300 (the same workload, seed 1), so the block supports a fetch latency of up to 250 cycles with 48 reads outstanding.
+The fill list stays at 48, since a queue of 96 with 64 fills gained only 10 cycles at 250.
+The ``workload_far`` run keeps the latency at 250 cycles and checks the rate.
 
 The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT cells, registers kept as written, clock gating inferred), of which 8,100 are in each lane and 13,200 in the eleven vertical filters of the four lanes that the three-edge hit latency needs for every phase.
 That is above the 50,000 cells planned for the whole block.
@@ -974,7 +995,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 12,748 um2 and 14,767 um2 (15,691 um2 after routing repair)
    * - Die outline, as set in the flow
      - about 1.3:1
-     - 215.568 x 166.320 um (1.296:1), core 213.408 x 164.160 um, not yet frozen
+     - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
    * - Starting utilization
      - 54%
      - 54.0% at the floorplan, 55.7% placed
@@ -1023,8 +1044,10 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
    * - ``workload``
      - 192 P macroblocks over a 16 x 12 picture, all blocks coded, half 1MV and half 4MV with independent vectors, both phases non-zero on every vector, fetch latency 60 to 100 cycles, no back-pressure.
        Prints ``FIGURE cycles_per_mb`` (measured from macroblock 16 to macroblock 176) and ``FIGURE lanes``, which the sign-off goal multiplies, and gives the activity for power.
+   * - ``workload_far``
+     - the ``workload`` run with the fetch latency fixed at 250 cycles, failing when cycles per macroblock times LANES exceeds 768, with no figures printed
    * - ``random`` (seeds 1 and 2)
-     - four pictures of 16 macroblocks of every kind, unknown command kinds included, every quantizer mode, vectors up to 150 pixels, back-pressure on every port in three profiles, reference bases and RND changed between pictures, random error fills
+     - two streams in one run, from the seed and the next, each after a reset of both domains and each of four pictures of 16 macroblocks of every kind, unknown command kinds included, every quantizer mode, vectors up to 150 pixels, back-pressure on every port in three profiles, reference bases and RND changed between pictures, random error fills
    * - ``transform``
      - every qmode with both halfqp values over a spread of quantizer indices, all four transform types in every macroblock, extreme and sparse levels, signed intra output and clipping
    * - ``phases``
@@ -1032,7 +1055,9 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
    * - ``bidir``
      - luma stride 2048, references 255 x 8 KB and 96 x 8 KB apart, bidirectional macroblocks with equal vectors
    * - ``intra``
-     - intra, uncoded and skipped macroblocks, partial coded block patterns, 4MV with one and with three intra luma blocks, then an intra picture with overlap on at quantizer index 9 to 31 with step edges
+     - intra, uncoded and skipped macroblocks, partial coded block patterns, 4MV with one and with three intra luma blocks, then an intra picture with overlap on at quantizer index 9 to 31 with step edges.
+       Intra blocks whose DC alone gives samples beyond -256..255 follow, in every transform type with overlap on, where at least one such sample must occur, and in an 8x8 block with overlap off, which must give 255 and 0.
+       Then DC-only intra blocks sent with their ``cbp`` bits set, with overlap on and off, in an I and a P picture, each macroblock with one uncoded intra block that must give 128 (or 0 as signed samples), followed by ordinary coded macroblocks.
    * - ``edges``
      - macroblocks on all four picture edges with vectors up to the 16-bit limits, windows at each clamp limit and one and two samples beyond it
    * - ``sequence``
@@ -1040,11 +1065,19 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
    * - ``errors``
      - register access (reset values, implemented bits, byte lanes, read-only writes, unmapped addresses, pipelined writes, a read and a write of one register together), then an error on one line with its delivery, refetch, second report, ERR_ADDR, W1C, ``irq`` and invalidation at a picture command
    * - ``core_reset``
-     - ``rst_n`` for 40 cycles with ``pix_ready`` held low for 300 cycles and fills and streams in flight, W1C answered SLVERR during the reset, every core port offered a transfer in the first cycle after release, then 12 macroblocks checked, and a second reset while every ready is high
+     - ``rst_n`` for 40 cycles with ``pix_ready`` held low for 300 cycles and fills and streams in flight, W1C answered SLVERR during the reset, a command and a coefficient beat offered from the release and taken at the end of the first cycle after the reset, then 12 macroblocks checked, and a second reset while every ready is high.
+       Then ten falls of ``rst_n`` at 0.25 to 1.75 ns before a ``cfg_clk`` edge, up to two ``cfg_clk`` cycles after a W1C of a set RD_ERR is taken.
+       The answer must be SLVERR exactly when the core reset had asserted before the edge at which the response is raised, a STATUS read taken at the edge after the fall must show CORE_RESET clear and RD_ERR as the write left it, and STATUS must read CORE_RESET alone during the reset and 0 after it.
    * - ``cfg_reset``
-     - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read in the first ``cfg_clk`` cycle after release, the picture completing with its latched parameters, and a second reset while every ready is high
+     - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read offered from the release and taken at the end of the first ``cfg_clk`` cycle after the reset, the picture completing with its latched parameters, and a second reset while every ready is high
 
-Every run also checks the port rules: ``pix_*`` held under back-pressure, AR addresses aligned, ARLEN 1 and AR held until accepted, every fetched line inside the window of an open macroblock, the ready and valid outputs low in each reset and at the two edges after its release, AXI4-Lite responses held until accepted, MB_COUNT and STATUS at the end of the run, and a watchdog on progress.
+Every run also checks the port rules: ``pix_*`` held under back-pressure, AR addresses aligned, ARLEN 1 and AR held until accepted, every fetched line inside the window of an open macroblock, the reset timing at the ports, AXI4-Lite responses held until accepted, MB_COUNT and STATUS at the end of the run, and a watchdog on progress.
+The reset timing is counted in edges of each domain's clock from the fall and the rise of its reset port.
+Every ready output and ``pix_valid`` must be low 1 ps after the fall and at every edge until the fourth with the port high, ``m_axi_rready`` also at the fifth, and the other valid outputs and ``irq`` from the third edge after the fall through the first cycle after the reset, in which ``cmd_ready``, ``coef_ready`` and the AXI4-Lite readies must be high.
+
+Each domain's reset itself is not visible at the ports, so the reset testbench ``mbr_reset_tb`` probes it by hierarchical name (``rst_done`` of ``u_core_reset_sync`` and ``u_cfg_reset_sync``) and is not part of the sign-off testbench.
+With every stream idle it moves the two reset ports alone and together, 60 times, each change 0.05 to 1.95 ns before a ``cfg_clk`` edge in steps of 0.1 ns.
+It fails when a domain's reset changes other than at a rising edge of its own clock, asserts at other than the second edge after the port falls, or ends at other than the fourth edge at which the port is high, and it checks the ready outputs and ``pix_valid`` as above.
 
 The cache unit testbench ``mbr_refcache_tb`` drives ``mbr_mc`` with the same fetch model and frame memory and probes the cache and lanes by hierarchical name.
 It is not part of the sign-off testbench.
@@ -1129,11 +1162,14 @@ The project's own scripts cover what the sign-off command does not measure.
    * - cache hit latency at most 3 cycles, other unit runs pass
      - ``mbr_refcache_tb`` (``make check-latency``)
      - outside CI
+   * - each domain's reset changes only at its own clock edges, two edges after its port falls and four after it rises
+     - ``mbr_reset_tb`` (``make check-reset``)
+     - outside CI
    * - starting utilization 54% from the floorplan, then the placed layout
      - ``scripts/check_layout.tcl`` (``make check-utilization``)
      - outside CI
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, macro and utilization checks on the last netlist and layout, and fails if any of them fails or cannot run.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro and utilization checks on the last netlist and layout, and fails if any of them fails or cannot run.
 The scan description for the top level is built by ``make scan-description`` from the last netlist.
 
 Flat timing across a hierarchy is not checked because it does not apply.

@@ -17,8 +17,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # macros, at the target utilization and aspect. The floorplan reports the core that these give.
 set target_utilization 54.0
 set target_aspect 1.3
-set die_width 215.568
-set die_height 166.320
+set die_width 219.672
+set die_height 169.560
 set core_margin_x 1.080
 set core_margin_y 1.080
 

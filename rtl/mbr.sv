@@ -56,26 +56,37 @@ module mbr
 
   // resets
   logic core_rst_done;
+  logic core_rst_early_done;
+  logic core_open;
   logic cfg_rst_done;
+  logic cfg_rst_early_done;
+  logic cfg_open;
   logic rst;
   logic cfg_rst;
 
   mbr_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .rst_done  (core_rst_done)
+    .scan_mode      (scan_mode),
+    .rst_early_done (core_rst_early_done),
+    .rst_done       (core_rst_done)
   );
 
   mbr_reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_n     (cfg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_done  (cfg_rst_done)
+    .scan_mode      (scan_mode),
+    .rst_early_done (cfg_rst_early_done),
+    .rst_done       (cfg_rst_done)
   );
 
   assign rst = !core_rst_done;
   assign cfg_rst = !cfg_rst_done;
+
+  // ready and valid outputs close at once when a reset port asserts, and open only once the
+  // clock-aligned reset has ended
+  assign core_open = core_rst_early_done && core_rst_done;
+  assign cfg_open = cfg_rst_early_done && cfg_rst_done;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -127,9 +138,9 @@ module mbr
     .mb_count       (mb_count)
   );
 
-  assign s_axil_awready = csr_awready && cfg_rst_done;
-  assign s_axil_wready = csr_wready && cfg_rst_done;
-  assign s_axil_arready = csr_arready && cfg_rst_done;
+  assign s_axil_awready = csr_awready && cfg_open;
+  assign s_axil_wready = csr_wready && cfg_open;
+  assign s_axil_arready = csr_arready && cfg_open;
 
   // sequencer
   pic_t      pic;
@@ -183,7 +194,7 @@ module mbr
     .mb_count       (mb_count)
   );
 
-  assign cmd_ready = seq_cmd_ready && core_rst_done;
+  assign cmd_ready = seq_cmd_ready && core_open;
 
   // residual path
   logic         queue_coef_ready;
@@ -221,7 +232,7 @@ module mbr
     .cq_data    (cq_data)
   );
 
-  assign coef_ready = queue_coef_ready && core_rst_done;
+  assign coef_ready = queue_coef_ready && core_open;
 
   mbr_iq u_iq (
     .clk           (clk),
@@ -325,7 +336,7 @@ module mbr
     .pb_wr_done     (pb_wr_done)
   );
 
-  assign m_axi_rready = mc_rready && core_rst_done;
+  assign m_axi_rready = mc_rready && core_open;
 
   mbr_pred_buf u_pred_buf (
     .clk        (clk),
@@ -343,6 +354,10 @@ module mbr
   );
 
   // reconstruction and output
+  logic recon_pix_valid;
+
+  assign pix_valid = recon_pix_valid && core_open;
+
   mbr_recon u_recon (
     .clk           (clk),
     .rst           (rst),
@@ -360,7 +375,7 @@ module mbr
     .pb_rd_data    (pb_rd_data),
     .pb_rel_en     (pb_rel_en),
     .pb_rel_idx    (pb_rel_idx),
-    .pix_valid     (pix_valid),
+    .pix_valid     (recon_pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
     .pix_last      (pix_last),

@@ -32,7 +32,7 @@ module mbr_mc
 );
 
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int QUEUE = 48;
+  localparam int QUEUE = 80;
   localparam int FILLS = 48;
 
   // block under address setup, one or two passes
