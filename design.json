@@ -63,8 +63,8 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=workload_far",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=transform",
       "+test=phases",
       "+test=bidir",

@@ -1,6 +1,6 @@
-.PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-netlists check-utilization
+.PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization
 
-OWN_CHECKS := check-scan check-xprop check-vt check-latency check-netlists check-utilization
+OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -81,6 +81,17 @@ check-latency: tb/mbr_refcache_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@for run in latency conflict bank; do tail -n 1 $(LOGS)/check_latency_$$run.log | grep -q '^BENCH PASS$$' || exit 1; done
 	@awk '$$1 == "FIGURE" && $$2 == "hit_latency" { found = 1; late = ($$3 !~ /^[0-9]+$$/ || $$3 > 3) } \
 	    END { exit !(found && !late) }' $(LOGS)/check_latency_latency.log
+
+# reset alignment: each domain's reset changes only at its own clock edges
+RESET_BENCH = $(RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv \
+    tb/mbr_reset_tb.sv
+
+check-reset: tb/mbr_reset_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(CHECKS) $(LOGS)
+	@printf '%s\n' $(RESET_BENCH) > $(CHECKS)/reset.f
+	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/reset.f,mbr_reset_tb,) > $(LOGS)/check_reset.log 2>&1 || true
+	@grep -E '^(FIGURE|BENCH)' $(LOGS)/check_reset.log || true
+	@tail -n 1 $(LOGS)/check_reset.log | grep -q '^BENCH PASS'
 
 # withdrawn shapes in every netlist the flow has written
 check-netlists:

@@ -219,6 +219,11 @@ package mbr_bench_pkg;
       for (int s = 0; s < 4; s++) set_vector(direction, s, x, y);
     endfunction
 
+    function void set_dc_only(input int block, input int value);
+      for (int k = 0; k < 64; k++) level[block][k] = 0;
+      level[block][0] = value;
+    endfunction
+
     function bit block_intra(input int block);
       return dir == 0 || intra[block];
     endfunction

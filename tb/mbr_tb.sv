@@ -193,50 +193,82 @@ module mbr_tb;
   longint cycle = 0;
   always @(posedge clk) cycle++;
 
-  // reset rules at the ports: readies are low from the assertion, valids from the first edge in reset, and both
-  // stay low at the two edges after the release
-  int core_reset_edges = 0;
-  int control_reset_edges = 0;
-  int core_quiet = 0;
-  int control_quiet = 0;
+  // reset rules at the ports
+  // Edges are counted from each port change. Readies and pix_valid are low from the fall until the 4th edge with
+  // the port high, m_axi_rready one edge longer. The flopped valids and irq are low from the 3rd edge after the
+  // fall through the first cycle after the reset, which is sampled at the 5th edge with the port high.
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int control_low_edges = 0;
+  int control_high_edges = 0;
+  bit core_was_reset = 1'b0;
+  bit control_was_reset = 1'b0;
+  realtime core_reset_start = 0.0;
+  realtime control_reset_end = 0.0;
   bit port_checks = 1'b0;
 
   always @(posedge clk) begin
-    if (port_checks && (!rst_n || core_quiet > 0)) begin
-      if (cmd_ready || coef_ready || m_axi_rready) begin
-        report_error($sformatf("a core ready is high in or just after the core reset (cmd %0b coef %0b rready %0b)",
-                               cmd_ready, coef_ready, m_axi_rready));
-      end
-      if ((rst_n || core_reset_edges > 0) && (pix_valid || m_axi_arvalid)) begin
-        report_error($sformatf("a core valid is high in or just after the core reset (pix %0b arvalid %0b)",
-                               pix_valid, m_axi_arvalid));
-      end
-    end
     if (!rst_n) begin
-      core_reset_edges++;
-      core_quiet = 2;
+      core_low_edges++;
+      core_high_edges = 0;
+      core_was_reset = 1'b1;
+      if (core_low_edges == 2) core_reset_start = $realtime;
     end else begin
-      core_reset_edges = 0;
-      if (core_quiet > 0) core_quiet--;
+      core_low_edges = 0;
+      if (core_was_reset && core_high_edges < 8) core_high_edges++;
+    end
+    if (port_checks && (!rst_n || (core_was_reset && core_high_edges <= 5))) begin
+      if ((!rst_n || core_high_edges <= 4) && (cmd_ready || coef_ready || m_axi_rready || pix_valid)) begin
+        report_error($sformatf("a core ready or pix_valid is high in the core reset (cmd %0b coef %0b rready %0b pix %0b)",
+                               cmd_ready, coef_ready, m_axi_rready, pix_valid));
+      end
+      if ((core_low_edges >= 4 || rst_n) && m_axi_arvalid) report_error("m_axi_arvalid is high in the core reset");
+      if (rst_n && core_high_edges == 5) begin
+        if (m_axi_rready) report_error("m_axi_rready is high in the first cycle after the core reset");
+        if (!cmd_ready || !coef_ready) begin
+          report_error($sformatf("cmd_ready %0b and coef_ready %0b in the first cycle after the core reset", cmd_ready,
+                                 coef_ready));
+        end
+      end
     end
   end
 
   always @(posedge cfg_clk) begin
-    if (port_checks && (!cfg_rst_n || control_quiet > 0)) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready) begin
-        report_error("an AXI4-Lite ready is high in or just after the control reset");
-      end
-      if ((cfg_rst_n || control_reset_edges > 0) && (s_axil_bvalid || s_axil_rvalid)) begin
-        report_error("an AXI4-Lite valid is high in or just after the control reset");
-      end
-      if (!cfg_rst_n && control_reset_edges > 0 && irq) report_error("irq is high in the control reset");
-    end
     if (!cfg_rst_n) begin
-      control_reset_edges++;
-      control_quiet = 2;
+      control_low_edges++;
+      control_high_edges = 0;
+      control_was_reset = 1'b1;
     end else begin
-      control_reset_edges = 0;
-      if (control_quiet > 0) control_quiet--;
+      control_low_edges = 0;
+      if (control_was_reset && control_high_edges < 8) control_high_edges++;
+      if (control_high_edges == 4) control_reset_end = $realtime;
+    end
+    if (port_checks && (!cfg_rst_n || (control_was_reset && control_high_edges <= 5))) begin
+      if ((!cfg_rst_n || control_high_edges <= 4) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        report_error("an AXI4-Lite ready is high in the control reset");
+      end
+      if ((control_low_edges >= 4 || cfg_rst_n) && (s_axil_bvalid || s_axil_rvalid || irq)) begin
+        report_error($sformatf("s_axil_bvalid %0b, s_axil_rvalid %0b or irq %0b high in the control reset", s_axil_bvalid,
+                               s_axil_rvalid, irq));
+      end
+      if (cfg_rst_n && control_high_edges == 5 && !(s_axil_awready && s_axil_wready && s_axil_arready)) begin
+        report_error("an AXI4-Lite ready is low in the first cycle after the control reset");
+      end
+    end
+  end
+
+  // readies and pix_valid close as the port falls, not at the next edge
+  always @(negedge rst_n) begin
+    #0.001;
+    if (port_checks && !rst_n && (cmd_ready || coef_ready || m_axi_rready || pix_valid)) begin
+      report_error("a core ready or pix_valid is still high 1 ps after rst_n fell");
+    end
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.001;
+    if (port_checks && !cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      report_error("an AXI4-Lite ready is still high 1 ps after cfg_rst_n fell");
     end
   end
 
@@ -539,7 +571,8 @@ module mbr_tb;
 
   // sustained workload: all blocks coded, 2-D quarter-pel vectors on every block
 
-  task automatic run_workload(input int seed);
+  // a fixed latency gives the far-fabric variant, which reports no figures
+  task automatic run_workload(input int seed, input int fixed_latency = 0);
     mbr_generator generator;
     mbr_picture picture;
     mbr_macroblock mb;
@@ -558,6 +591,10 @@ module mbr_tb;
     void'(add_buffer(32'h0010_0000));
     slot_buffer = '{0, 0, 0, 0};
     set_traffic(0);
+    if (fixed_latency > 0) begin
+      u_fetch.latency_min = fixed_latency;
+      u_fetch.latency_max = fixed_latency;
+    end
     reset_both();
     program_registers();
 
@@ -573,10 +610,13 @@ module mbr_tb;
     measured = TOTAL - 2 * SKIP;
     span = first_beat_cycle[SKIP + measured] - first_beat_cycle[SKIP];
     cycles_per_mb = int'((span + longint'(measured) - 1) / longint'(measured));
-    $display("workload: %0d cycles from macroblock %0d to %0d, %0d cycles per macroblock at %0d lanes, %0d against 768",
-             span, SKIP, SKIP + measured, cycles_per_mb, LANES, cycles_per_mb * LANES);
-    $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
-    $display("FIGURE lanes %0d", LANES);
+    $display("%s: %0d cycles from macroblock %0d to %0d, %0d cycles per macroblock at %0d lanes, %0d against 768",
+             (fixed_latency > 0) ? $sformatf("workload at fetch latency %0d", fixed_latency) : "workload", span, SKIP,
+             SKIP + measured, cycles_per_mb, LANES, cycles_per_mb * LANES);
+    if (fixed_latency == 0) begin
+      $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
+      $display("FIGURE lanes %0d", LANES);
+    end
     if (cycles_per_mb * LANES > 768) begin
       report_error($sformatf("workload rate %0d cycles per macroblock at %0d lanes, over 768 / LANES", cycles_per_mb,
                              LANES));
@@ -684,6 +724,20 @@ module mbr_tb;
     if (irq !== (u_fetch.errors_sent > 0)) report_error($sformatf("irq is %0b after %0d read errors", irq, u_fetch.errors_sent));
     write_register(REG_STATUS, 32'h1);
     check_status_idle();
+  endtask
+
+  // Two streams in one run, from seeds N and N + 1, each after a reset of both domains. The second starts at a clk
+  // falling edge, so that the reset ports never move at a rising edge.
+  task automatic run_random_pair(input int seed);
+    run_random(seed);
+    forget_core_traffic();
+    buffer_base.delete();
+    clear_memory(64'(seed + 1));
+    u_fetch.errors_sent = 0;
+    u_fetch.first_error_address = 0;
+    run_name = $sformatf("random seed %0d", seed + 1);
+    @(negedge clk);
+    run_random(seed + 1);
   endtask
 
   // every transform type under every quantizer mode
@@ -965,6 +1019,115 @@ module mbr_tb;
       if (queue_rate > 60) begin
         report_error($sformatf("intra macroblocks from a full coefficient queue every %0d cycles, over 60", queue_rate));
       end
+    end
+
+    // A DC alone at the largest step gives about +-288 at every sample of an 8x8 block and more in the smaller
+    // transforms. Overlapped blocks must keep these, and the clipped path must give 255 and 0.
+    begin
+      int dc_level [6] = '{100, -100, 94, -94, 100, -100};
+      int beyond;
+      int clipped;
+      beyond = 0;
+      clipped = 0;
+      picture = make_picture(1'b0, 0, 0);
+      send_picture(picture);
+      for (int n = 0; n < 4; n++) begin
+        mb = generator.make(picture, MB_INTRA, n, 0);
+        mb.qindex = 31;
+        mb.qmode = 0;
+        mb.halfqp = 1'b0;
+        mb.overlap = (n != 2);
+        mb.cbp = 6'h3F;
+        for (int b = 0; b < 6; b++) begin
+          mb.tt[b] = (n == 1) ? 2'(b % 4) : ((n == 3) ? 2'(3 - b % 4) : 2'd0);
+          mb.set_dc_only(b, (n == 3) ? -dc_level[b] : dc_level[b]);
+        end
+        mb.compute();
+        for (int b = 0; b < 6; b++) begin
+          for (int k = 0; k < 64; k++) begin
+            if (mb.overlap) beyond += (mb.sample[b][k] < -256 || mb.sample[b][k] > 255) ? 1 : 0;
+            else clipped += (mb.sample[b][k] == ((dc_level[b] > 0) ? 255 : 0)) ? 1 : 0;
+          end
+        end
+        send_macroblock(mb);
+      end
+      mb = generator.make(picture, MB_FORWARD, 4, 0);
+      mb.intra = 6'b100110;
+      mb.overlap = 1'b1;
+      mb.cbp = 6'h3F;
+      mb.qindex = 31;
+      mb.qmode = 0;
+      for (int b = 0; b < 6; b++) begin
+        if (mb.intra[b]) begin
+          mb.tt[b] = 2'd0;
+          mb.set_dc_only(b, dc_level[b]);
+        end
+      end
+      mb.compute();
+      for (int b = 0; b < 6; b++) begin
+        for (int k = 0; k < 64; k++) beyond += (mb.intra[b] && (mb.sample[b][k] < -256 || mb.sample[b][k] > 255)) ? 1 : 0;
+      end
+      send_macroblock(mb);
+      step($sformatf("%0d overlapped intra samples outside -256..255, %0d clipped samples at 255 or 0", beyond, clipped));
+      if (beyond == 0) report_error("bench: no overlapped intra sample leaves -256..255");
+      if (clipped != 384) report_error($sformatf("bench: %0d of 384 samples of the clipped DC block at 255 or 0", clipped));
+      drain();
+    end
+
+    // DC-only intra blocks with their cbp bits set, each macroblock with one uncoded intra block beside them,
+    // in an I and a P picture, then ordinary coded macroblocks to show that the streams stay aligned
+    begin
+      int uncoded;
+      int wrong;
+      uncoded = 0;
+      wrong = 0;
+      generator.style = LEVELS_TYPICAL;
+      for (int p = 0; p < 2; p++) begin
+        picture = make_picture(1'(p), 0, 0);
+        send_picture(picture);
+        for (int n = 0; n < 6; n++) begin
+          if (p == 0) mb = generator.make(picture, MB_INTRA, n % 5, 1 + n / 5);
+          else if (n < 2) mb = generator.make(picture, MB_FORWARD, n, 1);
+          else if (n < 4) mb = generator.make(picture, MB_FOUR, n, 1);
+          else mb = generator.make(picture, MB_INTRA, n % 5, 2);
+          if (p == 1 && n < 2) mb.intra = 6'b110001;
+          if (p == 1 && n >= 2 && n < 4) mb.intra = 6'b001011;
+          mb.overlap = n % 2;
+          mb.cbp = 6'h3F;
+          generator.fill_levels(mb);
+          for (int b = 0; b < 6; b++) begin
+            if (mb.block_intra(b)) mb.set_dc_only(b, rng.range(1, 60) * (rng.chance(50) ? 1 : -1));
+          end
+          for (int b = 5; b >= 0; b--) begin
+            if (mb.block_intra((b + n) % 6)) begin
+              mb.cbp[(b + n) % 6] = 1'b0;
+              break;
+            end
+          end
+          mb.compute();
+          for (int b = 0; b < 6; b++) begin
+            if (mb.block_intra(b) && !mb.cbp[b]) begin
+              uncoded++;
+              for (int k = 0; k < 64; k++) wrong += (mb.sample[b][k] != (mb.overlap ? 0 : 128)) ? 1 : 0;
+            end
+          end
+          send_macroblock(mb);
+        end
+        for (int n = 0; n < 4; n++) begin
+          mb = generator.make(picture, (n % 2 == 0) ? MB_INTRA : ((p == 0) ? MB_INTRA : MB_FOUR), n, 2);
+          if (mb.dir != 0 && n == 3) mb.intra = 6'b000100;
+          mb.overlap = (n == 2);
+          mb.cbp = 6'h3F;
+          generator.fill_levels(mb);
+          send_macroblock(mb);
+        end
+        wait_outputs(mb_sent);
+      end
+      step($sformatf("DC-only intra blocks with %0d uncoded intra blocks beside them", uncoded));
+      if (uncoded != 12 || wrong != 0) begin
+        report_error($sformatf("bench: %0d uncoded intra blocks, %0d samples not at 128 or 0", uncoded, wrong));
+      end
+      drain();
     end
     check_status_idle();
   endtask
@@ -1457,9 +1620,12 @@ module mbr_tb;
     end
     rst_n = 1'b1;
     step("core reset released");
-    @(posedge clk);
-    if (!cmd_valid || !coef_valid || !pix_ready || !m_axi_arready) begin
-      report_error("bench: a core port was not offered a transfer in the first cycle after the reset");
+    repeat (5) @(posedge clk);
+    if (!cmd_valid || !coef_valid) begin
+      report_error("bench: no command or coefficient beat offered in the first cycle after the reset");
+    end
+    if (!cmd_ready || !coef_ready) begin
+      report_error("a command or coefficient beat offered in the first cycle after the core reset was not taken");
     end
     drain();
     check_status_idle();
@@ -1477,6 +1643,84 @@ module mbr_tb;
     rst_n = 1'b1;
     drain();
     check_status_idle();
+
+    // W1C of RD_ERR in flight while rst_n falls a fraction of a cfg_clk cycle before an edge
+    set_traffic(0);
+    for (int later = 0; later < 3; later++) begin
+      for (int quarter = 1; quarter < 8; quarter += 2) begin
+        if (later > 0 || quarter < 4) clear_across_reset(generator, later, 0.25 * quarter * period_ns);
+      end
+    end
+    check_status_idle();
+  endtask
+
+  realtime response_raised = 0.0;
+  always @(posedge s_axil_bvalid) response_raised = $realtime;
+
+  // The write is taken at a cfg_clk edge, and rst_n falls lead ns before the edge that comes later cycles after it.
+  // The core is in reset at a cfg_clk edge once its reset has asserted at an earlier clk edge, and the write must
+  // answer SLVERR exactly then. A STATUS read taken at the edge after the fall still finds the core running, and
+  // RD_ERR as the write left it, because the reset clears RD_ERR only from the next clk edge on.
+  task automatic clear_across_reset(input mbr_generator generator, input int later, input real lead);
+    mbr_picture picture;
+    realtime offered;
+    realtime edge_after;
+    realtime fall;
+    int response;
+    real taken;
+    int read_response;
+    real read_taken;
+    logic [31:0] value;
+    bit in_reset;
+    bit cleared;
+
+    picture = make_picture(1'b0, 0, 1);
+    send_picture(picture);
+    u_fetch.error_next = 1;
+    send_macroblock(generator.make(picture, MB_FORWARD, 2, 2));
+    drain();
+    u_fetch.error_next = 0;
+    check_register(REG_STATUS, 32'h1, 32'h7);
+
+    @(negedge cfg_clk);
+    offered = $realtime;
+    edge_after = offered + period_ns + 2.0 * period_ns * later;
+    fall = edge_after - lead;
+    fork
+      u_control.write(REG_STATUS, 32'h1, 4'h1, response, taken);
+      begin
+        #(fall - offered);
+        rst_n = 1'b0;
+        forget_core_traffic();
+      end
+      begin
+        repeat (later) @(negedge cfg_clk);
+        u_control.read(REG_STATUS, value, read_response, read_taken);
+      end
+    join
+    wait_cycles(4);
+
+    in_reset = core_reset_start < response_raised;
+    cleared = response == OKAY && response_raised < edge_after;
+    step($sformatf("W1C taken at %0t, rst_n fell %0.2f ns before %0t, core reset from %0t, answer %0d at %0t", taken,
+                   lead, edge_after, core_reset_start, response, response_raised));
+    if (taken != offered + period_ns) report_error("bench: the W1C was not taken at the first cfg_clk edge");
+    if (read_taken != edge_after) report_error("bench: the STATUS read was not taken at the edge after the fall");
+    if (response != (in_reset ? SLVERR : OKAY)) begin
+      report_error($sformatf("W1C of RD_ERR answered %0d at %0t with the core reset asserted at %0t, expected %0s",
+                             response, response_raised, core_reset_start, in_reset ? "SLVERR" : "OKAY"));
+    end
+    if (read_response != OKAY || value[2:0] !== {2'b00, !cleared}) begin
+      report_error($sformatf("STATUS read at %0t, the edge after rst_n fell, gave %h (answer %0d), expected %h", read_taken,
+                             value, read_response, {2'b00, !cleared}));
+    end
+    check_register(REG_STATUS, 32'h2, 32'h7);
+
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    check_register(REG_STATUS, 32'h0, 32'h7);
   endtask
 
   // control reset alone in mid-traffic
@@ -1530,11 +1774,17 @@ module mbr_tb;
     while (cfg_clk) @(negedge clk);
     cfg_rst_n = 1'b1;
     step("control reset released");
+    u_control.skew_max = 0;
     fork
       u_control.write(REG_CTRL, 32'h1, 4'hF, write_response, write_time);
       u_control.read(REG_PIC_SIZE, value, read_response, read_time);
     join
+    u_control.skew_max = 2;
     if (write_response != OKAY || read_response != OKAY) report_error("access after the control reset not answered OKAY");
+    if (write_time != control_reset_end + 2.0 * period_ns || read_time != control_reset_end + 2.0 * period_ns) begin
+      report_error($sformatf("write taken at %0t and read at %0t, expected both at %0t, the end of the first cycle after the control reset",
+                             write_time, read_time, control_reset_end + 2.0 * period_ns));
+    end
     if (value !== 32'h0) report_error($sformatf("PIC_SIZE reads %h after the control reset, expected 0", value));
     check_register(REG_CTRL, 32'h1);
     check_register(REG_STRIDE, 32'h0);
@@ -1582,7 +1832,8 @@ module mbr_tb;
     clear_memory(64'(seed));
     case (test)
       "workload": run_workload(seed);
-      "random": run_random(seed);
+      "workload_far": run_workload(seed, 250);
+      "random": run_random_pair(seed);
       "transform": run_transform(seed);
       "phases": run_phases(seed);
       "bidir": run_bidir(seed);
