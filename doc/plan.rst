@@ -896,6 +896,7 @@ There are two timing exceptions, each with its reason written in the constraints
 
 * ``rst_n`` and ``cfg_rst_n`` are timed only to the asynchronous clears of the synchronizer flops, bounded by a maximum delay of one core period, with no hold check.
   The assertion has no clock edge to hold against, and the release is synchronized again.
+  Shift mode and the layout constraints time the two ports against their clocks instead, so that removal is checked and padded at the clearing stages.
 * In ``func`` the scan ports are bounded by a maximum delay of one core period, and ``scan_in`` has no hold check.
   A scan input reaches only SI pins, which ``scan_en`` holds off, and a scan output follows the last flop of its chain, so the chains carry data only in ``shift``, where the scan ports have their budgets.
 
@@ -963,12 +964,13 @@ The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT ce
 That is above the 50,000 cells planned for the whole block.
 The first synthesis of the whole block at LANES = 4 gave 88,842 cells (23,028 registers), and LANES was then set to 3, the setting nearest 50,000 cells, which gave 80,816 cells (21,635 registers) and 86,183 placed cells after scan and repair.
 The planned size is therefore corrected to about 86,000 placed cells before the clock tree and about 96,000 after it, with no cut in function.
+The read queue of 80 entries, set for the fetch latency, brought the design to 85,580 synthesized cells (22,619 registers), 91,167 placed cells and 101,519 routed.
 The cells go mostly to the 256 tags in flops (about 18,000 cells with their gates) and to the lanes (about 8,000 each).
 
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
 
-The figures below are filled in as runs complete.
+The figures below come from the RTL runs and from the second whole sign-off run (``make signoff`` on a clean checkout of the freeze), unless a row names another run.
 A figure marked as an estimate rests on the typical-only SRAM views.
 
 .. list-table::
@@ -983,10 +985,10 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3
    * - Synthesized cells, LANES = 4 and LANES = 3
      - about 50,000 planned
-     - 88,842 and 80,816
+     - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80)
    * - Placed cells, after scan and repair
-     - about 50,000 planned, corrected to about 86,000
-     - 86,183 (95,596 after the clock tree and routing repair)
+     - about 50,000 planned, corrected to about 91,000
+     - 91,167 at the freeze (101,519 routed, with the clock tree and repair buffers)
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -995,13 +997,13 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 (15,691 um2 after routing repair)
+     - 12,748 um2 and 14,767 um2 at the trial, 16,501 um2 routed at the freeze
    * - Die outline, as set in the flow
      - about 1.3:1
      - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
    * - Starting utilization
      - 54%
-     - 54.0% at the floorplan, 55.7% placed
+     - 54.0% at the floorplan, 55.6% placed
    * - Cycles per macroblock times LANES (RTL, ``workload`` run)
      - at most 768
      - 147 x 3 = 441 (151 x 4 = 604 at four lanes)
@@ -1013,16 +1015,25 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
    * - Worst setup slack at SS, placed
      - no worse than -50 ps
-     - +16.8 ps, TNS 0
+     - +13.6 ps, TNS 0
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
-     - setup +26.2 ps at SS, hold +27.2 ps at SS and +11.0 ps at FF
+     - setup +25.0 ps at SS, hold +24.0 ps at SS and +11.6 ps at FF
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF)
+     - at least 0
+     - setup +33.9, +139.8 and +196.0 ps, hold +24.9, +18.3 and +10.6 ps (estimate), TNS 0
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF)
+     - at least 0
+     - setup +3.53, +3.68 and +3.76 ns, hold +24.9, +18.3 and +10.6 ps
    * - SLVT share of cells
      - at most 35%
-     - 3.8% placed, 5.5% of the routed netlist
+     - 3.3% placed, 4.35% of the routed netlist
    * - Static IR drop, each rail, sign-off
      - 1.6% designed, 2% limit
-     - VDD 3.83%, VSS 3.70% at 116.1 mW (first whole sign-off run), not met
+     - VDD 2.55%, VSS 2.68% at 117.2 mW with the macros at 8.5 and 6.8 mW, not met (standard cells alone 1.52% and 1.64%); 3.83% and 3.70% in the first run, with one feed point a bump
+   * - Static IR drop, flow estimate on the routed database with the macros at 3 and 4 mW (estimate)
+     - 1.6%
+     - VDD 1.11%, VSS 1.29% at a flat activity of 0.1
    * - Static IR drop, flow estimate on a trial placement before the clock tree (estimate)
      - 1.6%
      - VDD 4.7% worst and 1.36% at the 99th percentile, VSS 6.4% worst and 1.25% at the 99th percentile, worst at the lanes' clock gates

@@ -118,3 +118,53 @@ standard-cell area without macros, taps and fill.
      -
      -
      - First whole sign-off run
+   * - IR-only sign-off, feed points on the pads' straps (trial database)
+     - sign-off, ir only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - IR drop: the bump feed and the macro power
+   * - workload at fetch latencies of 150 to 300 cycles, read queue 48 to 96 (simulation)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Fetch latency and the read queue
+   * - read queue 80, reset aligning stages, old outline
+     - detailed route
+     - +27.2
+     - 0
+     - +2.1 (before the ECO round)
+     - 0
+     - 0
+     -
+     -
+     - Fetch latency and the read queue
+   * - outline 219.672 x 169.560 um (54.0% at the floorplan)
+     - final database, GDS
+     - +25.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 99,855
+     - 16,374
+     - Second whole sign-off run
+   * - whole sign-off from a clean checkout (make signoff)
+     - sign-off, SIGNOFF OPEN (ir)
+     - +33.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 101,519
+     - 16,501
+     - Second whole sign-off run
