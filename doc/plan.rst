@@ -1184,6 +1184,7 @@ The project's own scripts cover what the sign-off command does not measure.
      - outside CI
 
 ``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro and utilization checks on the last netlist and layout, and fails if any of them fails or cannot run.
+Each of them was seen to fail on a broken copy of its input, as the run record "Own checks on bad inputs" lists.
 The scan description for the top level is built by ``make scan-description`` from the last netlist.
 
 Flat timing across a hierarchy is not checked because it does not apply.

@@ -1,0 +1,46 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on a broken copy of its input, outside the committed tree, and
+failed as it should. The copies of the first runs lay in a build folder of their own (``OUT`` pointed there); the
+reset check ran on a copy of the RTL with one line changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Check
+     - Broken input
+     - Result
+   * - check-scan
+     - placed netlist with ``.SE(1'b0)`` on flop 700 of chain 3
+     - ``SCAN FAIL: chain 3 after edge 1413 gives 0 for bit 2, expected 1`` (21 lines), exit 2
+   * - scan-description
+     - the same netlist with that flop's SI tied to 0
+     - ``712 of 21631 scan flops are on no chain``, ``scan_chains: FAIL (2)``, exit 1
+   * - check-xprop
+     - placed netlist with the output buffer of ``cmd_ready`` fed from an undriven net
+     - ``XCHECK FAIL: after power-up reset at 15.0 ns: cmd_ready x ...``, exit 2
+   * - check-vt
+     - placed netlist with every second RVT cell renamed SLVT, and no netlist at all
+     - ``check_vt: FAIL, SLVT is 46.65% of cells, limit 35%``, and ``check_vt: FAIL, no netlist``, exit 2 and 1
+   * - check-latency
+     - ``mbr_mc_lane`` with the horizontal filter's input loaded one register later
+     - ``FIGURE hit_latency 4 BENCH FAIL latency seed 1: 1 errors, first: 144 output rows took more than 3 cycles``, exit 2
+   * - check-reset
+     - ``mbr_reset_sync`` with ``rst_done`` taken from the second clearing stage
+     - ``BENCH FAIL reset offsets: 320 errors, first: core reset probe: rst_done went to 0 at 22450, between clk edges (last at 21500)``
+   * - check-netlists
+     - synthesized netlist with one ``fakeram_256x64`` renamed ``fakeram_256x128``
+     - ``... is a fakeram_256x128, a shape withdrawn by the memory release``, ``check_macros: FAIL (1)``, exit 2
+   * - check-utilization
+     - floorplan log with ``utilization_pct 61.2``, and no placed layout
+     - ``floorplan utilization 61.2%, planned 54%``, and ``check-utilization: no placed layout``, exit 2
+
+The directed tests added for the second review were also seen to fail on scratch copies of the RTL: with the
+core-in-reset flag taken from the clearing stage, the W1C step of ``core_reset`` failed 14 times ("W1C of RD_ERR
+answered 2 ... with the core reset asserted ..., expected OKAY"), and with the reset timing of the first run the
+port rules failed ``workload``, ``core_reset`` and ``cfg_reset``. Each intra step counts the cases that it exists
+for (samples beyond -256..255, uncoded intra blocks) and fails when it finds none.
+
+Not run on a bad input: the IR estimate of the flow (``make ir``), which reports a figure and judges nothing.
