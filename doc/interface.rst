@@ -463,6 +463,8 @@ Sub-blocks that are not coded are sent as zeros.
 
 The command and coefficient streams are independent.
 Either may run ahead of the other, and the coefficient queue holds 16 blocks.
+With ``pix_ready`` held low from an empty state and the commands offered, the block takes the coded blocks of the first two macroblocks and at least 16 blocks more before ``coef_ready`` stays low, which is 28 blocks (448 beats) when both macroblocks have six coded blocks.
+Neither macroblock slot is freed while the output is held, and the residual path keeps every coded block of both (two in the residual buffers and the rest in the twelve transpose slots), so the whole queue is left for the blocks that follow.
 The producer must not make a command wait on the acceptance of coefficients of a later macroblock, because the block may need that command before it takes more coefficients.
 
 Pixel stream

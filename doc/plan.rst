@@ -1070,6 +1070,7 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
      - luma stride 2048, references 255 x 8 KB and 96 x 8 KB apart, bidirectional macroblocks with equal vectors
    * - ``intra``
      - intra, uncoded and skipped macroblocks, partial coded block patterns, 4MV with one and with three intra luma blocks, then an intra picture with overlap on at quantizer index 9 to 31 with step edges.
+       Eight fully coded intra macroblocks follow with ``pix_ready`` held low until ``coef_ready`` has stayed low for 2,000 cycles, and the coefficient beats taken by then must reach the minimum given under Coefficient stream in the interface document.
        Intra blocks whose DC alone gives samples beyond -256..255 follow, in every transform type with overlap on, where at least one such sample must occur, and in an 8x8 block with overlap off, which must give 255 and 0.
        Then DC-only intra blocks sent with their ``cbp`` bits set, with overlap on and off, in an I and a P picture, each macroblock with one uncoded intra block that must give 128 (or 0 as signed samples), followed by ordinary coded macroblocks.
    * - ``edges``
@@ -1129,8 +1130,11 @@ It is not part of the sign-off testbench.
      - 85
      -
 
-Every run of both testbenches passes on the RTL, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values.
-A trial sign-off run passed the testbench, coverage and mutant checks, with 26 of 30 drawn mutants killed.
+Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze the runs were repeated for seeds 1 to 5 (random 1 to 6), and four runs from random initial values.
+The second whole sign-off run killed 28 of 30 drawn mutants and 20 of 20 control mutants.
+Both survivors are equivalent at the ports.
+``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
+The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.
 The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
 The exact case in which a queued read's second line shares the set of a later miss is reached only now and then by the random run.
 Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.

@@ -19,6 +19,7 @@ module mbr_tb;
 
   localparam longint RUN_LIMIT = 400_000;
   localparam int STALL_LIMIT = 20_000;
+  localparam int LEAST_HELD_BEATS = 448;
 
   // clocks, resets and ports
   real period_ns = 1.0;
@@ -1001,7 +1002,10 @@ module mbr_tb;
     begin
       int first;
       int queue_rate;
+      int quiet;
+      longint held_beats;
       first = mb_done;
+      held_beats = u_coefficient.accepted;
       u_pixel.hold_low = 1'b1;
       generator.style = LEVELS_TYPICAL;
       for (int n = 0; n < 8; n++) begin
@@ -1010,7 +1014,21 @@ module mbr_tb;
         generator.fill_levels(mb);
         send_macroblock(mb);
       end
-      wait_cycles(3000);
+
+      // beats taken with the output held
+      quiet = 0;
+      for (int n = 0; n < 6000 && quiet < 2000; n++) begin
+        @(posedge clk);
+        quiet = coef_ready ? 0 : quiet + 1;
+      end
+      held_beats = u_coefficient.accepted - held_beats;
+      step($sformatf("%0d coefficient beats taken with pix_ready low, coef_ready then low for %0d cycles", held_beats,
+                     quiet));
+      if (quiet < 2000) report_error("coef_ready did not stay low with pix_ready held low");
+      if (held_beats < LEAST_HELD_BEATS) begin
+        report_error($sformatf("%0d coefficient beats taken with pix_ready held low, fewer than %0d", held_beats,
+                               LEAST_HELD_BEATS));
+      end
       u_pixel.ready_percent = 100;
       u_pixel.hold_low = 1'b0;
       drain();
