@@ -1130,7 +1130,7 @@ It is not part of the sign-off testbench.
      - 85
      -
 
-Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze the runs were repeated for seeds 1 to 5 (random 1 to 6), and four runs from random initial values.
+Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze ``intra``, ``core_reset`` and ``cfg_reset`` passed for seeds 1 to 5, ``random`` for seeds 1 to 6 and every other run for seed 1, with four more runs from random initial values.
 The second whole sign-off run killed 28 of 30 drawn mutants and 20 of 20 control mutants.
 Both survivors are equivalent at the ports.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
