@@ -12,9 +12,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for IR analysis, in mW per instance.
+# Macro power for IR analysis. The check adds these figures to the power of each macro's own
+# view at the workload, which was 2.9 mW for a 256x64 and 5.5 mW for a 1R1W at RTL freeze. A
+# 256x64 then draws the specification's 4 mW. A 1R1W keeps its view's 5.5 mW, above the 3 mW
+# that the specification takes, because the check cannot lower a view's power.
 [power]
-macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 3.0, fakeregfile_128x64 = 3.0 }
+macro_mw = { fakeram_256x64 = 1.1, fakeregfile_64x64 = 0.0, fakeregfile_128x64 = 0.0 }
 
 # Clocks. cfg_clk is the core clock divided by two at the chip, edge-aligned.
 [[timing.clock]]
@@ -80,3 +83,8 @@ load_ff = 10.0
 figure = "mb_cycles_times_lanes"
 value = "bench_cycles_per_mb * bench_lanes"
 max = 768
+
+# Outline fixed at RTL freeze: 219.672 x 169.560 um, 54% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 37248
