@@ -522,7 +522,12 @@ The latency is observed at two load strobes, each high in the cycle before the e
 The read at the head of the queue names its lane in ``u_mc.u_refcache.q_lane[q_rd]``.
 ``hin_load`` pulses only for rows that give an output row, so the priming rows (the first three of a luma block and the first of a chroma block) load the row history alone.
 
-The ``latency`` run of the cache unit testbench times every output row of a macroblock with phases (1, 3) for luma and (3, 2) for chroma. At LANES = 3 it is run in the four-state simulator (``make check-latency``), because its own latency bookkeeping reads 726 cycles in the two-state simulator at three lanes while the row events trace alike in both, a fault of the bench that is not yet mended. At both lane counts the figures are:
+The ``latency`` run of the cache unit testbench times every output row of a macroblock with phases (1, 3) for luma and (3, 2) for chroma.
+It is run in the four-state simulator (``make check-latency``), because the two-state simulator (Verilator 5.046) loses the testbench's start edges at LANES = 3.
+The testbench keeps the start edges of each lane in an array of LANES queues (``lane_start``) indexed by the 2-bit lane number, which can point past the last lane when LANES is not a power of two.
+For such an index Verilator pushes onto and pops from a temporary queue that is never loaded from the element, so every start edge reads as 0 and the run reports 720 cycles, although the row events are the same in both simulators.
+At LANES = 4 the run passes in Verilator with the figures below, and a short case kept with the tool notes shows the fault without the design.
+At both lane counts the figures are:
 
 .. list-table::
    :header-rows: 1
