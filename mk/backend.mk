@@ -49,7 +49,8 @@ HANDOFF := $(OUT)/handoff
 VIEW_CORNERS := ss tt ff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+    $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+    $(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_scan.stil
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -73,6 +74,13 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(OUT)/final.odb flow/vi
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc $(call TIMED,views_$*) \
 	    $(call pnr_run,flow/views.tcl,$(LOGS)/views_$*.log) > /dev/null || (tail -n 20 $(LOGS)/views_$*.log; exit 1)
 	@grep '^figure' $(LOGS)/views_$*.log || true
+
+# scan chains as a DEF SCANCHAINS section and a STIL test protocol, traced from the routed netlist
+$(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_scan.stil &: $(OUT)/final.odb constraints/$(DESIGN)_shift.sdc \
+        scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py --netlist $(OUT)/final.v --layout $(OUT)/final.def \
+	    --sdc constraints/$(DESIGN)_shift.sdc --def-out $(HANDOFF)/$(DESIGN)_scan.def --stil-out $(HANDOFF)/$(DESIGN)_scan.stil
 
 # The abstract leaves the top level's M7 tracks open: the block's own M7 tracks are blocked as
 # wires, and every lower layer as a whole.

@@ -20,11 +20,10 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# scan description for the top level, traced from the netlist
-scan-description: $(OUT)/$(DESIGN)_scan.json
+# scan description for the top level, the hand-off DEF and STIL
+SCAN_VIEWS := $(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_scan.stil
 
-$(OUT)/$(DESIGN)_scan.json: scripts/scan_chains.py $(GATE_NETLIST)
-	$(PYTHON) scripts/scan_chains.py --netlist $(GATE_NETLIST) --out $@
+scan-description: $(SCAN_VIEWS)
 
 # kit cell models in all three threshold flavours
 # The kit ships RVT models only. The LVT and SLVT copies are renamed from them, without the
@@ -38,13 +37,14 @@ $(CHECKS)/cells.v: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/emp
 	done >> $@.tmp
 	mv $@.tmp $@
 
-# scan shift through every chain of the stitched netlist
-check-scan: $(OUT)/$(DESIGN)_scan.json $(CHECKS)/cells.v tb/mbr_scan_tb.sv
-	@mkdir -p $(LOGS)
-	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(GATE_NETLIST) tb/mbr_scan_tb.sv > $(CHECKS)/scan.f
-	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags) \
-	    $(shell $(PYTHON) scripts/scan_chains.py --out $(OUT)/$(DESIGN)_scan.json --plusargs)) \
-	    > $(LOGS)/check_scan.log 2>&1 || true
+# scan shift through every chain of the hand-off netlist, in the order and polarity of its scan description
+check-scan: $(SCAN_VIEWS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/cells.v tb/mbr_scan_tb.sv scripts/scan_bench.py
+	@mkdir -p $(CHECKS) $(LOGS)
+	$(PYTHON) scripts/scan_bench.py --stil $(HANDOFF)/$(DESIGN)_scan.stil --def $(HANDOFF)/$(DESIGN)_scan.def \
+	    --out $(CHECKS)/scan_chains.sv
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/scan_chains.sv tb/mbr_scan_tb.sv \
+	    > $(CHECKS)/scan.f
+	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags)) > $(LOGS)/check_scan.log 2>&1 || true
 	@grep -E '^(scan|SCAN)' $(LOGS)/check_scan.log | tail -n 20
 	@tail -n 1 $(LOGS)/check_scan.log | grep -q '^SCAN PASS$$'
 
@@ -107,3 +107,4 @@ check-utilization:
 	$(call pnr_run,scripts/check_layout.tcl,$(LOGS)/check_utilization.log) > /dev/null || true
 	@grep -E '^(check|  )' $(LOGS)/check_utilization.log
 	@grep -q '^check_layout: PASS' $(LOGS)/check_utilization.log
+
