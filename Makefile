@@ -8,8 +8,11 @@ OUT := $(BUILD)/$(DESIGN)
 KIT := $(BUILD)/kit
 LOGS := $(OUT)/logs
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include mk/backend.mk mk/checks.mk
+include mk/views.mk
 
 RTL_LIST := rtl/files.f
 RTL := $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)

@@ -1,0 +1,59 @@
+# hand-off views checked as the top level reads them, and their copies in views/
+.PHONY: views check-views check-timing-model check-abstract check-gds
+
+VIEW_CHECKS ?= $(OUT)/checks/views
+VIEW_COPIES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+# A top level reads the model's delays between the load points of its tables, up to 40 fF apart
+# around the SDC's loads of 5 and 10 fF, where the analysis times the driver and wire at the exact
+# load. That put the model up to 0.9 ps off, and the checks and insertion delays, read at the
+# tables' first points, are held to the same bound.
+VIEW_TOLERANCE_PS := 1.0
+VIEW_TOLERANCE_FF := 0.01
+
+# The functional constraints waive removal at the reset ports by an exception to the synchronizer
+# pins, and the timing model leaves out exceptions with an endpoint, so it keeps these hold arcs.
+VIEW_WAIVED := rst_n:hold cfg_rst_n:hold
+
+views: $(VIEW_COPIES)
+	@mkdir -p views
+	cp $^ views/
+
+# The sign-off holds the committed views to the ones just built.
+signoff: $(VIEW_COPIES)
+
+# Every check runs, and each reports one line.
+check-views: $(VIEW_COPIES) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
+        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) $(HANDOFF)/views.sdc
+	@failed=0; \
+	for check in check-timing-model check-abstract check-gds; do \
+	    $(MAKE) --no-print-directory -s $$check || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# figures of the block's own timing, one corner a session
+$(VIEW_CHECKS)/timing_%.txt: $(OUT)/final.odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/views.sdc flow/check_timing_model.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(VIEW_CHECKS)/timing_$*.log
+	@VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc VIEW_FIGURES=$@.tmp \
+	    $(call pnr_run,flow/check_timing_model.tcl,$(VIEW_CHECKS)/timing_$*.log) > /dev/null \
+	    || (echo "check_timing_model: FAIL, the $* timing run stopped (see $(VIEW_CHECKS)/timing_$*.log)"; exit 1)
+	@mv $@.tmp $@
+
+check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(VIEW_CHECKS)/timing_$(corner).txt)
+	@$(PYTHON) scripts/check_timing_model.py \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(HANDOFF)/$(DESIGN)_$(corner).lib $(VIEW_CHECKS)/timing_$(corner).txt) \
+	    --sdc $(HANDOFF)/views.sdc --tolerance $(VIEW_TOLERANCE_PS) --capacitance-tolerance $(VIEW_TOLERANCE_FF) \
+	    --waive $(VIEW_WAIVED) --report $(VIEW_CHECKS)/timing_model.csv
+
+check-abstract: $(HANDOFF)/$(DESIGN).lef $(OUT)/final.odb flow/check_abstract.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@rm -f $(VIEW_CHECKS)/abstract.log
+	@VIEW_LEF=$< $(call pnr_run,flow/check_abstract.tcl,$(VIEW_CHECKS)/abstract.log) > /dev/null || true
+	@grep -h '^check_abstract:' $(VIEW_CHECKS)/abstract.log 2> /dev/null \
+	    || echo "check_abstract: FAIL, no result in $(VIEW_CHECKS)/abstract.log"
+	@grep -q '^check_abstract: PASS' $(VIEW_CHECKS)/abstract.log
+
+check-gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v
+	@$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $< --netlist $(HANDOFF)/$(DESIGN).v --kit $(KIT) --top $(DESIGN)

@@ -1,0 +1,128 @@
+Hand-off views against the routed block
+=======================================
+
+``make check-views`` reads the hand-off views as the chip's top level reads them and holds them to the
+routed block. The run below took the routed database built from commit 5b33bb0 (the layout flow and RTL of
+84a2249), with the views written again by ``make handoff`` so that they carry the generated first line.
+Apart from that line they were equal to the views built before.
+
+Timing model
+------------
+
+Each corner's model is compared with the block's own timing in the layout tool, one corner a session, on
+the routed database with that corner's SPEF and the constraints the views are written from. Setup and
+hold are taken at every input against the capture clock's arrival at each endpoint, clock to output at
+every output, and the clock pins' capacitance and insertion delay at the registers. The model is read at
+the ports' slew (0 ps, since the constraints give no driver) and at the output pin's capacitance plus the
+SDC load, as a top-level analysis reads it. Its delays carry no derate and are multiplied by the cell
+derate of the constraints (1.05 late, 0.95 early). A top level built from the SS model with that derate
+gave ``cmd_ready`` 589.74 ps late and 435.00 ps early, where the block gives 589.27 and 435.07 ps.
+
+.. list-table:: Worst difference, model less block
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - input setup, 692 a corner
+     - +0.71 ps (``s_axil_araddr[2]``)
+     - +0.43 ps
+     - +0.41 ps
+   * - input hold, 658 a corner
+     - +0.01 ps
+     - -0.01 ps
+     - -1.49 ps (``m_axi_arready``, falling)
+   * - clock to output, 896 a corner
+     - +0.89 ps (``scan_out[1]``)
+     - +0.66 ps
+     - +0.51 ps
+   * - insertion delay, early and late
+     - 0.004 ps
+     - 0.005 ps
+     - 0.004 ps
+   * - clock pin capacitance, ``clk`` and ``cfg_clk``
+     - 0.000 fF (10.537, 7.007)
+     - 0.000 fF (10.719, 7.189)
+     - 0.000 fF (10.994, 7.464)
+   * - output pin capacitance, 232 a corner
+     - 0.000 fF
+     - 0.000 fF
+     - 0.000 fF
+
+The tolerance is 1 ps and 0.01 fF. A top level reads the model's delays between the load points of its
+tables, which stand up to 40 fF apart around the SDC loads of 5 and 10 fF, while the block's analysis
+times the driver and the wire at the exact load. That difference reached 0.89 ps. The checks and
+insertion delays are read at the tables' first points and held to the same bound.
+
+The FF model fails. Its hold at ``m_axi_arready`` for falling data is 87.96 ps, where the block needs
+89.45 ps. The block's worst hold path from that port runs through the full adder ``_127401_`` (CON to SN)
+into ``u_mc.u_fetch.unsent[1]``, and the model's figure is that of the next endpoint,
+``u_mc.u_fetch.m_axi_araddr[31]`` (87.96 ps), so the model leaves that path out. OpenSTA on the same
+netlist, SPEF and constraints reports the same path::
+
+   u_mc.u_fetch.unsent[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  169.85  202.01   32.16 (MET)
+
+The model is 1.49 ps short of the block there, and this stays open.
+
+The model keeps a hold arc at ``rst_n`` and ``cfg_rst_n`` (129.1 and 11.8 ps at SS, 88.7 and 17.4 ps at
+FF) that the constraints waive. It leaves out the exception, which ends at the synchronizer pins. These
+two arcs are listed in ``mk/views.mk`` and are not compared. The ports under a path delay exception
+(``scan_in``, ``scan_out``, the recovery arcs of the reset ports) are compared against the clock arrival,
+as the model carries them.
+
+Abstract and GDS
+----------------
+
+``check-abstract`` reads the abstract behind the kit's technology LEF and found 583 signal pins on the
+edge of the interface description and the stretch and layer of the pin settings, 1,144 of 3,432 M7
+tracks free over the whole height (every third, from the first), every other M7 track covered, and VDD
+and VSS on M9. The abstract has no supply pin on M8, where the straps stand inside the obstruction.
+``check-gds`` found the top cell ``mbr``, no ``fakeram_256x128``, and the eleven macros of the netlist:
+four ``fakeram_256x64``, four ``fakeregfile_64x64`` and three ``fakeregfile_128x64``.
+
+Bad inputs
+----------
+
+Each check was run on broken copies of its inputs in a scratch folder, with ``HANDOFF`` and
+``VIEW_CHECKS`` pointed there for the first three rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - Broken input
+     - Result
+   * - timing model
+     - SS model with the setup of ``cmd_valid`` (rising data, first point) moved from 222.71 to 252.71 ps
+     - ``check_timing_model: FAIL, ss/tt/ff, 2 faults, first: ss setup cmd_valid clk rise: model 252.71,
+       design 222.71, off by +30.00``
+   * - abstract
+     - ``cmd_valid`` moved from M6 to M5, and an M7 obstruction over the reserved track at 0.208 um
+     - ``check_abstract: FAIL, 2 faults, first: cmd_valid is on M5, the left edge takes M4 M6``, and
+       ``FAIL 1 of 1144 reserved M7 tracks are blocked`` in its log
+   * - GDS
+     - one ``fakeram_256x64`` instance turned into a ``fakeram_256x128``
+     - ``check_gds: FAIL, 3 faults: the GDS holds cell fakeram_256x128, a shape withdrawn by the memory
+       release; ...; fakeram_256x64: 3 placed in the GDS, 4 in the netlist``
+   * - timing model
+     - TT figures without their last line, FF model without the pin ``irq``, an SS figure line garbled,
+       an SS model with one table line deleted
+     - ``... is cut short``, ``ff port irq is missing from the model`` (6 faults), ``line 100: cannot read
+       'setup cmd_valid clk rise n/a somewhere'``, ``line 7950: cannot read statement ...``, each exit 1
+   * - abstract
+     - every M7 obstruction removed, and no LEF at all
+     - ``check_abstract: FAIL, 1 faults, first: 2288 of 2288 M7 tracks of the block are left open``, and
+       ``check_abstract: FAIL, no result in ...``
+   * - GDS
+     - one ``fakeregfile_64x64`` instance deleted, one turned into a cell ``fakeram_512x512``, and no GDS
+       at all
+     - ``check_gds: FAIL, 1 faults: fakeregfile_64x64: 3 placed in the GDS, 4 in the netlist``, ``the GDS
+       holds cell fakeram_512x512, which no LEF of the kit defines`` (2 faults), and ``check_gds: FAIL,
+       Unable to open file ...``
+
+Not checked: the pulse width and period limits at the clock pins, the values of the two waived reset
+arcs, the shift mode (no views are written for it), and whether the top level can reach the pins without
+a rule violation.
