@@ -1,5 +1,5 @@
 # clock tree, routing and eco, each from the checkpoint of the one before
-.PHONY: cts global_route route eco gds layout-picture handoff signoff
+.PHONY: cts global_route route eco gds layout-picture drop-picture handoff signoff
 
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
@@ -32,15 +32,21 @@ $(OUT)/final.gds: $(OUT)/final.odb scripts/def_to_gds.py $(KLAYOUT_TECH)
 	    --out $@ > $(LOGS)/gds.log 2>&1 || (tail -n 20 $(LOGS)/gds.log; exit 1)
 	@tail -n 1 $(LOGS)/gds.log
 
-# layout picture, committed at about 800 pixels wide
+# pictures, committed at about 800 pixels wide
 layout-picture: doc/layout.png
 
-$(OUT)/final.png: $(OUT)/final.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
+doc/layout.png: $(OUT)/final.odb scripts/layout_picture.py $(KLAYOUT_TECH)
+	$(PYTHON) scripts/layout_picture.py --def $(OUT)/final.def --lefs $(KIT)/lef.list --tech $(KLAYOUT_TECH) \
+	    --run "$(DESIGN) at $$(git describe --always --dirty)" --out $@ > $(LOGS)/picture_final.log 2>&1 \
 	    || (tail -n 20 $(LOGS)/picture_final.log; exit 1)
 
-doc/layout.png: $(OUT)/final.png
-	convert $< -resize 800x -strip $@
+# The drop map reads the voltage files of a sign-off run, the last whole run unless SIGNOFF_RUN
+# names another output folder.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
+drop-picture:
+	$(PYTHON) scripts/drop_picture.py --run $(SIGNOFF_RUN) --def $(OUT)/final.def --lefs $(KIT)/lef.list \
+	    --limits signoff/$(DESIGN).limits.toml --out doc/ir_drop.png
 
 # hand-off views
 # Each corner's timing model is written in a session of its own, from the functional SDC without
