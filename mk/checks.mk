@@ -1,6 +1,7 @@
-.PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization
+.PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization \
+        check-macro-power
 
-OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization
+OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -108,3 +109,11 @@ check-utilization:
 	@grep -E '^(check|  )' $(LOGS)/check_utilization.log
 	@grep -q '^check_layout: PASS' $(LOGS)/check_utilization.log
 
+# macro power in the drop check, against the specification's figures
+# A view's own power follows its clock pins, so a change in the SRAM clocking could lower it and
+# ease the drop check without notice.
+MACRO_LEAST_MW := fakeram_256x64=4.0 fakeregfile_64x64=3.0 fakeregfile_128x64=3.0
+
+check-macro-power:
+	$(PYTHON) scripts/check_macro_power.py --instances $(SIGNOFF_RUN)/power/instances.tsv \
+	    --limits signoff/$(DESIGN).limits.toml --least $(MACRO_LEAST_MW)
