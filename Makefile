@@ -20,7 +20,7 @@ NETLIST := $(OUT)/synth/$(DESIGN).v
 FLOW_COMMON := flow/load.tcl flow/settings.tcl constraints/mbr_func.sdc constraints/mbr_layout.sdc
 TIMED = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(LOGS)/time.txt
 
-.PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place picture ir check-macros check-layout \
+.PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place picture ir ir-breakdown check-macros check-layout \
         power-sources design-json equiv early signoff-design bench report clean \
         ci ci-design ci-bench ci-flow ci-macros ci-power ci-layout ci-equiv ci-early
 
@@ -72,9 +72,20 @@ $(OUT)/%.odb:
 picture: $(OUT)/place_detail.odb
 	env QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-ir: $(OUT)/place_detail.odb
-	$(call pnr_run,flow/ir.tcl,$(LOGS)/ir.log) > /dev/null
+# drop estimate on a stage's database, with the power of a sign-off run's instance table
+IR_STAGE ?= place_detail
+IR_POWER ?= $(SIGNOFF_RUN)/power/instances.tsv
+
+ir: $(OUT)/$(IR_STAGE).odb
+	IR_STAGE=$(IR_STAGE) IR_POWER=$(IR_POWER) $(call pnr_run,flow/ir.tcl,$(LOGS)/ir.log) > /dev/null
 	@grep '^figure' $(LOGS)/ir.log
+
+# where a sign-off run's drop is made, from its current files and the estimate's grid netlist
+ir-breakdown:
+	@for net in VDD VSS; do \
+	    $(PYTHON) scripts/ir_breakdown.py --run $(SIGNOFF_RUN) --net $$net --spice $(LOGS)/ir_$$net.sp \
+	        --def $(OUT)/final.def --config signoff/$(DESIGN).toml || exit 1; \
+	done
 
 report: $(OUT)/place_detail.odb
 	$(call pnr_run,flow/report.tcl,$(LOGS)/report.log) > /dev/null

@@ -42,7 +42,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -max_rows 2 \
+add_pdn_connect -grid core -layers {M6 M9} -fixed_vias {VIA67 VIA78 VIA89} -max_columns 1 -max_rows $stack_rows \
     -cut_pitch $stack_cut_pitch
 
 # macro grid

@@ -64,13 +64,15 @@ set tap_distance 25
 # so their pitches keep to those. The block's own design target is 1.6% of drop from feed points
 # on M9, one for each rail every 50 um, which the estimate in flow/ir.tcl checks.
 set rail_width 0.018
-# M5 straps stand at half the platform's pitch. Sign-off found the cells' drop made up mostly in
-# the M1 and M2 rails between straps (7.5 mV on average right under the feed points), which falls
-# with the square of the strap spacing.
+# M5 straps stand at half the platform's pitch, so the M1 and M2 rails carry a cell's current
+# over 1.35 um at most.
 set m5_width 0.120
 set m5_pitch 2.700
 set m5_offset 0.300
-set m6_width 0.288
+# M6 straps are twice the platform's width. At the worst macro the M6 straps and the stacks from
+# M6 to M9 made over two thirds of the drop, and the wider strap halves the first and takes four
+# cut rows in each stack, where 0.288 um took two.
+set m6_width 0.576
 set m6_pitch 5.400
 set m6_offset 0.513
 set m8_width 0.900
@@ -85,6 +87,7 @@ set macro_grid_halo 1.0
 # The deck wants 45 nm between V6 cuts and 57 nm between V8 cuts, which pdngen's default arrays
 # do not keep.
 set stack_cut_pitch 0.114
+set stack_rows 4
 
 # power grid: drop estimate
 # Ohms a square from the platform's wire values and widths, ohms a cut for the vias.
@@ -92,9 +95,11 @@ set ir_resistance {
     M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
     V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
+set ir_power_table build/signoff/mbr/power/instances.tsv
 set ir_activity 0.1
 set ir_supply 0.7
-set ir_source_size 1.0
+# The sign-off check feeds each point as a square as wide as an M9 strap.
+set ir_source_size 2.2
 set ir_target_pct 1.6
 
 # scan
