@@ -120,7 +120,7 @@ signoff: $(OUT)/final.gds
 # macros, so its power and drop checks run here on a copy of the configuration that adds 0.001 mW
 # to each 1R1W macro and brings each 256x64 macro to the specification's 4 mW.
 IR_STANDIN := $(BUILD)/ir-standin
-IR_STANDIN_MW := fakeram_256x64 = 1.16, fakeregfile_64x64 = 0.001, fakeregfile_128x64 = 0.001
+IR_STANDIN_MW := fakeram_256x64 = 1.2, fakeregfile_64x64 = 0.001, fakeregfile_128x64 = 0.001
 
 ir-standin: $(OUT)/final.gds
 	@mkdir -p $(IR_STANDIN)
