@@ -65,7 +65,7 @@ Clocks, resets and test
      - out
      - 16
      - shift clock
-     - chain outputs, low in functional mode
+     - chain outputs, each driven by the last flop of its chain, so they follow that flop in functional mode and carry no meaning there
 
 ``cfg_clk`` is divided from the root of ``clk`` by the chip and reaches its port through a path of its own, so the two edges that should coincide arrive apart.
 The chip keeps them within 30 ps of each other at the two ports, either one first, at SS, TT and FF, in functional and in shift mode.
@@ -688,24 +688,4 @@ The table gives the outcome wherever two requests can meet on one address or res
 Integration
 ===========
 
-The chip must meet the following for the block's sign-off to hold at the top level.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Item
-     - Requirement on the chip
-   * - Clock ports
-     - The edges of ``clk`` and ``cfg_clk`` arrive within 30 ps of each other at the two ports, either one first, at SS, TT and FF.
-   * - Supply bumps
-     - One bump for each rail every 50 um, on a grid centred on the die, with the VSS grid half a pitch off in both directions, each on a 16 um square pad over the block's M9 straps.
-       The block's own static drop from the pads is designed to 1.6% of the supply, which leaves 0.4% for the bumps and the chip's metal above M9.
-   * - Macro power
-     - The IR figures take each 256x64 macro at 4 mW and each 1R1W macro at 3 mW.
-   * - M7 tracks
-     - Every third M7 track over the block belongs to the top level, and the block's abstract leaves those tracks open.
-   * - Resets
-     - ``rst_n`` also resets the far ends of the command, coefficient, pixel and fetch links, and ``cfg_rst_n`` the AXI4-Lite master.
-   * - Fetch latency
-     - At most 250 cycles from the AR handshake to the first R beat, for the rate.
+The requirements on the chip and the views handed to its top level are given in the Chilcotin-MBR integration notes.

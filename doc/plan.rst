@@ -717,14 +717,14 @@ Power grid
    * - M5
      - core straps
      - 0.120
-     - 5.40
+     - 2.70
    * - M5
      - straps over each macro, joining its M4 supply bars to the M6 straps
-     - 0.120
+     - 0.216
      - 2.16
    * - M6
      - core straps
-     - 0.288
+     - 0.576
      - 5.40
    * - M8
      - upper mesh
@@ -735,13 +735,19 @@ Power grid
      - 2.200
      - 6.528
 
+The pitch is that of one net, and the other net's strap stands half a pitch away.
 M7 carries no strap.
-M6 reaches M9 through single-column stacked vias at their crossings, and M8 joins M9 where they cross.
+M6 reaches M9 through stacked vias of one column and up to four rows of cuts where they cross, and M8 joins M9 where they cross.
 Each M9 strap is centred between two free M7 tracks, so the M7 pads of the stacks keep clear of the reserved tracks, and half the M9 pitch is a multiple of the reserved track pitch of 192 nm.
 The M8 straps leave a gap over each M6 strap for the M8 pads of the same stacks.
 The stacked cuts are set at a 0.114 um pitch because the default via arrays do not keep the 45 nm spacing of V6 and the 57 nm spacing of V8 that the rule deck asks for.
 The reserved M7 obstructions are added after the grid is built.
 The flow stops if any supply pin is on no net, any macro has no via from its M4 supply bars to the grid, or any M7 metal lies on a reserved track.
+
+The M5 straps stand at half the platform's pitch, so the rails carry a cell's current over 1.35 um at most, and the M6 straps are twice the platform's width.
+On the grid with 0.288 um M6 straps, the M6 straps and the stacks from M6 to M9 made 68% of the drop at the worst macro on VDD, and the wider strap halves the first and takes twice the cuts in the second.
+It takes about 21 of the 84 M6 tracks in each 5.4 um, where the narrower strap took 12.
+The run record "IR drop: where it is made, the estimate and the M6 grid" gives the parts of the drop and the grids that were tried.
 
 Static IR drop is judged with feed points on the M9 straps under the chip's bumps, taken as one bump for each rail every 50 um, and with the macros at 4 mW for each 256x64 and 3 mW for each 1R1W macro (37 mW in all).
 The bumps of each rail stand on a 50 um grid centred on the die, with the VSS grid half a pitch off in both directions (a chequerboard).
@@ -751,9 +757,17 @@ A first model that fed each bump at one point of the nearest strap read 3.83% on
 The limit is 2% of the supply on each rail.
 The drops of the block and of the chip above M9 add, so the block's own drop is designed to 1.6%, which is 11.2 mV at the 0.7 V typical supply at which it is judged.
 That leaves 2.8 mV for the bumps and the chip's metal above M9.
-The flow's own drop estimate (``make ir``) checks the 1.6% design target on the placed design, at the typical corner, with a flat activity of 0.1 until the workload's simulation gives the activity.
-Before the clock tree each clock gate drives its flops alone and makes a local hot spot, so the estimate gives the 99th percentile of the drop beside the worst.
 
+The sign-off check adds the locked limits' macro power to each macro view's own power at the workload.
+A 1R1W view draws 5.5 mW, above the 3 mW taken here, and the limits add nothing to it.
+A 256x64 view draws 2.84 mW, and the limits add 1.1 mW, which gives 3.94 mW, 0.06 mW under the 4 mW taken here.
+The sign-off command also refuses the 0.0 mW that the limits give the 1R1W macros, so the drop is judged by ``make ir-standin``, which runs the command's power and drop checks with 0.001 mW added to each 1R1W macro and 1.2 mW to each 256x64 macro.
+``make check-macro-power`` holds each macro of a sign-off run to the figures taken here.
+On the routed block with the wider M6 straps, ``make ir-standin`` read 1.22% (8.52 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at 84.9 mW.
+The block's own drop therefore meets the 1.6% design target and leaves 0.72% of the supply (5.0 mV) for the bumps and the chip's metal above M9, where 0.4% was planned.
+
+The flow's own drop estimate (``make ir``) takes each instance's power from a sign-off run's power table, the same feed points as pin squares as wide as an M9 strap, and the resistances that the sign-off check uses.
+On the two databases where both were run it read 0.05 to 0.23 points over the sign-off figure, because its analysis models the supply pins of the 128x64 macros differently, so it is used to compare grids and the sign-off check judges them.
 Clocks and resets
 =================
 
@@ -1170,11 +1184,11 @@ The project's own scripts cover what the sign-off command does not measure.
    * - early sign-off on the placed design
      - ``make early``
      - CI
-   * - IR drop against the 1.6% design target
+   * - IR drop estimate against the 1.6% design target
      - ``flow/ir.tcl`` (``make ir``)
      - outside CI
-   * - scan shift simulation through every chain of the last netlist, chain lengths from the scan description
-     - ``tb/mbr_scan_tb.sv``, ``scripts/scan_chains.py`` (``make check-scan``)
+   * - scan shift simulation through every chain of the hand-off netlist, in the order, lengths and polarity of the hand-off scan description (DEF and STIL)
+     - ``tb/mbr_scan_tb.sv``, ``scripts/scan_chains.py``, ``scripts/scan_bench.py`` (``make check-scan``)
      - outside CI
    * - four-state simulation from X, no control output unknown after each reset, RTL and last netlist
      - ``tb/mbr_xcheck_tb.sv`` (``make check-xprop``)
@@ -1191,10 +1205,16 @@ The project's own scripts cover what the sign-off command does not measure.
    * - starting utilization 54% from the floorplan, then the placed layout
      - ``scripts/check_layout.tcl`` (``make check-utilization``)
      - outside CI
+   * - every macro of the sign-off run draws at least the power taken here for IR analysis
+     - ``scripts/check_macro_power.py`` (``make check-macro-power``)
+     - outside CI
+   * - hand-off timing models against the routed block at each corner, abstract pins, tracks and supply pins, GDS top cell and macros
+     - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)
+     - outside CI, with the hand-off
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro and utilization checks on the last netlist and layout, and fails if any of them fails or cannot run.
-Each of them was seen to fail on a broken copy of its input, as the run record "Own checks on bad inputs" lists.
-The scan description for the top level is built by ``make scan-description`` from the last netlist.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization and macro power checks on the last netlist, layout and sign-off run, and fails if any of them fails or cannot run.
+Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block" and "IR drop: where it is made, the estimate and the M6 grid" list.
+The scan description for the top level is built by ``make handoff`` from the routed netlist, as a DEF SCANCHAINS section and a STIL protocol.
 
 Flat timing across a hierarchy is not checked because it does not apply.
 The block is one flat level with no hardened partition inside it, so its sign-off timing is already flat.

@@ -44,3 +44,28 @@ port rules failed ``workload``, ``core_reset`` and ``cfg_reset``. Each intra ste
 for (samples beyond -256..255, uncoded intra blocks) and fails when it finds none.
 
 Not run on a bad input: the IR estimate of the flow (``make ir``), which reports a figure and judges nothing.
+
+Macro power
+-----------
+
+``make check-macro-power`` was run on the power table of the first stand-in drop run (record "IR drop: where
+it is made, the estimate and the M6 grid") and on broken copies of it, with the stand-in limits unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - the locked limits (1.1 mW added to each 256x64 macro)
+     - ``check_macro_power: FAIL, 4 macros draw less than the figure: u_mc.u_refcache.g_bank[0].u_bank.u_macro, ...``
+   * - 1.16 mW added to each 256x64 macro
+     - ``check_macro_power: FAIL, 1 macros draw less than the figure: u_mc.u_refcache.g_bank[1].u_bank.u_macro``
+   * - one transpose bank at 2.5 mW
+     - ``check_macro_power: FAIL, 2 macros draw less than the figure: ..., u_transpose.g_bank[1].u_bank.u_macro``
+   * - no fakeregfile_128x64 in the table
+     - ``check_macro_power: FAIL, no instance of fakeregfile_128x64 in ...``
+   * - a line without its tabs
+     - ``check_macro_power: FAIL, ... line 5 has 1 fields``
+   * - no table
+     - ``check_macro_power: FAIL, no instance table ...``

@@ -121,6 +121,11 @@ def main():
     for key, ohms in vias.items():
         via_types[key[:2]].append(ohms)
     via_median = {key: statistics.median(values) for key, values in via_types.items()}
+    via_cells = defaultdict(list)
+    for key in vias:
+        for i in (-1, 0, 1):
+            for j in (-1, 0, 1):
+                via_cells[(key[0], key[1], key[2] // 500 + i, key[3] // 500 + j)].append(key)
     macro_m5 = wide_m5(args.def_path, 216)
     macro_m5_ohms = min(v[0] for v in per_micron["M5"])
 
@@ -155,10 +160,16 @@ def main():
                 if key in vias:
                     ohms = vias[key]
                 else:
-                    ohms = via_median.get(key[:2])
-                    unmatched_vias += 1
-                    if ohms is None:
-                        fail(f"no via resistance for {la}-{lb}")
+                    # the two analyses may split one via array into different nodes
+                    near_vias = [vias[k] for k in via_cells[(key[0], key[1], xa // 500, ya // 500)]
+                                 if abs(k[2] - xa) <= 300 and abs(k[3] - ya) <= 300]
+                    if near_vias:
+                        ohms = 1.0 / sum(1.0 / v for v in near_vias)
+                    else:
+                        ohms = via_median.get(key[:2])
+                        unmatched_vias += 1
+                        if ohms is None:
+                            fail(f"no via resistance for {la}-{lb}")
                 macro_join = key[:2] == ("M4", "M5") and ohms < 2.0
             volts = amps * ohms
             a, b = (la, xa, ya), (lb, xb, yb)
@@ -166,8 +177,8 @@ def main():
             edges += 1
             if la in ("M1", "M2") and lb in ("M1", "M2"):
                 continue
-            graph[a].append((b, volts, macro_join))
-            graph[b].append((a, volts, macro_join))
+            graph[a].append((b, volts, macro_join, amps))
+            graph[b].append((a, volts, macro_join, amps))
 
     sources = {n for n in nodes if n[0] == "M9" and inside(pads, n[1], n[2])}
     if not sources:
@@ -183,7 +194,7 @@ def main():
         value, n = heapq.heappop(queue)
         if value > drop.get(n, float("inf")):
             continue
-        for m, volts, join in graph[n]:
+        for m, volts, join, amps in graph[n]:
             if value + volts < drop.get(m, float("inf")):
                 drop[m] = value + volts
                 previous[m] = (n, volts, join)
