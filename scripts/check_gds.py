@@ -7,16 +7,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-
-def read_list(path):
-    return [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
-
-
-def lef_macros(paths):
-    names = set()
-    for path in paths:
-        names.update(re.findall(r"^MACRO\s+(\S+)", Path(path).read_text(), re.M))
-    return names
+from def_to_gds import lef_macros, read_list
 
 
 def netlist_cells(path):
