@@ -168,3 +168,83 @@ standard-cell area without macros, taps and fill.
      - 101,519
      - 16,501
      - Second whole sign-off run
+   * - power and drop sign-off checks under the new locked limits (routed database of 5b33bb0)
+     - sign-off, power and ir only, SIGNOFF FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - stand-in drop run, grid as it was (routed database of 5b33bb0)
+     - sign-off, power and ir only
+     -
+     -
+     -
+     -
+     -
+     - 101,519
+     -
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - grid trial, M6 0.576 um with four cut rows (scratch copy)
+     - detailed route
+     - +29.3
+     - 0
+     - +7.7
+     - 0
+     -
+     - 99,532
+     - 16,358
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - grid trial, as above with M8 1.6 um (scratch copy)
+     - detailed route
+     - +30.1
+     - 0
+     - +7.4
+     - 0
+     -
+     - 99,532
+     - 16,358
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - grid trial, as above with macro M5 straps at 1.08 um (scratch copy)
+     - detailed route
+     - +40.6
+     - 0
+     - +7.8
+     - 0
+     -
+     - 100,173
+     - 16,431
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - wider M6 grid (2b4852a), stand-in drop run
+     - sign-off, power and ir only
+     - +29.3
+     - 0
+     - +11.0
+     - 0
+     -
+     - 101,196
+     -
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - whole sign-off from a clean checkout of 7b438af (make signoff)
+     - sign-off, SIGNOFF OPEN (power, ir)
+     - +37.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 101,196
+     - 16,485
+     - Third whole sign-off run
+   * - hand-off views of 7b438af checked as the top level reads them (make check-views)
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hand-off views against the routed block

@@ -1,17 +1,16 @@
 name,figure,value
 mbr,bench_cycles_per_mb,147
 mbr,bench_lanes,3
-mbr,cell_area_um2,16500.6
+mbr,cell_area_um2,16484.8
 mbr,core_area_um2,36411.5
 mbr,die_area_um2,37247.6
 mbr,excepted_endpoints,56
 mbr,exceptions,9
-mbr,hold_slack_ns,0.010582
+mbr,hold_slack_ns,0.010852
 mbr,max_delays_ns,1
 mbr,mb_cycles_times_lanes,441
 mbr,period_ns,1
-mbr,power_mw,117.173
-mbr,setup_slack_ns,0.033874
+mbr,setup_slack_ns,0.037835
 mbr,synth_cells,85580
 mbr,timed_endpoints,93712
-mbr,wire_length_um,561397
+mbr,wire_length_um,561244

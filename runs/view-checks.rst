@@ -2,9 +2,9 @@ Hand-off views against the routed block
 =======================================
 
 ``make check-views`` reads the hand-off views as the chip's top level reads them and holds them to the
-routed block. The run below took the routed database built from commit 5b33bb0 (the layout flow and RTL of
-84a2249), with the views written again by ``make handoff`` so that they carry the generated first line.
-Apart from that line they were equal to the views built before.
+routed block. The run below took the views that ``make handoff`` built after the third whole sign-off run, on
+its clean checkout of commit 7b438af. A first run on the views of commit 5b33bb0, with the M6 straps at
+0.288 um, is given at the end.
 
 Timing model
 ------------
@@ -18,7 +18,7 @@ SDC load, as a top-level analysis reads it. Its delays carry no derate and are m
 derate of the constraints (1.05 late, 0.95 early). A top level built from the SS model with that derate
 gave ``cmd_ready`` 589.74 ps late and 435.00 ps early, where the block gives 589.27 and 435.07 ps.
 
-.. list-table:: Worst difference, model less block
+.. list-table:: Worst difference, model less block, views of 7b438af
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -27,25 +27,25 @@ gave ``cmd_ready`` 589.74 ps late and 435.00 ps early, where the block gives 589
      - TT
      - FF
    * - input setup, 692 a corner
-     - +0.71 ps (``s_axil_araddr[2]``)
-     - +0.43 ps
-     - +0.41 ps
+     - -7.18 ps (``m_axi_arready``, falling)
+     - -4.96 ps (``m_axi_arready``, falling)
+     - -4.41 ps (``m_axi_arready``, rising)
    * - input hold, 658 a corner
-     - +0.01 ps
      - -0.01 ps
-     - -1.49 ps (``m_axi_arready``, falling)
+     - -0.01 ps
+     - -0.55 ps (``m_axi_rvalid``, falling)
    * - clock to output, 896 a corner
-     - +0.89 ps (``scan_out[1]``)
-     - +0.66 ps
-     - +0.51 ps
+     - +1.10 ps (``pix_valid``, falling, late)
+     - +0.67 ps
+     - +0.47 ps
    * - insertion delay, early and late
-     - 0.004 ps
      - 0.005 ps
-     - 0.004 ps
+     - 0.005 ps
+     - 0.003 ps
    * - clock pin capacitance, ``clk`` and ``cfg_clk``
-     - 0.000 fF (10.537, 7.007)
-     - 0.000 fF (10.719, 7.189)
-     - 0.000 fF (10.994, 7.464)
+     - 0.000 fF
+     - 0.000 fF
+     - 0.000 fF
    * - output pin capacitance, 232 a corner
      - 0.000 fF
      - 0.000 fF
@@ -53,24 +53,30 @@ gave ``cmd_ready`` 589.74 ps late and 435.00 ps early, where the block gives 589
 
 The tolerance is 1 ps and 0.01 fF. A top level reads the model's delays between the load points of its
 tables, which stand up to 40 fF apart around the SDC loads of 5 and 10 fF, while the block's analysis
-times the driver and the wire at the exact load. That difference reached 0.89 ps. The checks and
-insertion delays are read at the tables' first points and held to the same bound.
+times the driver and the wire at the exact load. That difference reached 0.89 ps on the first views. The
+checks and insertion delays are read at the tables' first points and held to the same bound.
 
-The FF model fails. Its hold at ``m_axi_arready`` for falling data is 87.96 ps, where the block needs
-89.45 ps. The block's worst hold path from that port runs through the full adder ``_127401_`` (CON to SN)
-into ``u_mc.u_fetch.unsent[1]``, and the model's figure is that of the next endpoint,
-``u_mc.u_fetch.m_axi_araddr[31]`` (87.96 ps), so the model leaves that path out. OpenSTA on the same
-netlist, SPEF and constraints reports the same path::
+The models fail at ``m_axi_arready`` at every corner, and the SS model also at ``pix_valid``.
+The worst setup path from ``m_axi_arready`` (to ``u_mc.u_fetch.unsent[5]``) runs through six full adders and
+takes the arc from ``CON`` to ``SN`` inside two of them, an arc from one output pin to another that the
+analysis follows and the layout tool's model writer leaves out. At SS that path arrives at 1101.219 ps and
+the same endpoint through the adders' direct arcs at 1094.038 ps, 7.18 ps apart, which is the model's
+shortfall. With ``set_disable_timing -from CON -to SN`` on the full-adder masters the block gives 109.765 ps
+(falling) and 117.109 ps (rising), the model's 109.77 and 117.11 ps. The writer has no option for it, and the
+open OpenROAD writer, tried on the same DEF, SPEF and constraints, wrote single-value checks and missed every
+port by more than 1 ps. The integration notes give the chip the setup it must add at that input.
+The SS model's clock to output at ``pix_valid`` is 1.10 ps above the block's at the table's own load point,
+which the tolerance does not cover and which errs on the safe side; its cause was not found.
+These misses stay open, and ``make check-views`` fails on them.
 
-   u_mc.u_fetch.unsent[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  169.85  202.01   32.16 (MET)
+The model keeps a hold arc at ``rst_n`` and ``cfg_rst_n`` that the constraints waive. It leaves out the
+exception, which ends at the synchronizer pins. These two arcs are listed in ``mk/views.mk`` and are not
+compared. The ports under a path delay exception (``scan_in``, ``scan_out``, the recovery arcs of the reset
+ports) are compared against the clock arrival, as the model carries them.
 
-The model is 1.49 ps short of the block there, and this stays open.
-
-The model keeps a hold arc at ``rst_n`` and ``cfg_rst_n`` (129.1 and 11.8 ps at SS, 88.7 and 17.4 ps at
-FF) that the constraints waive. It leaves out the exception, which ends at the synchronizer pins. These
-two arcs are listed in ``mk/views.mk`` and are not compared. The ports under a path delay exception
-(``scan_in``, ``scan_out``, the recovery arcs of the reset ports) are compared against the clock arrival,
-as the model carries them.
+On the first views (5b33bb0) the FF model was 1.49 ps short on hold at ``m_axi_arready`` (falling), through
+the same arc of the full adder ``_127401_`` into ``u_mc.u_fetch.unsent[1]``, and every setup and clock to
+output figure was within 0.9 ps.
 
 Abstract and GDS
 ----------------
