@@ -1,0 +1,445 @@
+===============================
+Chilcotin-MBR integration notes
+===============================
+
+The block ``mbr`` is placed in the decoder chip as one hard macro of 219.672 x 169.560 um that contains its eleven SRAM macros.
+Its command and coefficient ports face the entropy decoder on the west edge, the pixel port faces the deblocking filter on the east edge, the AXI4 read master faces the frame-memory fabric on the north edge, and the AXI4-Lite slave, clocks, resets and scan ports are on the south edge.
+The chip carries two slices.
+Port behaviour, registers and formats are given in the interface description.
+
+The block is not signed off.
+Its third whole sign-off run (commit 7b438af) passed every check but the power and drop checks, which the sign-off command stops on the locked limits' macro power and which stand open with that reason.
+The same checks at the specification's macro power pass (section Supply), and the release note gives the open items.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the routed database into ``build/mbr/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - View
+     - Files
+     - Contents
+   * - layout
+     - ``mbr.gds``
+     - routed block, merged with the standard cells.
+       The SRAM cells are empty, because the kit's macro views have no layout, so the chip's merge must supply them.
+   * - abstract
+     - ``mbr.lef``
+     - outline, signal pins on M4, M5 and M6, supply pins on M9, and obstructions that leave the top level's M7 tracks open
+   * - timing models
+     - ``mbr_ss.lib``, ``mbr_tt.lib``, ``mbr_ff.lib``
+     - one Liberty model a corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), written under the functional constraints without their ``set_driving_cell`` lines, so that no arc contains the port driver
+   * - parasitics
+     - ``mbr_ss.spef``, ``mbr_tt.spef``, ``mbr_ff.spef``
+     - extracted wires of the routed block, one file a corner
+   * - netlist
+     - ``mbr.v``
+     - routed netlist with the scan chains, the clock tree and the repair buffers
+   * - constraints
+     - ``mbr_func.sdc``, ``mbr_shift.sdc``
+     - the block's constraints of the functional and the scan shift mode
+   * - scan description
+     - ``mbr_scan.def``, ``mbr_scan.stil``
+     - the chain order as a DEF SCANCHAINS section, and a STIL protocol with each chain's ports, length, cells, polarity and clock, the shift timing and the values held in shift and capture
+
+The abstract and the three timing models are also committed under ``views/``, copied there by ``make views``, and the sign-off holds each committed copy equal to the view just built, with Liberty figures within 1%.
+``make check-views`` checks the views as the top level reads them: each timing model against the block's own timing with its SPEF, one corner a session, the abstract's pins, M7 tracks and supply pins, and the GDS's top cell and macros.
+The scan shift simulation of ``make check-scan`` reads its chains from the scan description.
+
+The timing models are within 1 ps of the block at every port but one.
+The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, and the worst setup path from ``m_axi_arready`` uses it, so the models give that input's setup too small by the figures below.
+The chip must add them to the model's setup requirement at ``m_axi_arready``.
+The SS model's clock to output at ``pix_valid`` (falling, late) is 1.1 ps above the block's, which errs on the safe side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Setup at ``m_axi_arready``, model short of the block
+     - SS
+     - TT
+     - FF
+   * - rising data
+     - 0.85 ps
+     - 4.69 ps
+     - 4.41 ps
+   * - falling data
+     - 7.18 ps
+     - 4.96 ps
+     - 3.37 ps
+
+The SRAM views of the kit are typical only.
+The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
+This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
+The figures in this document come from the hand-off views built from commit 2b4852a, whose layout flow, RTL and constraints the release carries, unless a run is named.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Source at the chip
+   * - ``clk``
+     - 1.000 ns
+     - core clock root
+   * - ``cfg_clk``
+     - 2.000 ns
+     - ``clk`` divided by two, rising with every second ``clk`` edge
+   * - both, in ``shift``
+     - 10 ns
+     - the shift clock on both ports, in phase
+
+The two clocks are edge-aligned, and paths between them are timed as single-cycle paths with no synchronizer.
+The chip must keep the edges of ``clk`` and ``cfg_clk`` within 30 ps of each other at the two ports, either one first, at SS, TT and FF, in both modes.
+The block's constraints add these 30 ps to the uncertainty of every path between the clocks (60 ps for setup, 38 ps for hold), so the block closes against any port skew within the bound.
+A chip that cannot hold the bound must time the block again with its own figure.
+
+The port budgets count from the mean arrival of each clock at the block's registers, so the chip balances the registers at the far end of each interface against the insertion delay of that interface's clock port.
+The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+The values below are for a rising edge with a 20 ps transition at the port, and the models tabulate transitions from 0 to about 300 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` min (ps)
+     - ``clk`` max (ps)
+     - ``cfg_clk`` min (ps)
+     - ``cfg_clk`` max (ps)
+   * - SS
+     - 218.9
+     - 263.0
+     - 66.6
+     - 76.2
+   * - TT
+     - 164.7
+     - 198.5
+     - 51.1
+     - 58.7
+   * - FF
+     - 132.3
+     - 162.3
+     - 42.1
+     - 48.8
+
+Note that ``cfg_clk`` reaches the block's registers 152 to 187 ps before ``clk`` at SS.
+That difference is timed inside the block.
+The chip must not balance the two ports against each other by these figures, because the 30 ps bound applies at the ports.
+
+Resets
+======
+
+``rst_n`` resets the core domain (``clk``) and ``cfg_rst_n`` the control domain (``cfg_clk``).
+Either port may fall at any time and is released through the block's own synchronizer, so the chip needs no synchronizer for them.
+Every flop but the four clearing stages of the synchronizers resets synchronously, so the clock of a domain must run while its reset is applied.
+The domain's reset asserts at the second rising edge after its port falls and ends at the fourth rising edge at which the port is high, and every ready output and ``pix_valid`` drops as soon as the port falls.
+The interface description, section Reset, gives the timing at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - The block during the reset
+     - Requirement on the chip
+   * - ``rst_n``
+     - Every queue, slot and job is emptied, the cache tags are invalidated, RD_ERR, ERR_ADDR and MB_COUNT are cleared and fills in flight are abandoned.
+       The control registers keep their values, STATUS.CORE_RESET reads 1, and an AXI4-Lite write that needs the core answers SLVERR.
+       After the reset the core needs a picture command before any macroblock.
+     - The same port resets the far ends of the command, coefficient, pixel and fetch links, that is the entropy decoder's outputs, the deblocking filter's input and the fabric port, because the streams carry no macroblock marker.
+   * - ``cfg_rst_n``
+     - Every register returns to its reset value, ``irq`` is low and AXI4-Lite transactions in progress are dropped.
+       The core goes on with the picture it latched.
+       The registers must be written again before the next picture command.
+     - The same port resets the AXI4-Lite master.
+
+In ``func`` each reset port is timed only to the clearing stages of its synchronizer, bounded by 1.0 ns with no hold check.
+In scan mode the synchronizers are bypassed and the reset ports act on the flops directly, so both ports are held high while the chains shift.
+
+Port budgets
+============
+
+The budgets are those of the functional constraints and the timing section of the locked limits.
+Input and output delays count from the mean arrival of the named clock at the block's registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 20 14
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver
+     - Load
+   * - ``cmd_*``, ``coef_*``, ``pix_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - BUFx4_ASAP7_75t_R
+     - 5 fF
+   * - ``m_axi_*``
+     - ``clk``
+     - 550 ps
+     - 550 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - ``s_axil_*``, ``irq``
+     - ``cfg_clk``
+     - 1.0 ns
+     - 1.0 ns
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - every port in ``shift``
+     - shift clock
+     - 3.0 ns
+     - 3.0 ns
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+
+The delays are the share of the cycle outside the block, so the chip's driving register, logic and wire on each port must fit in them.
+The block is timed with 30 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and wires.
+The clock, reset and test inputs are driven by the same buffer, and ``scan_out`` drives 10 fF.
+In ``func`` the reset ports are timed only to the synchronizers' clearing stages and the scan ports only inside the block, each bounded by a maximum delay of 1.0 ns, and neither the reset ports nor ``scan_in`` has a hold check.
+
+Reference fetch and throughput
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Figure
+     - Value
+     - Source
+   * - fetch latency supported, AR handshake to the first R beat
+     - up to 250 cycles
+     - specification, section Sizing
+   * - reads outstanding
+     - up to 48
+     - specification, section Reference cache
+   * - read queue
+     - 80 entries
+     - specification, section Reference cache
+   * - ARLEN
+     - always 1
+     - two 16-byte beats (ARSIZE 4, INCR) for each 32-byte line
+   * - cycles per macroblock at LANES = 3, fetch latency 60 to 100 cycles
+     - 147 (147 x 3 = 441, limit 768)
+     - ``workload`` run, third whole sign-off run, commit 7b438af
+   * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles
+     - 234 (234 x 3 = 702)
+     - run record "Fetch latency and the read queue", seed 1
+
+The fabric must return the two beats of each read in order, with ``m_axi_rlast`` on the second, and uses one ID.
+A fetch latency above 250 cycles lowers the rate, since the read queue no longer covers it.
+Each sign-off run checks the rate at 250 cycles with the ``workload_far`` run.
+``m_axi_arlen`` is driven from tie cells in the netlist (bit 0 high, bits 1 to 7 low).
+The two slices must average 510 cycles per macroblock each for eight 1080p60 streams, and bidirectional macroblocks run at half the rate of the workload.
+
+Routing over the block
+======================
+
+Signals inside the block use M1 to M7 (M1 for the cell pins, routed wires on M2 to M7), clock nets use M4 to M7, and M8 and M9 carry the power grid.
+West and east pins are on M4 and M6, north and south pins on M5, and the stretch of each interface is given in the specification, section Pins.
+
+The top level owns every third M7 track over the block for its own routes, and every other track and layer over the block belongs to the block.
+M7 is vertical, with tracks at x = 0.016 + 0.064 n um, and the reserved tracks are those with n a multiple of 3 (x = 0.016 + 0.192 k um), free over the whole die height.
+The abstract of the hand-off views blocks the other 2,288 M7 tracks and leaves the 1,144 reserved tracks open.
+
+Supply
+======
+
+The block's supply pins are its M9 straps, 2.2 um wide and running from y = 1.071 to 168.489 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - Net
+     - Straps
+     - Pitch
+     - Centres
+   * - VDD
+     - 33
+     - 6.528 um
+     - x = 5.488 to 214.384 um
+   * - VSS
+     - 34
+     - 6.528 um
+     - x = 2.224 to 217.648 um
+
+The chip must feed the straps as the IR analysis assumes.
+Each rail has one bump every 50 um, on a grid centred on the die, with the VSS grid half a pitch (25 um) off in both directions.
+Each bump has a 16 um square pad over the block's M9 straps, and every M9 strap of its net under the pad is fed.
+This puts VDD bumps at x = 9.836 + 50 i um (i = 0 to 4) and y = 34.780 + 50 j um (j = 0 to 2), and VSS bumps at x = 34.836 + 50 i um (i = 0 to 3) and y = 9.780 + 50 j um (j = 0 to 3), with each pad covering three straps of its net.
+The IR figures take each 256x64 macro at 4 mW and each 1R1W macro at 3 mW or more.
+
+The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
+The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
+The sign-off command refuses the locked limits' macro power for the 1R1W macros, so the drop is judged by ``make ir-standin``, which runs the command's power and drop checks with each 256x64 macro at 4.04 to 4.05 mW and each 1R1W macro at its view's 5.51 to 5.53 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - block's drop
+     - 1.22% (8.52 mV)
+     - 1.28% (8.96 mV)
+     - ``make ir-standin`` on the routed database of commit 2b4852a
+   * - left for the bumps and the chip above M9
+     - 0.78% (5.5 mV)
+     - 0.72% (5.0 mV)
+     - same run
+   * - worst point
+     - transpose bank TP2, ``u_transpose.g_bank[2]``, (129.1, 15.0) um
+     - coefficient queue bank CQ0, ``u_coef_queue.u_cq0``, (5.3, 67.8) um
+     - same run
+   * - workload power
+     - 84.9 mW
+     -
+     - same run, 54.8 mW of it in the macros
+
+The block's drop meets its 1.6% design target, so the chip has 0.72% of the supply for its own share, more than the 0.4% planned.
+
+Hold margin
+===========
+
+Hold inside the block is signed off with 8 ps of uncertainty, and the layout pads hold by a further 10 ps margin.
+Hold at a top level can read a few picoseconds worse in flat timing than in the block's own sign-off, because the top's clock tree and parasitics replace the ideal port.
+The top must therefore rely on no more than the sign-off slack less 6 ps, the largest such loss seen on this kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Sign-off hold slack, ``func`` (third whole sign-off run, commit 7b438af)
+     - Flow's timing of the hand-off views
+     - Left for timing inside the chip
+   * - SS
+     - +26.3 ps
+     - +26.4 ps
+     - +20.3 ps
+   * - TT
+     - +18.0 ps
+     - +18.1 ps
+     - +12.0 ps
+   * - FF
+     - +10.9 ps
+     - +10.7 ps
+     - +4.9 ps
+
+The FF figure is an estimate, because it rests on the typical-only SRAM views.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 24 38
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - ``rst_n``, ``cfg_rst_n``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional
+     - ``clk`` at 1.0 ns, ``cfg_clk`` at 2.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - held at 1
+     - the 10 ns shift clock on both ports, in phase
+   * - capture (test protocol only)
+     - 0
+     - 1
+     - held at 1
+     - one pulse of the shift clock on both ports
+
+The block is full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
+The STIL protocol of the hand-off holds every other input at 0 during shift and takes the functional inputs from the pattern in capture, with inputs changed at 0 ns, outputs strobed at 6 ns and the clocks pulsed from 8 to 9 ns of each 10 ns cycle.
+The lengths below are traced from the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Polarity from ``scan_in`` to ``scan_out``
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - ``clk``
+     - 1,477 each
+     - inverted
+   * - 2, 5, 8, 11, 14
+     - ``clk``
+     - 1,478 each
+     - same
+   * - 15
+     - ``cfg_clk``
+     - 455
+     - inverted
+
+The chains hold 22,615 scan flops.
+Data is inverted at every flop, because the scan flop has only an inverted output, so a chain of odd length inverts.
+The four clearing stages of the reset synchronizers have an asynchronous clear and stay off the chains, and no chain ends on a synchronizer stage.
+Clock gates are transparent while ``scan_en`` is high.
+Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
+Shift mode met setup at the outputs by +3.43 ns, hold by +10.9 ps and removal by +13.0 ps in the third whole sign-off run (commit 7b438af).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Macro
+     - Instances
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - RC0 to RC3
+     - 4
+     - reference cache banks
+   * - ``fakeregfile_64x64``
+     - TP0 to TP3
+     - 4
+     - transpose memory
+   * - ``fakeregfile_128x64``
+     - CQ0, CQ1, PB
+     - 3
+     - coefficient queue and prediction buffer
+
+The 256x128 single-port shape ``fakeram_256x128`` is withdrawn by the memory release and must never be used.
+The synthesized and the hand-off netlists contain none, and neither do the abstract and the timing models.
+
+Not measured
+============
+
+The following has not been checked, and the chip must cover it where it matters:
+
+* IR drop under the locked limits themselves, which the sign-off command refuses, and current density, which the kit does not limit
+* the 30 ps port skew in simulation, which is in the constraints only
+* the block timed flat inside the chip
+* timing models of the shift mode, since the views are written from the functional constraints alone
+* a capture mode, which has no constraints of its own
+* device-level LVS, and DRC on the 299 windows that the deck did not draw
