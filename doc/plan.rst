@@ -983,7 +983,7 @@ The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT ce
 That is above the 50,000 cells planned for the whole block.
 The first synthesis of the whole block at LANES = 4 gave 88,842 cells (23,028 registers), and LANES was then set to 3, the setting nearest 50,000 cells, which gave 80,816 cells (21,635 registers) and 86,183 placed cells after scan and repair.
 The planned size is therefore corrected to about 86,000 placed cells before the clock tree and about 96,000 after it, with no cut in function.
-The read queue of 80 entries, set for the fetch latency, brought the design to 85,580 synthesized cells (22,619 registers), 91,167 placed cells and 101,519 routed.
+The read queue of 80 entries, set for the fetch latency, brought the design to 85,580 synthesized cells (22,619 registers), 91,167 placed cells and 101,519 routed, and with the wider M6 straps of the power grid 91,146 placed and 101,196 routed, the 11 macros included.
 The cells go mostly to the 256 tags in flops (about 18,000 cells with their gates) and to the lanes (about 8,000 each).
 
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
@@ -1007,7 +1007,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80)
    * - Placed cells, after scan and repair
      - about 50,000 planned, corrected to about 91,000
-     - 91,167 at the freeze (101,519 routed, with the clock tree and repair buffers)
+     - 91,146 at the third whole sign-off run (101,196 routed, with the clock tree, repair buffers and macros)
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -1016,7 +1016,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 at the trial, 16,501 um2 routed at the freeze
+     - 12,748 um2 and 14,767 um2 at the trial, 16,485 um2 routed at the third whole sign-off run
    * - Die outline, as set in the flow
      - about 1.3:1
      - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
@@ -1034,28 +1034,25 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
    * - Worst setup slack at SS, placed
      - no worse than -50 ps
-     - +13.6 ps, TNS 0
+     - +13.7 ps, TNS 0
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
-     - setup +25.0 ps at SS, hold +24.0 ps at SS and +11.6 ps at FF
-   * - Worst setup and hold slack, sign-off, func (SS, TT, FF)
+     - setup +29.3 ps at SS, hold +26.4 ps at SS and +11.0 ps at FF
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), third whole run
      - at least 0
-     - setup +33.9, +139.8 and +196.0 ps, hold +24.9, +18.3 and +10.6 ps (estimate), TNS 0
-   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF)
+     - setup +37.8, +148.9 and +205.6 ps, hold +26.3, +18.0 and +10.9 ps (estimate), TNS 0
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), third whole run
      - at least 0
-     - setup +3.53, +3.68 and +3.76 ns, hold +24.9, +18.3 and +10.6 ps
+     - setup at the outputs +3.43, +3.61 and +3.70 ns, hold +26.3, +18.0 and +10.9 ps, removal +39.5, +21.2 and +13.0 ps
    * - SLVT share of cells
      - at most 35%
-     - 3.3% placed, 4.35% of the routed netlist
-   * - Static IR drop, each rail, sign-off
+     - 3.8% placed, 5.42% of the routed netlist
+   * - Static IR drop, each rail, sign-off's power and drop checks at the specification's macro power (``make ir-standin``)
      - 1.6% designed, 2% limit
-     - VDD 2.55%, VSS 2.68% at 117.2 mW with the macros at 8.5 and 6.8 mW, not met (standard cells alone 1.52% and 1.64%); 3.83% and 3.70% in the first run, with one feed point a bump
-   * - Static IR drop, flow estimate on the routed database with the macros at 3 and 4 mW (estimate)
+     - VDD 1.22% (8.52 mV), VSS 1.28% (8.96 mV) at 84.9 mW with the wider M6 straps; 1.69% and 1.77% with the M6 straps at 0.288 um
+   * - Static IR drop, flow estimate on the same routed database (estimate)
      - 1.6%
-     - VDD 1.11%, VSS 1.29% at a flat activity of 0.1
-   * - Static IR drop, flow estimate on a trial placement before the clock tree (estimate)
-     - 1.6%
-     - VDD 4.7% worst and 1.36% at the 99th percentile, VSS 6.4% worst and 1.25% at the 99th percentile, worst at the lanes' clock gates
+     - VDD 1.27%, VSS 1.51%
 
 Verification
 ============
