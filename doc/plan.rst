@@ -989,7 +989,7 @@ The cells go mostly to the 256 tags in flops (about 18,000 cells with their gate
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
 
-The figures below come from the RTL runs and from the second whole sign-off run (``make signoff`` on a clean checkout of the freeze), unless a row names another run.
+The figures below come from the RTL runs and from the third whole sign-off run (``make signoff`` on a clean checkout of commit 7b438af, the freeze with the wider M6 grid), unless a row names another run.
 A figure marked as an estimate rests on the typical-only SRAM views.
 
 .. list-table::
@@ -1147,7 +1147,7 @@ It is not part of the sign-off testbench.
      -
 
 Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze ``intra``, ``core_reset`` and ``cfg_reset`` passed for seeds 1 to 5, ``random`` for seeds 1 to 6 and every other run for seed 1, with four more runs from random initial values.
-The second whole sign-off run killed 28 of 30 drawn mutants and 20 of 20 control mutants.
+The second and third whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants.
 Both survivors are equivalent at the ports.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.

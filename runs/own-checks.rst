@@ -69,3 +69,28 @@ it is made, the estimate and the M6 grid") and on broken copies of it, with the 
      - ``check_macro_power: FAIL, ... line 5 has 1 fields``
    * - no table
      - ``check_macro_power: FAIL, no instance table ...``
+
+Scan description
+----------------
+
+``make check-scan`` now reads its chains from the hand-off DEF and STIL, and was run on broken copies of them
+beside the routed netlist of commit 5b33bb0, with ``OUT`` pointed at a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Broken description
+     - Result
+   * - chain 3 with cells 700 and 701 swapped, in both files
+     - ``SCAN FAIL: chain 3 cell 700 after edge 1477 sees 0 at its scan input, expected 1``, 22 mismatches, exit 2
+   * - chain 5 one cell short, length and polarity adjusted
+     - ``SCAN FAIL: chain 5 after edge 1476 gives x for bit 0, expected 1``, exit 2
+   * - chain 15 with one inversion mark removed
+     - ``SCAN FAIL: chain 15 after edge 454 gives 1 for bit 0, expected 0``, exit 2
+   * - chain 15 described on ``clk``
+     - ``SCAN FAIL: chain 15 cell 2 after an edge on clk alone holds 1, expected 0``, exit 2
+   * - cells swapped in the STIL only
+     - ``scan_bench: FAIL, chain_3: DEF and STIL differ from cell 700 on``, exit 2
+   * - netlist with one flop's scan input tied to 0 (the generator)
+     - ``777 of 22615 scan flops are on no chain``, ``scan_chains: FAIL (2)``, exit 1
