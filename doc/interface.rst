@@ -487,7 +487,7 @@ Every macroblock is sent as its blocks 0 to 5 in order, whatever its ``cbp``, ``
      - row k, sample j in bits [16j+15:16j], signed 16 bits
 
 A block is sent as signed samples when it is intra and its macroblock has ``overlap`` set, and as pixels otherwise.
-The values follow the arithmetic section of the plan (``plan.rst``).
+The values follow the Arithmetic section of the specification.
 ``pix_last`` is high on the last beat of every macroblock.
 ``pix_data`` and ``pix_last`` hold while ``pix_valid`` is high and ``pix_ready`` is low, for any length of back-pressure.
 
