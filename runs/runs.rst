@@ -248,3 +248,13 @@ standard-cell area without macros, taps and fill.
      -
      -
      - Hand-off views against the routed block
+   * - release run from a clean checkout of a64eb02 (make signoff SIGNOFF_FLAGS=--release)
+     - sign-off, SIGNOFF FAIL (power, ir)
+     - +37.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 101,196
+     - 16,485
+     - Release 1.0
