@@ -34,7 +34,8 @@ result as on the third run's views: the abstract and GDS checks pass, and the ti
 "Hand-off views against the routed block" explains.
 
 CI (``.ci/run`` with an empty HOME) on a clean clone of a64eb02 passed its 8 steps in 802 s, while the release
-run went on beside it, against 1,178 s on commit 979ac9a before the grid change on an earlier machine. The
+run went on beside it, and in 757 s alone on commit 561798c, which adds only these records and log excerpts, against 1,178 s on
+commit 979ac9a before the grid change on an earlier machine. The
 wider M6 straps did not lengthen the CI's flow step (65 s to detailed placement).
 
 Not checked: the drop under the locked limits; DRC on the 299 windows that the deck did not draw; device-level
