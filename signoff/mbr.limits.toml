@@ -12,12 +12,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for IR analysis. The check adds these figures to the power of each macro's own
-# view at the workload, which was 2.9 mW for a 256x64 and 5.5 mW for a 1R1W at RTL freeze. A
-# 256x64 then draws the specification's 4 mW. A 1R1W keeps its view's 5.5 mW, above the 3 mW
-# that the specification takes, because the check cannot lower a view's power.
+# Macro power for IR analysis. The check adds this figure to the power of each 256x64 view at
+# the workload, between 2.835 and 2.854 mW at release 1.0, so each bank draws at least the
+# specification's 4 mW. The 1R1W shapes are not listed: their views draw 5.5 mW, above the 3 mW
+# that the specification takes, and the check accepts only figures above zero.
 [power]
-macro_mw = { fakeram_256x64 = 1.1, fakeregfile_64x64 = 0.0, fakeregfile_128x64 = 0.0 }
+macro_mw = { fakeram_256x64 = 1.2 }
 
 # Clocks. cfg_clk is the core clock divided by two at the chip, edge-aligned.
 [[timing.clock]]
