@@ -45,7 +45,8 @@ check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corn
 	@$(PYTHON) scripts/check_timing_model.py \
 	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(HANDOFF)/$(DESIGN)_$(corner).lib $(VIEW_CHECKS)/timing_$(corner).txt) \
 	    --sdc $(HANDOFF)/views.sdc --tolerance $(VIEW_TOLERANCE_PS) --capacitance-tolerance $(VIEW_TOLERANCE_FF) \
-	    --waive $(VIEW_WAIVED) --report $(VIEW_CHECKS)/timing_model.csv
+	    --waive $(VIEW_WAIVED) --guard $(VIEW_GUARD_BAND) --guard-margin $(VIEW_GUARD_MARGIN_PS) \
+	    --report $(VIEW_CHECKS)/timing_model.csv
 
 check-abstract: $(HANDOFF)/$(DESIGN).lef $(OUT)/final.odb flow/check_abstract.tcl
 	@mkdir -p $(VIEW_CHECKS)
@@ -57,3 +58,24 @@ check-abstract: $(HANDOFF)/$(DESIGN).lef $(OUT)/final.odb flow/check_abstract.tc
 
 check-gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v
 	@$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $< --netlist $(HANDOFF)/$(DESIGN).v --kit $(KIT) --top $(DESIGN)
+
+# shortfall of the models as written at the guarded ports, across their tables, for the margin
+.PHONY: guard-band-figures
+GUARD_PORTS = $(sort $(foreach arc,$(VIEW_GUARD_BAND),$(word 2,$(subst :, ,$(arc)))))
+
+$(VIEW_CHECKS)/guard_%.txt: $(HANDOFF)/unguarded/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef flow/guard_band.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@slews="$$($(PYTHON) scripts/guard_band.py points --lib $(HANDOFF)/unguarded/$(DESIGN)_$*.lib \
+	    --port $(firstword $(GUARD_PORTS)))" || { echo "$$slews"; exit 1; }; \
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc GUARD_CLOCK_PORT=clk GUARD_PORTS="$(GUARD_PORTS)" \
+	    GUARD_CLOCK_SLEWS="$$(echo "$$slews" | awk '$$1 == "related_pin_transition" { $$1 = ""; print }')" \
+	    GUARD_DATA_SLEWS="$$(echo "$$slews" | awk '$$1 == "constrained_pin_transition" { $$1 = ""; print }')" \
+	    GUARD_FIGURES=$@.tmp $(call pnr_run,flow/guard_band.tcl,$(VIEW_CHECKS)/guard_$*.log) > /dev/null \
+	    || { echo "guard_band: FAIL, the $* run stopped (see $(VIEW_CHECKS)/guard_$*.log)"; exit 1; }
+	@mv $@.tmp $@
+
+guard-band-figures: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/guard_$(corner).txt)
+	@$(PYTHON) scripts/guard_band.py shortfall \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(HANDOFF)/unguarded/$(DESIGN)_$(corner).lib $(VIEW_CHECKS)/guard_$(corner).txt) \
+	    --report $(VIEW_CHECKS)/guard_band.csv

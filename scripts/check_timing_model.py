@@ -280,6 +280,8 @@ def compare(corner, liberty, figures_path, derates, args):
     if figures["corner"] != [(corner,)]:
         raise Fault(f"{figures_path} holds no figures of corner {corner}")
     waived = {tuple(item.split(":")) for item in args.waive}
+    guards = {tuple(item.split(":")[1:4]) for item in args.guard if item.split(":")[0] == corner}
+    used_guards = set(guards)
     rows = []
     faults = []
 
@@ -304,9 +306,13 @@ def compare(corner, liberty, figures_path, derates, args):
     if missing_slew:
         raise Fault(f"no slew for inputs {' '.join(missing_slew[:5])}")
 
-    def row(kind, name, detail, model, measured, tolerance):
+    def row(kind, name, detail, model, measured, tolerance, guarded=False):
         difference = model - measured
-        good = abs(difference) <= tolerance
+        if guarded:
+            good = 0 <= difference <= args.guard_margin + tolerance
+            kind = f"{kind} guarded"
+        else:
+            good = abs(difference) <= tolerance
         rows.append((kind, name, detail, model, measured, difference, good))
         if not good:
             faults.append(f"{kind} {name} {detail}: model {model:.2f}, design {measured:.2f}, off by {difference:+.2f}")
@@ -356,10 +362,15 @@ def compare(corner, liberty, figures_path, derates, args):
             elif key not in measured:
                 faults.append(f"{check} {name} {clock} {edge} of the model has no path in the design")
             else:
-                row(check, name, f"{clock} {edge}", modelled[key], measured[key], args.tolerance)
+                guarded = (name, check, edge) in guards
+                used_guards.discard((name, check, edge))
+                row(check, name, f"{clock} {edge}", modelled[key], measured[key], args.tolerance, guarded)
         for name, waived_check in waived:
             if waived_check == check and not any(key[0] == name for key in modelled):
                 faults.append(f"{check} {name} is waived, but the model has no such arc")
+
+    for name, check, edge in sorted(used_guards):
+        faults.append(f"guarded {check} {name} {edge} has no arc in the model or no path in the design")
 
     # outputs
     # The model's delays carry no derate, since a top-level analysis applies its own cell derate to
@@ -441,6 +452,9 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--capacitance-tolerance", type=float, required=True, help="fF")
     parser.add_argument("--waive", nargs="*", default=[], help="PORT:setup or PORT:hold arcs that the SDC waives")
+    parser.add_argument("--guard", nargs="*", default=[], metavar="CORNER:PORT:CHECK:EDGE:PS",
+                        help="arcs whose tables carry a guard-band, which must leave them pessimistic")
+    parser.add_argument("--guard-margin", type=float, default=0.0, help="ps the guard-band adds over the shortfall")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
