@@ -1,0 +1,23 @@
+module tiny (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire c1, c2, c3, c4, c5, c6;
+  wire high, low, state, n1, n2, n3, n4, n5, n6;
+  TIEHIx1_ASAP7_75t_R tie_high (.H(high));
+  TIELOx1_ASAP7_75t_R tie_low (.L(low));
+  BUFx16f_ASAP7_75t_L clock_root (.A(clk), .Y(c1));
+  BUFx12f_ASAP7_75t_L clock_branch1 (.A(c1), .Y(c2));
+  BUFx6f_ASAP7_75t_L clock_branch2 (.A(c2), .Y(c3));
+  BUFx12f_ASAP7_75t_L clock_branch3 (.A(c3), .Y(c4));
+  BUFx12f_ASAP7_75t_L clock_branch4 (.A(c4), .Y(c5));
+  BUFx12f_ASAP7_75t_L clock_leaf (.A(c5), .Y(c6));
+  SDFHx2_ASAP7_75t_SL flop (.CLK(c6), .D(d), .SE(low), .SI(low), .QN(state));
+  NOR2x1_ASAP7_75t_R g1 (.A(low), .B(state), .Y(n1));
+  INVx1_ASAP7_75t_SL g2 (.A(n1), .Y(n2));
+  AO21x1_ASAP7_75t_L g3 (.A1(n2), .A2(high), .B(low), .Y(n3));
+  INVx4_ASAP7_75t_SL g4 (.A(n3), .Y(n4));
+  AND2x2_ASAP7_75t_L g5 (.A(high), .B(n4), .Y(n5));
+  AND2x2_ASAP7_75t_L g6 (.A(high), .B(n5), .Y(n6));
+  BUFx2_ASAP7_75t_L output_buffer (.A(n6), .Y(q));
+endmodule
