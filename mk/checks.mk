@@ -1,7 +1,8 @@
 .PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization \
         check-macro-power
 
-OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power
+OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
+    check-views
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -11,15 +12,24 @@ MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tb/mo
 GATE_NETLIST = $(firstword $(wildcard $(OUT)/final.v) $(OUT)/place_detail.v)
 
 # every check runs, and the last line counts them
+# A check that fails must stand in signoff/pending under its own name, with its figure and cause,
+# and a row whose check passes must go, as the sign-off command asks of its own rows.
 own-checks:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; rows=0; \
 	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); result=passed; \
-	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    listed=$$(awk -v key=$$check '$$1 == key' signoff/pending | wc -l); \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); result=passed; \
+	        if [ $$listed -ne 0 ]; then result="passed, but its row in signoff/pending must be removed"; rows=$$((rows + 1)); fi; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	        if [ $$listed -eq 0 ]; then result="FAILED, with no row in signoff/pending"; rows=$$((rows + 1)); \
+	        else result="FAILED, listed in signoff/pending"; fi; \
+	    fi; \
 	    echo "own-checks: $$check $$result"; \
 	done; \
-	echo "own-checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "own-checks: $$passed passed, $$failed failed, $$rows pending rows out of place"; \
+	test $$failed -eq 0 -a $$rows -eq 0
 
 # scan description for the top level, the hand-off DEF and STIL
 SCAN_VIEWS := $(HANDOFF)/$(DESIGN)_scan.def $(HANDOFF)/$(DESIGN)_scan.stil
