@@ -760,10 +760,9 @@ That leaves 2.8 mV for the bumps and the chip's metal above M9.
 
 The sign-off check adds the locked limits' macro power to each macro view's own power at the workload.
 A 1R1W view draws 5.5 mW, above the 3 mW taken here, and the limits add nothing to it.
-A 256x64 view draws 2.84 mW, and the limits add 1.1 mW, which gives 3.94 mW, 0.06 mW under the 4 mW taken here.
-The sign-off command also refuses the 0.0 mW that the limits give the 1R1W macros, so the drop is judged by ``make ir-standin``, which runs the command's power and drop checks with 0.001 mW added to each 1R1W macro and 1.2 mW to each 256x64 macro.
-``make check-macro-power`` holds each macro of a sign-off run to the figures taken here.
-On the routed block with the wider M6 straps, ``make ir-standin`` read 1.22% (8.52 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at 84.9 mW.
+A 256x64 view draws 2.835 to 2.854 mW, and the limits add 1.2 mW, which gives 4.035 to 4.054 mW.
+``make check-macro-power`` holds each macro of a sign-off run to the figures taken here, because a change in the SRAM clocking would lower the views' own power.
+On the routed block with the wider M6 straps, the sign-off's drop check read 1.22% (8.51 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at 84.87 mW.
 The block's own drop therefore meets the 1.6% design target and leaves 0.72% of the supply (5.0 mV) for the bumps and the chip's metal above M9, where 0.4% was planned.
 
 The flow's own drop estimate (``make ir``) takes each instance's power from a sign-off run's power table, the same feed points as pin squares as wide as an M9 strap, and the resistances that the sign-off check uses.
@@ -1047,9 +1046,9 @@ A figure marked as an estimate rests on the typical-only SRAM views.
    * - SLVT share of cells
      - at most 35%
      - 3.8% placed, 5.42% of the routed netlist
-   * - Static IR drop, each rail, sign-off's power and drop checks at the specification's macro power (``make ir-standin``)
+   * - Static IR drop, each rail, sign-off's power and drop checks at the specification's macro power
      - 1.6% designed, 2% limit
-     - VDD 1.22% (8.52 mV), VSS 1.28% (8.96 mV) at 84.9 mW with the wider M6 straps; 1.69% and 1.77% with the M6 straps at 0.288 um
+     - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at 84.87 mW with the wider M6 straps; 1.69% and 1.77% with the M6 straps at 0.288 um
    * - Static IR drop, flow estimate on the same routed database (estimate)
      - 1.6%
      - VDD 1.27%, VSS 1.51%
@@ -1205,12 +1204,14 @@ The project's own scripts cover what the sign-off command does not measure.
    * - every macro of the sign-off run draws at least the power taken here for IR analysis
      - ``scripts/check_macro_power.py`` (``make check-macro-power``)
      - outside CI
-   * - hand-off timing models against the routed block at each corner, abstract pins, tracks and supply pins, GDS top cell and macros
+   * - hand-off timing models against the routed block at each corner (within 1 ps both ways, and a guarded arc between the block and the block plus its margin and 1 ps), abstract pins, tracks and supply pins, GDS top cell and macros
      - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)
      - outside CI, with the hand-off
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization and macro power checks on the last netlist, layout and sign-off run, and fails if any of them fails or cannot run.
-Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block" and "IR drop: where it is made, the estimate and the M6 grid" list.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power and view checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
+``make signoff`` runs them after the sign-off command, so that the hand-off views are judged in the same run as the block.
+Until an own check passes it stands in ``signoff/pending`` under its own name (a key without a colon), with its figure and cause, and ``make own-checks`` also fails where a failing check has no row or a passing one still has one.
+Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block", "Timing models: guard-band at m_axi_arready" and "IR drop: where it is made, the estimate and the M6 grid" list.
 The scan description for the top level is built by ``make handoff`` from the routed netlist, as a DEF SCANCHAINS section and a STIL protocol.
 
 Flat timing across a hierarchy is not checked because it does not apply.

@@ -1,20 +1,26 @@
 IR drop: where it is made, the estimate and the M6 grid
 =======================================================
 
-The locked limits now add 1.1 mW to the view's own power of each 256x64 macro and 0.0 mW to each 1R1W
-macro. The sign-off command refuses that configuration after computing the power (808 s into a power and
-drop run on the routed database of commit 5b33bb0)::
+When this record was made, the locked limits added 1.1 mW to the view's own power of each 256x64 macro and
+0.0 mW to each 1R1W macro. The sign-off command refused that configuration after computing the power (808 s
+into a power and drop run on the routed database of commit 5b33bb0)::
 
    ERROR power        0 of 1 items passed, 808 s
            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
 
-So neither the power nor the drop check can run under the locked limits, and both stand in
-``signoff/pending`` with a reason that starts with ``tool:``. ``make ir-standin`` runs the same two checks on
-a copy of the configuration that differs only in the macro power: 0.001 mW for each 1R1W macro in place of
-0.0, and 1.2 mW for each 256x64 macro in place of 1.1. The second change is needed because the 256x64 views
-draw 2.835 to 2.852 mW at the workload, so the locked 1.1 mW brings them to 3.94 mW, under the 4 mW of the
-specification, and 1.16 mW still left one bank at 3.995 mW. ``make check-macro-power`` fails on the locked figure for that reason and passes on the
-stand-in's. Each 1R1W macro draws its view's 5.51 to 5.53 mW, above the specification's 3 mW.
+So neither the power nor the drop check could run under those limits, and both stood in ``signoff/pending``
+with a reason that started with ``tool:``. A stand-in target, ``make ir-standin``, ran the same two checks on
+a copy of the configuration that differed only in the macro power: 0.001 mW for each 1R1W macro in place of
+0.0, and 1.2 mW for each 256x64 macro in place of 1.1. The second change was needed because the 256x64 views
+draw 2.835 to 2.852 mW at the workload, so 1.1 mW brings them to 3.94 mW, under the 4 mW of the
+specification, and 1.16 mW still left one bank at 3.995 mW. ``make check-macro-power`` failed on the 1.1 mW for
+that reason and passed on the stand-in's. Each 1R1W macro draws its view's 5.51 to 5.53 mW, above the
+specification's 3 mW.
+
+The locked limits now add 1.2 mW to each 256x64 macro and list no 1R1W macro, so the sign-off run holds both
+checks itself at the specification's macro power, and the stand-in target was removed. On the same routed
+layout (rebuilt from commit 729864b) the command's own checks read 1.2164% on VDD and 1.2803% on VSS at
+84.87 mW, the stand-in's figures to within 0.0002 points.
 
 Where the drop is made
 ----------------------

@@ -50,6 +50,8 @@ Macro power
 
 ``make check-macro-power`` was run on the power table of the first stand-in drop run (record "IR drop: where
 it is made, the estimate and the M6 grid") and on broken copies of it, with the stand-in limits unless named.
+The first row's limits were the locked ones of that time. The locked limits now add 1.2 mW, the stand-in's
+figure, and the check passes on them.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +96,26 @@ beside the routed netlist of commit 5b33bb0, with ``OUT`` pointed at a scratch f
      - ``scan_bench: FAIL, chain_3: DEF and STIL differ from cell 700 on``, exit 2
    * - netlist with one flop's scan input tied to 0 (the generator)
      - ``777 of 22615 scan flops are on no chain``, ``scan_chains: FAIL (2)``, exit 1
+
+Pending rows of the own checks
+------------------------------
+
+``make own-checks`` holds every failing own check to a row of ``signoff/pending`` under its own name, and every
+passing one to none. It was run with ``OWN_CHECKS="check-views check-vt"`` on the views of commit df0c915,
+where ``check-views`` fails at ``pix_valid``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Pending list
+     - Result
+   * - a row for ``check-views``
+     - ``check-views FAILED, listed in signoff/pending``, ``1 passed, 1 failed, 0 pending rows out of place``
+   * - that row and a row for ``check-vt``
+     - ``check-vt passed, but its row in signoff/pending must be removed``, ``1 pending rows out of place``
+   * - no rows
+     - ``check-views FAILED, with no row in signoff/pending``, ``1 pending rows out of place``, exit 2
+
+The guard-band check of the timing models was run on bad inputs too (record "Timing models: guard-band at
+m_axi_arready").

@@ -67,7 +67,9 @@ open OpenROAD writer, tried on the same DEF, SPEF and constraints, wrote single-
 port by more than 1 ps. The integration notes give the chip the setup it must add at that input.
 The SS model's clock to output at ``pix_valid`` is 1.10 ps above the block's at the table's own load point,
 which the tolerance does not cover and which errs on the safe side; its cause was not found.
-These misses stay open, and ``make check-views`` fails on them.
+These misses stayed open, and ``make check-views`` failed on them. Since then ``make handoff`` raises the setup
+tables at ``m_axi_arready`` by a guard-band, and the offset at ``pix_valid`` was traced to the model writer
+(record "Timing models: guard-band at m_axi_arready").
 
 The model keeps a hold arc at ``rst_n`` and ``cfg_rst_n`` that the constraints waive. It leaves out the
 exception, which ends at the synchronizer pins. These two arcs are listed in ``mk/views.mk`` and are not
