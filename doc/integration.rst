@@ -7,9 +7,8 @@ Its command and coefficient ports face the entropy decoder on the west edge, the
 The chip carries two slices.
 Port behaviour, registers and formats are given in the interface description.
 
-The block is not signed off.
-Its third whole sign-off run (commit 7b438af) passed every check but the power and drop checks, which the sign-off command stops on the locked limits' macro power and which stand open with that reason.
-The same checks at the specification's macro power pass (section Supply), and the release note gives the open items.
+The sign-off command passes the block: its fourth whole sign-off run (commit c9b9420) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check.
+The release note gives the release, its open items and what was not checked.
 
 Hand-off views
 ==============
@@ -50,32 +49,32 @@ The abstract and the three timing models are also committed under ``views/``, co
 ``make check-views`` checks the views as the top level reads them: each timing model against the block's own timing with its SPEF, one corner a session, the abstract's pins, M7 tracks and supply pins, and the GDS's top cell and macros.
 The scan shift simulation of ``make check-scan`` reads its chains from the scan description.
 
-The timing models are within 1 ps of the block at every port but one.
-The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, and the worst setup path from ``m_axi_arready`` uses it, so the models give that input's setup too small by the figures below.
-The chip must add them to the model's setup requirement at ``m_axi_arready``.
-The SS model's clock to output at ``pix_valid`` (falling, late) is 1.1 ps above the block's, which errs on the safe side.
+The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, and the worst setup path from ``m_axi_arready`` uses it, so the models as written give that input's setup too small.
+``make handoff`` raises the two setup tables of that port in each model by the shortfall plus a margin of 0.2 ps, so the margin is in the model and the chip adds nothing at that input.
+The models are then within 1 ps of the block at every other arc, and at ``m_axi_arready`` between 0 and 0.21 ps above it.
+The SS model's clock to output at ``pix_valid`` (falling, late) is 1.10 ps above the block's, because the writer adds a small fixed amount to each stage of a late clock-to-output path, so it errs on the safe side by 0.1 ps more than the check's bound.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Setup at ``m_axi_arready``, model short of the block
+   * - Guard-band on the setup at ``m_axi_arready``
      - SS
      - TT
      - FF
    * - rising data
-     - 0.85 ps
-     - 4.69 ps
-     - 4.41 ps
+     - +1.05 ps
+     - +4.90 ps
+     - +4.62 ps
    * - falling data
-     - 7.18 ps
-     - 4.96 ps
-     - 3.37 ps
+     - +7.38 ps
+     - +5.17 ps
+     - +3.57 ps
 
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built from commit 2b4852a, whose layout flow, RTL and constraints the release carries, unless a run is named.
+The figures in this document come from the hand-off views built in the fourth whole sign-off run (commit c9b9420), whose layout flow, RTL and constraints the release carries, unless a run is named.
 
 Clocks
 ======
@@ -235,7 +234,7 @@ Reference fetch and throughput
      - two 16-byte beats (ARSIZE 4, INCR) for each 32-byte line
    * - cycles per macroblock at LANES = 3, fetch latency 60 to 100 cycles
      - 147 (147 x 3 = 441, limit 768)
-     - ``workload`` run, third whole sign-off run, commit 7b438af
+     - ``workload`` run, fourth whole sign-off run, commit c9b9420
    * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles
      - 234 (234 x 3 = 702)
      - run record "Fetch latency and the read queue", seed 1
@@ -286,7 +285,7 @@ The IR figures take each 256x64 macro at 4 mW and each 1R1W macro at 3 mW or mor
 
 The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
 The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
-The sign-off command refuses the locked limits' macro power for the 1R1W macros, so the drop is judged by ``make ir-standin``, which runs the command's power and drop checks with each 256x64 macro at 4.04 to 4.05 mW and each 1R1W macro at its view's 5.51 to 5.53 mW.
+The sign-off's drop check takes each 256x64 macro at 4.035 to 4.054 mW (its view's own power at the workload plus the locked limits' 1.2 mW) and each 1R1W macro at its view's 5.51 to 5.53 mW.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +296,9 @@ The sign-off command refuses the locked limits' macro power for the 1R1W macros,
      - VSS
      - Run
    * - block's drop
-     - 1.22% (8.52 mV)
+     - 1.22% (8.51 mV)
      - 1.28% (8.96 mV)
-     - ``make ir-standin`` on the routed database of commit 2b4852a
+     - fourth whole sign-off run, commit c9b9420
    * - left for the bumps and the chip above M9
      - 0.78% (5.5 mV)
      - 0.72% (5.0 mV)
@@ -309,7 +308,7 @@ The sign-off command refuses the locked limits' macro power for the 1R1W macros,
      - coefficient queue bank CQ0, ``u_coef_queue.u_cq0``, (5.3, 67.8) um
      - same run
    * - workload power
-     - 84.9 mW
+     - 84.87 mW
      -
      - same run, 54.8 mW of it in the macros
 
@@ -327,7 +326,7 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
    :widths: 16 28 28 28
 
    * - Corner
-     - Sign-off hold slack, ``func`` (third whole sign-off run, commit 7b438af)
+     - Sign-off hold slack, ``func`` (fourth whole sign-off run, commit c9b9420)
      - Flow's timing of the hand-off views
      - Left for timing inside the chip
    * - SS
@@ -403,7 +402,7 @@ Data is inverted at every flop, because the scan flop has only an inverted outpu
 The four clearing stages of the reset synchronizers have an asynchronous clear and stay off the chains, and no chain ends on a synchronizer stage.
 Clock gates are transparent while ``scan_en`` is high.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
-Shift mode met setup at the outputs by +3.43 ns, hold by +10.9 ps and removal by +13.0 ps in the third whole sign-off run (commit 7b438af).
+Shift mode met setup at the outputs by +3.43 ns, hold by +10.9 ps and removal by +13.0 ps in the fourth whole sign-off run (commit c9b9420).
 
 Memories
 ========

@@ -988,7 +988,7 @@ The cells go mostly to the 256 tags in flops (about 18,000 cells with their gate
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
 
-The figures below come from the RTL runs and from the third whole sign-off run (``make signoff`` on a clean checkout of commit 7b438af, the freeze with the wider M6 grid), unless a row names another run.
+The figures below come from the RTL runs and from the fourth whole sign-off run (``make signoff`` on a clean checkout of commit c9b9420, the freeze with the wider M6 grid and the changed macro power), unless a row names another run.
 A figure marked as an estimate rests on the typical-only SRAM views.
 
 .. list-table::
@@ -1006,7 +1006,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80)
    * - Placed cells, after scan and repair
      - about 50,000 planned, corrected to about 91,000
-     - 91,146 at the third whole sign-off run (101,196 routed, with the clock tree, repair buffers and macros)
+     - 91,146 placed and 101,196 routed at the fourth whole sign-off run (with the clock tree, repair buffers and macros)
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -1015,7 +1015,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 at the trial, 16,485 um2 routed at the third whole sign-off run
+     - 12,748 um2 and 14,767 um2 at the trial, 16,485 um2 routed at the fourth whole sign-off run
    * - Die outline, as set in the flow
      - about 1.3:1
      - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
@@ -1037,10 +1037,10 @@ A figure marked as an estimate rests on the typical-only SRAM views.
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
      - setup +29.3 ps at SS, hold +26.4 ps at SS and +11.0 ps at FF
-   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), third whole run
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), fourth whole run
      - at least 0
      - setup +37.8, +148.9 and +205.6 ps, hold +26.3, +18.0 and +10.9 ps (estimate), TNS 0
-   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), third whole run
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), fourth whole run
      - at least 0
      - setup at the outputs +3.43, +3.61 and +3.70 ns, hold +26.3, +18.0 and +10.9 ps, removal +39.5, +21.2 and +13.0 ps
    * - SLVT share of cells
@@ -1146,7 +1146,7 @@ It is not part of the sign-off testbench.
      -
 
 Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze ``intra``, ``core_reset`` and ``cfg_reset`` passed for seeds 1 to 5, ``random`` for seeds 1 to 6 and every other run for seed 1, with four more runs from random initial values.
-The second and third whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants.
+The second, third and fourth whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants.
 Both survivors are equivalent at the ports.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.

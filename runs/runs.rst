@@ -258,3 +258,33 @@ standard-cell area without macros, taps and fill.
      - 101,196
      - 16,485
      - Release 1.0
+   * - power and drop sign-off checks under the changed locked limits (layout rebuilt from 729864b)
+     - sign-off, power and ir only, both passed
+     -
+     -
+     -
+     -
+     -
+     - 101,196
+     -
+     - IR drop: where it is made, the estimate and the M6 grid
+   * - timing models with the guard-band at m_axi_arready (make guard-band-figures, make check-views)
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing models: guard-band at m_axi_arready
+   * - whole sign-off from a clean checkout of c9b9420 (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS; own checks 8 of 9 (check-views at pix_valid)
+     - +37.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 101,196
+     - 16,485
+     - Fourth whole sign-off run

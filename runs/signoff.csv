@@ -10,6 +10,7 @@ mbr,hold_slack_ns,0.010852
 mbr,max_delays_ns,1
 mbr,mb_cycles_times_lanes,441
 mbr,period_ns,1
+mbr,power_mw,84.8699
 mbr,setup_slack_ns,0.037835
 mbr,synth_cells,85580
 mbr,timed_endpoints,93712
