@@ -7,7 +7,8 @@ Its command and coefficient ports face the entropy decoder on the west edge, the
 The chip carries two slices.
 Port behaviour, registers and formats are given in the interface description.
 
-The sign-off command passes the block: its fourth whole sign-off run (commit c9b9420) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check.
+The sign-off command passes the block: its fourth whole sign-off run (commit c9b9420) and the release run of release 1.1 ended in SIGNOFF PASS, with the macros at the specification's power in the drop check.
+One own check fails on a listed miss, the SS model's clock to output at ``pix_valid`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
 
 Hand-off views

@@ -1,13 +1,100 @@
-=========================
-Chilcotin-MBR release 1.0
-=========================
+=====================
+Chilcotin-MBR release
+=====================
+
+Release 1.1
+===========
+
+Release 1.1 of ``mbr`` is commit ``db4b070`` (tag ``mbr-1.1``).
+It carries the RTL frozen at commit ``cc78038``, the layout of release 1.0, the locked limits that bring each 256x64 macro to the specification's 4 mW in the drop check, timing models with a guard-band at ``m_axi_arready``, and the hand-off views and their checks.
+The sign-off command passes the block with the release bars, and one own check, on the hand-off timing models, fails on a listed miss, so the block is signed off by the command but not yet by every own check.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``db4b070`` with an empty build folder rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off with the release bars, and then the project's own checks.
+``make handoff`` and ``make check-views`` ran afterwards in the same checkout.
+
+The verdict was SIGNOFF PASS: 30 checks passed, the record check among them (18 of 18 figures within the bars of ``runs/signoff.csv``), and frozen, antenna, levels and faults had nothing to judge.
+Power and IR drop ran at the specification's macro power: 84.87 mW, and 1.2164% (8.51 mV) on VDD and 1.2803% (8.96 mV) on VSS against 2%.
+Setup slack in ``func`` was +37.8, +148.9 and +205.6 ps and hold slack +26.3, +18.0 and +10.9 ps at SS, TT and FF, DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and 28 of 30 mutants and 20 of 20 control mutants were caught.
+
+The own checks passed 8 of 9.
+``make check-views`` failed on the one row that ``signoff/pending`` lists for it: the SS timing model's late clock to output at ``pix_valid`` is 1.10 ps above the block, past the 1 ps bound on the safe side, because the layout tool's model writer adds a fixed amount to each stage of such a path.
+The guarded setup at ``m_axi_arready`` was 0.20 to 0.21 ps above the block at every corner, the abstract and GDS checks passed, and the abstract and the three timing models rebuilt byte-equal to ``views/``.
+CI passed on the release commit in 699 s.
+The run record "Release 1.1" gives the report's lines.
+
+The figures of the block are those of the fourth whole sign-off run (commit ``c9b9420``, ``make signoff SIGNOFF_FLAGS=--record``), which the release run matched.
+The README's targets table and the run record "Fourth whole sign-off run" give them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these into ``build/mbr/handoff/`` from the routed database, and ``make views`` copies the abstract and the timing models into ``views/``, where they are committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files
+   * - layout
+     - ``mbr.gds``
+   * - abstract
+     - ``mbr.lef`` (also ``views/mbr.lef``)
+   * - timing models
+     - ``mbr_ss.lib``, ``mbr_tt.lib``, ``mbr_ff.lib`` (also in ``views/``), with the guard-band at ``m_axi_arready``; the models as written stay in ``unguarded/``
+   * - parasitics
+     - ``mbr_ss.spef``, ``mbr_tt.spef``, ``mbr_ff.spef``
+   * - netlist
+     - ``mbr.v``
+   * - constraints
+     - ``mbr_func.sdc``, ``mbr_shift.sdc``
+   * - scan description
+     - ``mbr_scan.def`` (DEF SCANCHAINS), ``mbr_scan.stil`` (STIL protocol)
+
+The integration notes give what the chip must provide for these views to hold: the clock port skew, the bump feed, the resets of the links' far ends, the fetch latency and the hold margin.
+The margin at ``m_axi_arready`` is in the models, and the chip adds nothing there.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - timing model at ``pix_valid``
+     - ``make check-views`` fails: the SS model's late clock to output at ``pix_valid`` is 1.10 ps above the block (bound 1 ps), on the safe side. The model writer adds a fixed amount to each stage of a late clock-to-output path, shown by a short case in ``tools/``. Listed in ``signoff/pending`` with a ``tool:`` reason.
+   * - drop estimate
+     - The flow's estimate reads 0.05 (VDD) and 0.23 (VSS) points over the sign-off check on the same layout, at the register-file macros, where the layout tool models the supply pins differently.
+   * - size
+     - 85,451 logic cells and 101,196 routed cells against about 50,000 planned, at the lowest allowed lane count.
+   * - mutants
+     - 28 of 30 caught. Both survivors are equivalent at the ports, for the reasons in the specification.
+   * - prediction-path unit bench
+     - Runs in the four-state simulator only, because Verilator 5.046 loses queues held in an array of three (a short case is kept in ``tools/``).
+
+Not checked
+-----------
+
+DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
+Current density is not limited by the kit.
+The guarded setup was timed at the model's table points and the midpoints between them, not beyond its last slew.
+The shift mode has no timing model, capture has no constraints of its own and was not simulated, and the block was not timed flat inside a chip.
+Timing, power and drop that rest on the SRAM macros are estimates, because their views are typical only.
+
+Release 1.0
+===========
 
 Release 1.0 of ``mbr`` is commit ``a64eb02`` (tag ``mbr-1.0``).
 It carries the RTL frozen at commit ``cc78038``, the power grid with 0.576 um M6 straps, the hand-off views and their checks, and the integration notes.
 The block is not signed off, because the sign-off command stops its power and drop checks on the locked limits, as set out below.
 
 Sign-off
-========
+--------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``a64eb02`` with an empty build folder rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off with the release bars, and then the project's own checks.
 
@@ -20,7 +107,7 @@ The figures of the block are those of the third whole sign-off run (commit ``7b4
 The README's targets table and the run record "Third whole sign-off run" give them.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` writes these into ``build/mbr/handoff/`` from the routed database, and ``make views`` copies the abstract and the timing models into ``views/``, where they are committed.
 
@@ -48,7 +135,7 @@ Hand-off views
 The integration notes give what the chip must provide for these views to hold: the clock port skew, the bump feed, the resets of the links' far ends, the fetch latency, the hold margin and the setup to add at ``m_axi_arready``.
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +160,7 @@ Open items
      - Runs in the four-state simulator only, because Verilator 5.046 loses queues held in an array of three (a short case is kept in ``tools/``).
 
 Not checked
-===========
+-----------
 
 DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
 The drop was not run under the locked limits, and current density is not limited by the kit.

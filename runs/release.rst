@@ -1,5 +1,53 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit db4b070 (tag ``mbr-1.1``), the commit that carries the fourth whole sign-off run's
+record. ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of it with an empty build folder,
+then ``make handoff`` and ``make check-views`` in the same checkout. The sign-off took 3,100 s at four jobs,
+and the whole target 56.2 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        45 of 45 items passed, 1126 s
+   PASS  power        4 of 4 items passed, 1659 s
+   PASS  ir           2 of 2 items passed, 2074 s
+   PASS  drc          3 of 3 items passed, 2923 s
+   PASS  mutants      2 of 2 items passed, 3100 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mbr: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: check-views FAILED, listed in signoff/pending
+   own-checks: 8 passed, 1 failed, 0 pending rows out of place
+
+The verdict is SIGNOFF PASS with the release bars. The record check held the release's figures to the bars
+of ``runs/signoff.csv`` from the fourth whole run, now with the power among them, and every figure equalled
+that run's: setup +37.8 ps and hold +10.9 ps, 84.87 mW, 1.2164% and 1.2803% of drop, 101,185 placed cells
+counted by the check, 561,244 um of wire. The row of ``check-views`` in ``signoff/pending`` is the project's
+own and did not count against the release.
+
+``make check-views``, run again after ``make handoff``::
+
+   check_timing_model: FAIL, ss/tt/ff, 1 faults, first: ss clock to output pix_valid clk fall max:
+   model 599.57, design 598.46, off by +1.10
+   check_abstract: PASS, 583 signal pins on their edges and layers, 1144 of 3432 M7 tracks free for the top
+   level, VDD on M9, VSS on M9
+   check_gds: PASS, top mbr, 11 macros as in the netlist (4 fakeram_256x64, 3 fakeregfile_128x64,
+   4 fakeregfile_64x64), no withdrawn shape
+
+Every view that the release note names was written, and the abstract and the three timing models were
+byte-equal to the committed ``views/``. The guarded setup at ``m_axi_arready`` read 0.20 to 0.21 ps above
+the block at every corner.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of db4b070 passed its 8 steps in 699 s, while the
+release run went on beside it.
+
+Not checked: DRC on the 299 windows that the deck did not draw; device-level LVS.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit a64eb02 (tag ``mbr-1.0``). ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean
 checkout of it with an empty build folder. It rebuilt synthesis, layout, GDS and the hand-off views, ran every
@@ -8,7 +56,7 @@ took 3,138 s at four jobs.
 
 .. code-block:: text
 
-   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
    PASS  slack        45 of 45 items passed, 1115 s
    ERROR power        0 of 1 items passed, 1626 s
            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero [open: tool: ...]

@@ -288,3 +288,13 @@ standard-cell area without macros, taps and fill.
      - 101,196
      - 16,485
      - Fourth whole sign-off run
+   * - release run from a clean checkout of db4b070, mbr-1.1 (make signoff SIGNOFF_FLAGS=--release, make handoff, make check-views)
+     - sign-off, SIGNOFF PASS with the release bars; own checks 8 of 9 (check-views at pix_valid)
+     - +37.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 101,196
+     - 16,485
+     - Release 1.1
