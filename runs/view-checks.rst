@@ -64,7 +64,7 @@ the same endpoint through the adders' direct arcs at 1094.038 ps, 7.18 ps apart,
 shortfall. With ``set_disable_timing -from CON -to SN`` on the full-adder masters the block gives 109.765 ps
 (falling) and 117.109 ps (rising), the model's 109.77 and 117.11 ps. The writer has no option for it, and the
 open OpenROAD writer, tried on the same DEF, SPEF and constraints, wrote single-value checks and missed every
-port by more than 1 ps. The integration notes give the chip the setup it must add at that input.
+port by more than 1 ps. The integration notes then gave the chip the setup it had to add at that input.
 The SS model's clock to output at ``pix_valid`` is 1.10 ps above the block's at the table's own load point,
 which the tolerance does not cover and which errs on the safe side; its cause was not found.
 These misses stayed open, and ``make check-views`` failed on them. Since then ``make handoff`` raises the setup
