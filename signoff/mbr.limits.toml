@@ -12,12 +12,13 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Macro power for IR analysis. The check adds this figure to the power of each 256x64 view at
-# the workload, between 2.835 and 2.854 mW at release 1.0, so each bank draws at least the
-# specification's 4 mW. The 1R1W shapes are not listed: their views draw 5.5 mW, above the 3 mW
-# that the specification takes, and the check accepts only figures above zero.
+# Macro power for IR analysis. The check adds these figures to each macro view's own power at the
+# workload, to bring each macro to about the specification's 4 mW per 256x64 and 3 mW per 1R1W.
+# With every SRAM clock pin gated by its enable, a 256x64 bank draws about 1.2 mW of its own and a
+# 1R1W macro about 1.9 mW at the workload. Without the gates every macro stays above the figure.
+# The power figure of a run holds these 20.0 mW (4 x 2.9 + 7 x 1.2), which no workload draws.
 [power]
-macro_mw = { fakeram_256x64 = 1.2 }
+macro_mw = { fakeram_256x64 = 2.9, fakeregfile_64x64 = 1.2, fakeregfile_128x64 = 1.2 }
 
 # Clocks. cfg_clk is the core clock divided by two at the chip, edge-aligned.
 [[timing.clock]]
