@@ -12,7 +12,7 @@ LOGS := $(OUT)/logs
 
 include tools/tools.mk
 include mk/backend.mk mk/checks.mk
-include mk/views.mk
+include mk/views.mk mk/power.mk
 
 RTL_LIST := rtl/files.f
 RTL := $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
