@@ -341,6 +341,7 @@ module mbr
   mbr_pred_buf u_pred_buf (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .pb_wr_en   (pb_wr_en),
     .pb_wr_addr (pb_wr_addr),
     .pb_wr_data (pb_wr_data),

@@ -58,7 +58,8 @@ module mbr_coef_queue (
 
   // columns 0..3 of a row
   mbr_rf1r1w128x64 u_cq0 (
-    .clk   (clk),
+    .clk     (clk),
+    .test_en (scan_en),
     .wen   (write_en && !write_beat[0]),
     .waddr (write_beat[7:1]),
     .wdata (coef_data),
@@ -70,7 +71,8 @@ module mbr_coef_queue (
 
   // columns 4..7 of a row
   mbr_rf1r1w128x64 u_cq1 (
-    .clk   (clk),
+    .clk     (clk),
+    .test_en (scan_en),
     .wen   (write_en && write_beat[0]),
     .waddr (write_beat[7:1]),
     .wdata (coef_data),

@@ -1,6 +1,7 @@
 module mbr_pred_buf (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        pb_wr_en,
   input  logic [6:0]  pb_wr_addr,
@@ -16,7 +17,8 @@ module mbr_pred_buf (
 );
 
   mbr_rf1r1w128x64 u_buffer (
-    .clk   (clk),
+    .clk     (clk),
+    .test_en (scan_en),
     .wen   (pb_wr_en),
     .waddr (pb_wr_addr),
     .wdata (pb_wr_data),

@@ -567,7 +567,8 @@ module mbr_refcache #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     mbr_sram_sp256x64 u_bank (
-      .clk   (clk),
+      .clk     (clk),
+      .test_en (scan_en),
       .ce    (bank_ce[b]),
       .we    (bank_we),
       .addr  (bank_addr[b]),

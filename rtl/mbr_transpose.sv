@@ -97,7 +97,8 @@ module mbr_transpose (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     mbr_rf1r1w64x64 u_bank (
-      .clk   (clk),
+      .clk     (clk),
+      .test_en (scan_en),
       .wen   (bank_wen[b]),
       .waddr (bank_waddr[b]),
       .wdata (bank_wdata[b]),
