@@ -4,26 +4,52 @@ open_stage place_detail
 run_hook cts
 set_wire_rc -clock -layer $cts_wire_layer
 
-# macro clock pins
-# The SRAM clock pins are taken off the clock nets before the tree is built and hung on the
-# register tree afterwards. Left on, the tree builder gives them a tree of their own that arrives
-# far earlier than the flops, and hold repair pays for the difference.
+# macro clock gates
+# Each SRAM clock pin is driven by a clock gate of its own. The gates' clock inputs are taken off
+# the clock nets before the tree is built and hung on the register tree afterwards. Left on, the
+# tree builder gives them a tree of their own that arrives far earlier than the flops, and hold
+# repair pays for the difference. A gate must sit on a clock port's net here, never behind another
+# unit's gate, which closes while the macro is still read.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
 }
-set macro_clock_pins {}
-foreach port $clock_ports {
-    set net [[block] findNet $port]
+
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        lappend macro_clock_pins [list $iterm $port]
-        $iterm disconnect
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set macro_gates {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set gate [$driver getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[llength [$net getITerms]] != 2} {
+            error "cts: [$gate getName] drives more than the macro pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set clock_net [[$gate findITerm CLK] getNet]
+        set port [$clock_net getName]
+        if {[lsearch -exact $clock_ports $port] < 0} {
+            error "cts: [$gate getName] takes its clock from $port, not from a clock port"
+        }
+        lappend macro_gates [list $gate $iterm $port]
+        [$gate findITerm CLK] disconnect
     }
 }
-report_figure macro_clock_pins [llength $macro_clock_pins]
+report_figure macro_clock_pins [llength $macro_gates]
+if {[llength $macro_gates] != $macro_gate_count} {
+    error "cts: [llength $macro_gates] macro clock gates, not $macro_gate_count"
+}
 
 # tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
@@ -68,25 +94,29 @@ foreach port $clock_ports {
     dict set leaves $port [lmap net [leaf_nets $port] {list $net {*}[driver_location $net]}]
 }
 
-# macro clock pins back on the register tree
-# Each macro gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its
-# clock, so that it is clocked with the flops around it. Hung on that leaf directly, the macro's
-# clock pins slowed the leaf's edges past the clock slew limit for all its flops.
+# macro clock gates back on the register tree
+# The gates of one macro stand where a leaf buffer would, one gate delay ahead of the register
+# leaves, so that the macro pins arrive with the flops around them. They are fed by a buffer of
+# their own beside the macro, a twin of the buffer that drives the nearest leaf, because the gates'
+# clock inputs hung on that buffer's long net slowed its edges past 140 ps. Both gates of a 1R1W
+# macro hang on one net. Each gate is sized up to drive its pin as a leaf buffer would.
 set macro_pins {}
 set macro_ports {}
-foreach entry $macro_clock_pins {
-    lassign $entry iterm port
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+foreach entry $macro_gates {
+    lassign $entry gate iterm port
+    dict lappend macro_pins [[$iterm getInst] getName] [list $gate $iterm]
     dict set macro_ports [[$iterm getInst] getName] $port
 }
-dict for {name iterms} $macro_pins {
+set gate_master [[ord::get_db] findMaster $cts_macro_gate]
+if {$gate_master eq "NULL"} { error "cts: no cell $cts_macro_gate" }
+dict for {name pairs} $macro_pins {
     set port [dict get $macro_ports $name]
     set x 0.0
     set y 0.0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + double($pin_x) / [llength $iterms]}]
-        set y [expr {$y + double($pin_y) / [llength $iterms]}]
+    foreach pair $pairs {
+        lassign [[lindex $pair 1] getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $pairs]}]
+        set y [expr {$y + double($pin_y) / [llength $pairs]}]
     }
     set best ""
     set best_distance inf
@@ -101,23 +131,32 @@ dict for {name iterms} $macro_pins {
     if {$best eq ""} {
         error "cts: no leaf of $port for $name"
     }
-    foreach driver [$best getITerms] {
-        if {[$driver isOutputSignal]} break
+    set leaf_buffer [[net_driver $best] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set feed_driver [net_driver $feed]
+    if {$feed_driver eq ""} {
+        error "cts: the leaf [$leaf_buffer getName] of $name hangs on the clock port"
     }
-    set leaf_buffer [$driver getInst]
+    set feed_buffer [$feed_driver getInst]
     set label [string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_macro ""} $name] _] _]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] clkbuf_macro_$label]
+    set buffer [odb::dbInst_create [block] [$feed_buffer getMaster] clkbuf_macro_$label]
     set net [odb::dbNet_create [block] clknet_macro_$label]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm A] connect [[$feed_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "macro clock %s on %s, beside %s, %.1f um from it" $name [$buffer getName] \
-        [$leaf_buffer getName] [microns $best_distance]]
+    foreach pair $pairs {
+        lassign $pair gate iterm
+        $gate swapMaster $gate_master
+        [$gate findITerm CLK] connect $net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        puts [format "macro clock %s/%s by %s on %s, twin of %s, leaf %s %.1f um away" $name \
+            [[$iterm getMTerm] getName] [$gate getName] [$net getName] [$feed_buffer getName] \
+            [$leaf_buffer getName] [microns $best_distance]]
+    }
 }
 
 # clocks left without a tree

@@ -121,7 +121,10 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 40
 set cts_max_slew 60
-set cts_macro_buffer BUFx12f_ASAP7_75t_L
+# The SRAM clock gates are sized up after synthesis: the macros' clock pins load 25 fF, which the
+# smallest gate drives in about 170 ps at SS and the largest in about 35, as a leaf buffer does.
+set cts_macro_gate ICGx8DC_ASAP7_75t_L
+set macro_gate_count 18
 set cts_fix_buffer BUFx4_ASAP7_75t_L
 set cts_least_sinks 10
 

@@ -1,5 +1,5 @@
 # clock tree, routing and eco, each from the checkpoint of the one before
-.PHONY: cts global_route route eco gds layout-picture drop-picture handoff signoff
+.PHONY: cts global_route route eco gds layout-picture drop-picture handoff signoff macro-clocks
 
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
@@ -128,3 +128,11 @@ signoff: $(OUT)/final.gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(LOGS)/signoff_status.txt
 	$(MAKE) own-checks
 	@test "$$(cat $(LOGS)/signoff_status.txt)" = 0
+
+# SRAM clock pins against the flops around them, one corner a session
+macro-clocks: $(LOGS)/macro_clocks_final_ss.txt $(LOGS)/macro_clocks_final_ff.txt
+
+$(LOGS)/macro_clocks_final_%.txt: $(OUT)/final.odb flow/macro_clocks.tcl
+	CLOCK_CORNER=$* $(call pnr_run,flow/macro_clocks.tcl,$(LOGS)/macro_clocks_$*.log) > /dev/null \
+	    || (tail -n 20 $(LOGS)/macro_clocks_$*.log; exit 1)
+	@grep '^figure' $(LOGS)/macro_clocks_$*.log
