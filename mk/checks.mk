@@ -2,7 +2,7 @@
         check-macro-power
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
-    check-views
+    check-views check-macro-clocks
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -127,3 +127,11 @@ MACRO_LEAST_MW := fakeram_256x64=4.0 fakeregfile_64x64=3.0 fakeregfile_128x64=3.
 check-macro-power:
 	$(PYTHON) scripts/check_macro_power.py --instances $(SIGNOFF_RUN)/power/instances.tsv \
 	    --limits signoff/$(DESIGN).limits.toml --least $(MACRO_LEAST_MW)
+
+# Every SRAM clock pin pulses in exactly the functional cycles in which its enable is high, in each
+# run of the bench. The check is bound into the macros, which the sign-off's own bench refuses, so it
+# runs here on the RTL, and as an extra bench in the sign-off's coverage and mutant runs.
+check-macro-clocks: tb/mbr_macro_clock_check.sv scripts/macro_clock_bench.py design.json
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_macro_clock_check.sv \
+	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/macro_clocks

@@ -119,3 +119,60 @@ where ``check-views`` fails at ``pix_valid``:
 
 The guard-band check of the timing models was run on bad inputs too (record "Timing models: guard-band at
 m_axi_arready").
+
+Macro clock gates
+-----------------
+
+Release 1.2 gates the 18 macro clock pins with their enables: ``clk`` of each ``fakeram_256x64`` with ``ce_in``,
+and ``wclk`` and ``rclk`` of each register file with ``wen_in`` and ``ren_in``. A gate held open changes nothing at
+the ports, so ``tb/mbr_macro_clock_check.sv`` binds a checker to each of these pins (design review DR30). The
+checker takes the enable as the gate's latch does, while ``clk`` is low, and counts the pin's rising edges from one
+falling edge of ``clk`` to the next. With ``scan_en`` low, a cycle whose enable is high must give exactly one edge
+and every other cycle none. A miss is counted among the bench's errors and raised as an ``$error`` that names the
+macro, the pin and the time.
+
+The sign-off does not accept the checker in its main bench. Its design check counts each ``bind`` as a place where
+the bench reaches inside the design (``bench/inside``), so ``scripts/design_json.py`` keeps files with a ``bind``
+out of the bench's file list. The checker runs instead in a second bench of the same top (``[[extra_bench]]`` in
+``signoff/mbr.toml``, the workload and random runs), which the sign-off's coverage and mutant checks run and its
+design check accepts, though a release run does not count it. ``make check-macro-clocks``, one of the own checks,
+builds the main bench with the checker and runs all 12 of its tests on the RTL. The first runs below were made on
+scratch copies of the tree whose ``design.json`` adds the checker to the main bench's file list. Unless stated,
+they ran ``signoff run signoff/mbr.toml --only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL or netlist
+     - Result
+   * - release 1.2 as it stands
+     - the design check fails with ``bench/inside: 5 places where the bench reaches inside the design``, and 12 of
+       12 runs give ``BENCH PASS``
+   * - the synthesized netlist and the last routed layout, both with the macro gates, ``--only gatesim``
+     - ``PASS gatesim 24 of 24 items passed``, 96 runs with the 18 checkers bound to the netlists' macros
+   * - ``mbr_rf1r1w64x64`` with the read gate's enable tied to ``1'b1``
+     - 12 of 12 runs fail at the first checked cycle: ``Assertion failed in
+       mbr_tb.dut.u_transpose.g_bank[0].u_bank.u_macro.u_read_clock_check.miss: macro clock
+       mbr_tb.dut.u_transpose.g_bank[0].u_bank.u_macro: rising edge on rclk at t=1.500 ns with ren_in low``
+   * - the gate of ``mbr_sram_sp256x64`` and the write gate of ``mbr_rf1r1w128x64`` tied open, ``+test=workload``
+       alone, with ``+verilator+error+limit+20``
+     - all 192 macroblocks correct at the ports, then ``BENCH FAIL workload seed 1: 126954 errors, first:
+       mbr_tb.dut.u_coef_queue.u_cq0.u_macro: rising edge on wclk at t=1.500 ns with wen_in low``
+   * - the read gate of ``mbr_rf1r1w128x64`` on ``wen``, ``+test=workload`` alone, error limit raised
+     - ``BENCH FAIL workload seed 1: 37370 errors``, among them ``mbr_tb.dut.u_coef_queue.u_cq1.u_macro: no rising
+       edge on rclk at the clk edge at t=106.500 ns with ren_in high``
+
+The last two rows were built with Verilator as the sign-off builds its bench, without the sign-off. Verilator stops
+a run at its first ``$error`` unless its error limit is raised. The checker adds about 0.8 s to the 12 RTL runs
+(6.16 s against 5.33 s of ``rtl_simulation_s``).
+
+Each 1R1W wrapper also asserts that a functional cycle never reads and writes one word (design review DR28). The
+assertion is compiled into the sign-off's bench, seven instances, and fired in none of the 12 runs on the RTL as it
+stands. A scratch bench around one ``mbr_rf1r1w64x64`` writes word 9 and reads word 9 in one cycle with
+``test_en`` low. Built with Verilator in the same way, it fails with exit 1:
+``[3000] %Error: mbr_rf1r1w64x64.sv:51: Assertion failed in collision_tb.u_rf: 'assert' failed.`` The
+assertion carries no message, so the line gives only its file, line and instance. The netlists carry no
+assertions, so the gate-level runs do not check it.
+
+Not run: the mutant run, with or without the checker, and a forced collision inside the whole bench.

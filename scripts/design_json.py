@@ -19,10 +19,17 @@ def rtl_files(listing):
     return words
 
 
-# Unit testbenches of their own (a module named *_tb other than the top bench) stay out of the list.
+# Unit testbenches of their own (a module named *_tb other than the top bench) stay out of the list. So do checks
+# bound into the design's modules, because the sign-off refuses a bench that reaches inside the design.
+def in_bench(path):
+    text = path.read_text()
+    own_bench = re.search(rf"^\s*module\s+(?!{BENCH_TOP}\b)\w+_tb\b", text, re.M)
+    bound = re.search(r"^\s*bind\s+\w+", text, re.M)
+    return not own_bench and not bound
+
+
 def bench_files():
-    found = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("mbr_*.sv")
-                   if not re.search(rf"^\s*module\s+(?!{BENCH_TOP}\b)\w+_tb\b", path.read_text(), re.M))
+    found = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("mbr_*.sv") if in_bench(path))
     first = ["tb/mbr_model_pkg.sv"]
     last = [f"tb/{BENCH_TOP}.sv"]
     packages = [name for name in found if name.endswith("_pkg.sv") and name not in first]
