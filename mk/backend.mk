@@ -76,14 +76,14 @@ $(HANDOFF)/views.sdc: constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-# The model writer leaves the full adders' CON to SN arc out of its paths, so the setup tables at
-# m_axi_arready read short of the block. Each is raised by its shortfall at zero slew plus the
-# margin derived in the run record "Timing models: guard-band at m_axi_arready", and check-views
-# holds the result between the block and the block plus that margin and its tolerance.
+# The model writer leaves the full adders' CON to SN arc out of its paths, so a setup table whose
+# path passes that arc reads short of the block. Such a table is raised by its shortfall at zero
+# slew plus the margin derived in the run record "Timing models: guard-band at m_axi_arready", and
+# check-views holds the result between the block and the block plus that margin and its
+# tolerance. On the layout of release 1.2 only m_axi_rlast's rising table at TT passes the arc
+# (1.03 ps short); m_axi_arready's tables, guarded in release 1.1, are within 0.01 ps at zero slew.
 VIEW_GUARD_MARGIN_PS := 0.2
-VIEW_GUARD_BAND := ss:m_axi_arready:setup:rise:1.05 ss:m_axi_arready:setup:fall:7.38 \
-    tt:m_axi_arready:setup:rise:4.90 tt:m_axi_arready:setup:fall:5.17 \
-    ff:m_axi_arready:setup:rise:4.62 ff:m_axi_arready:setup:fall:3.57
+VIEW_GUARD_BAND := tt:m_axi_rlast:setup:rise:1.23
 
 # The writer's own first-line comment gives way to one that names the make target, so that the
 # copies committed in views/ say how they were made. The model as written stays in unguarded/.
