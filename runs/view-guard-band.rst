@@ -108,3 +108,51 @@ on the safe side. Across all 448 late arcs at SS the offset is 0.1 to 1.1 ps, mo
 
 Not checked: the setup of the guarded port at slews beyond the table's last point, and the correlation of
 each port's offset with its path depth.
+
+Release 1.2
+-----------
+
+The layout of release 1.2 (flow of d7bffb7, views of e95fc46) gives other paths from the AXI read inputs. The
+guard-band was derived again with ``make guard-band-figures``, run once with both ``m_axi_arready`` and
+``m_axi_rlast`` listed in ``VIEW_GUARD_BAND``::
+
+   corner port             edge  at 0 ps    least     most  most above 0 ps
+   ff     m_axi_arready    fall   -0.003   -0.211    0.124  +0.127 (clock 234.435 ps, data 15 ps)
+   ff     m_axi_arready    rise    0.000   -0.207    0.128  +0.128 (clock 0 ps, data 15 ps)
+   ff     m_axi_rlast      fall    0.001   -0.207    0.088  +0.087 (clock 234.435 ps, data 239.681 ps)
+   ff     m_axi_rlast      rise    0.000   -0.208    0.049  +0.049 (clock 234.435 ps, data 15 ps)
+   ss     m_axi_arready    fall   -0.005   -0.356    0.129  +0.135 (clock 2.5 ps, data 60 ps)
+   ss     m_axi_arready    rise   -0.002   -0.364    0.174  +0.176 (clock 2.5 ps, data 239.702 ps)
+   ss     m_axi_rlast      fall   -0.120   -0.481   -0.027  +0.093 (clock 2.5 ps, data 120 ps)
+   ss     m_axi_rlast      rise   -0.001   -0.362    0.042  +0.043 (clock 2.5 ps, data 15 ps)
+   tt     m_axi_arready    fall   -0.004   -0.287    0.137  +0.141 (clock 234.732 ps, data 30 ps)
+   tt     m_axi_arready    rise   -0.003   -0.286    0.134  +0.137 (clock 234.732 ps, data 30 ps)
+   tt     m_axi_rlast      fall   -0.124   -0.407    0.183  +0.307 (clock 234.732 ps, data 239.694 ps)
+   tt     m_axi_rlast      rise    1.032    0.739    1.127  +0.095 (clock 234.732 ps, data 239.694 ps)
+
+The worst setup path from ``m_axi_arready`` no longer passes a full adder's ``CON`` to ``SN`` arc, and its
+tables are within 0.005 ps of the block at zero slew, so they carry no guard-band in release 1.2. The rising
+table of ``m_axi_rlast`` at TT reads 1.03 ps short. Its worst path runs through the fetch unit's count of
+outstanding reads (``u_mc.u_fetch.outstanding[4]``) and takes the left-out arc once (``_141082_/CON`` to
+``SN``, 16.7 ps at TT). At SS and FF the worst path from that input avoids the arc, and those tables are within
+0.12 ps. That table alone is raised, by its shortfall at zero slew plus the margin of 0.2 ps, to +1.23 ps
+(the rounding to the table's 0.01 ps is downward here, and the smallest excess over the block anywhere in the
+table is still +0.10 ps). The margin of 0.2 ps covers the table's largest rise above its zero-slew figure,
+0.095 ps.
+
+``make check-views`` then passes on all three models, 7,464 figures within 1 ps and 0.01 fF::
+
+   tt,setup guarded,m_axi_rlast,clk rise,84.150,83.953,+0.197,yes
+   ss,setup,m_axi_arready,clk fall,102.510,102.506,+0.004,yes
+   ss,clock to output,pix_valid,clk fall max,609.936,609.513,+0.423,yes
+   check_timing_model: PASS, ss/tt/ff, 7464 figures within 1.0 ps and 0.01 fF, worst setup +0.66 ps
+   (ss s_axil_araddr[2]), ...  setup guarded +0.20 ps (tt m_axi_rlast)
+
+The clock-to-output at ``pix_valid``, 1.10 ps above the block in release 1.1, reads +0.31 to +0.54 ps on this
+layout at every corner, within the bound, although the writer's fixed offset per stage of a late path
+(record "Hand-off views against the routed block") is still there. Its row in the list of open items is
+removed.
+
+Not guarded, and within the 1 ps bound: the TT falling table of ``m_axi_rlast``, up to 0.18 ps short at its
+slowest slews, and the tables of ``m_axi_arready``, up to 0.17 ps short at some slews. A top level that
+times these inputs at slow slews reads them up to 0.18 ps optimistic.
