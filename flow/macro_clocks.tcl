@@ -112,3 +112,19 @@ foreach inst [[block] getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
 }
 report_figure hold_buffers $hold_buffers
+
+# slack of the paths that the macros launch and capture
+proc worst_slack {kind args} {
+    set paths [find_timing_paths -path_delay $kind {*}$args]
+    if {![llength $paths]} { error "macro clocks: no path $args" }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set cache_banks [get_cells u_mc.u_refcache.g_bank*.u_bank.u_macro]
+set macros {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [get_cells [$inst getName]] }
+}
+report_figure cache_read_setup_ps [worst_slack max -from $cache_banks]
+report_figure macro_launch_setup_ps [worst_slack max -from $macros]
+report_figure macro_capture_setup_ps [worst_slack max -to $macros]
+report_figure macro_capture_hold_ps [worst_slack min -to $macros]
