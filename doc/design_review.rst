@@ -5,6 +5,7 @@ Design review
 Before any design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets, and only faults that could be shown with a failing case were kept.
 The plan was changed for every finding below, and no requirement was eased.
 Findings DR21 to DR25 come from a second reading of the plan, made once the RTL was complete, and each was run on the design as it then stood.
+Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM clock pins, a change made after the RTL freeze.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
@@ -142,3 +143,38 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - With the fabric 250 cycles away the rate is lost, because every read waits behind the misses ahead of it in the in-order queue and two open macroblocks cannot cover the latency.
      - The read queue is 80 deep (48 before), which holds the sustained workload at 234 cycles against 256 at a fixed latency of 250. The interface states the supported latency.
      - ``workload_far``.
+   * - DR26
+     - high
+     - A macro's clock gate hung on the nearest register leaf can land behind another unit's clock gate, which closes while the macro is still in use.
+       The prediction buffer then loses its read clock when a lane's gate closes during a cache miss while reconstruction still reads it, and TP0 or TP1, beside the row engine's gated leaves, loses it while the column engine reads.
+     - Each gate is clocked from the ungated tree that drove the macro pin in release 1.1.
+       The clock tree step takes the gates off the clock port before the tree is built, looks for leaves only along buffers from the port, and stops if a gate is clocked from anything but a clock port.
+     - Sign-off ``equiv`` and ``gatesim`` on the routed netlist, whose runs include ``workload_far`` and ``random`` (with read errors), in which the lanes wait through many misses.
+       ``make macro-clocks``, which fails when a macro's clock is not reached from its port through buffers alone, and its table of each gate's tree net and buffers to the port in the run record "Clock tree and the SRAM clock pins".
+   * - DR27
+     - medium
+     - A gate hung on a register leaf net, beside the flops, makes the macro pin arrive one gate delay after the flops around it.
+       Every path launched by the macro loses that delay, the cache read path with its 218 ps access among them, and hold padding grows on about 850 macro inputs.
+     - Each gate stands where a leaf buffer would, one gate delay ahead of the register leaves.
+       It is fed by a twin of the buffer above the nearest leaf buffer, placed beside the macro, and is sized up to ICGx8DC_ASAP7_75t_L, which drives the 25 fF clock pin about as fast as a leaf buffer.
+     - ``make macro-clocks`` (each macro pin against the flops within 30 um, at SS and FF), and the cache read path and the hold buffers before and after the change, in the run record "Clock tree and the SRAM clock pins".
+   * - DR28
+     - low
+     - The two ports of a 1R1W macro are clocked through separate gates whose outputs can skew, so a read and a write of one word in one cycle has no defined result.
+     - No unit reads and writes one word in the same cycle, and each 1R1W wrapper asserts this in every cycle with ``scan_en`` low.
+       Both gates of a macro hang side by side on one net (``clknet_macro_*``).
+     - The assertion, in every RTL run of ``mbr_tb`` (seven instances).
+       Seen failing on a forced collision, in the run record "Own checks on bad inputs", section Macro clock gates.
+   * - DR29
+     - medium
+     - With its clock pins gated, a 256x64 view draws about 1.2 mW and a 1R1W view about 1.9 mW at the workload.
+       Adding the specification's full 4 mW and 3 mW to these views takes each macro to about 5.2 mW and 4.9 mW in the drop check, which overstates the drop and leaves the chip a smaller share of the 2% than it really has.
+     - The locked limits add 2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro, which brings each just above the specification's figure.
+     - ``make check-macro-power`` (each macro at 4 mW or 3 mW or more in the drop check), and sign-off ``ir`` on each rail in the whole run.
+   * - DR30
+     - medium
+     - A gate whose enable is tied high changes nothing at the ports, because the macros' enable pins stay connected.
+       Such a mutant survives the testbench while its macro draws the full clock power.
+     - The checker ``mbr_macro_clock_check`` is bound to each of the 18 gated pins and fails a run when a pin pulses in a functional cycle whose enable is low, or does not pulse exactly once when it is high.
+     - ``make check-macro-clocks`` (all 12 runs on the RTL), and the checker's second testbench in sign-off ``coverage`` and ``mutants``.
+       Seen failing with a gate tied open, in the run record "Own checks on bad inputs", section Macro clock gates.

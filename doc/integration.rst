@@ -11,6 +11,9 @@ The sign-off command passes the block: its fourth whole sign-off run (commit c9b
 One own check fails on a listed miss, the SS model's clock to output at ``pix_valid`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
 
+Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, which changes nothing at the ports and lowers the block's power (sections Power, Supply and Scan).
+Its whole sign-off run has not been made yet, and the figures below are those of release 1.1 unless they name the layout of release 1.2.
+
 Hand-off views
 ==============
 
@@ -256,6 +259,38 @@ The top level owns every third M7 track over the block for its own routes, and e
 M7 is vertical, with tracks at x = 0.016 + 0.064 n um, and the reserved tracks are those with n a multiple of 3 (x = 0.016 + 0.192 k um), free over the whole die height.
 The abstract of the hand-off views blocks the other 2,288 M7 tracks and leaves the 1,144 reserved tracks open.
 
+Power
+=====
+
+The chip should budget the block's own power at the workload, 48.2 mW at TT, of which the eleven macros draw 18.0 mW (sign-off's power check on the layout of release 1.2, commit d7bffb7).
+The sign-off figure of the same check, 68.2 mW, is not a draw.
+It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Layout of release 1.2 (commit d7bffb7)
+     - Release 1.1 (release run)
+   * - own power at the workload, TT
+     - 48.2 mW
+     - 80.07 mW
+   * - of it in the macros
+     - 18.0 mW
+     - 50.0 mW
+   * - sign-off figure, not a draw
+     - 68.2 mW
+     - 84.87 mW
+   * - of it added by the limits
+     - 20.0 mW
+     - 4.8 mW
+
+The macros draw clock power only in the cycles in which their ports are enabled, so their share follows the workload.
+The ``workload`` run enables each port 32% to 39% of the time (activity of the release run of 1.1, which the gates leave unchanged).
+A workload that keeps the macros busier draws more, and with every enable high in every cycle the macros alone would draw about the 50 mW that release 1.1 drew with ungated clocks.
+The macro share rests on the typical-only SRAM views and is an estimate.
+
 Supply
 ======
 
@@ -282,38 +317,31 @@ The chip must feed the straps as the IR analysis assumes.
 Each rail has one bump every 50 um, on a grid centred on the die, with the VSS grid half a pitch (25 um) off in both directions.
 Each bump has a 16 um square pad over the block's M9 straps, and every M9 strap of its net under the pad is fed.
 This puts VDD bumps at x = 9.836 + 50 i um (i = 0 to 4) and y = 34.780 + 50 j um (j = 0 to 2), and VSS bumps at x = 34.836 + 50 i um (i = 0 to 3) and y = 9.780 + 50 j um (j = 0 to 3), with each pad covering three straps of its net.
-The IR figures take each 256x64 macro at 4 mW and each 1R1W macro at 3 mW or more.
+The IR figures take each 256x64 macro at 4 mW or more and each 1R1W macro at 3 mW or more.
 
 The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
 The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
-The sign-off's drop check takes each 256x64 macro at 4.035 to 4.054 mW (its view's own power at the workload plus the locked limits' 1.2 mW) and each 1R1W macro at its view's 5.51 to 5.53 mW.
+In release 1.2 the sign-off's drop check takes each 256x64 macro at 4.09 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 34 33 33
 
    * - Figure
-     - VDD
-     - VSS
-     - Run
-   * - block's drop
-     - 1.22% (8.51 mV)
-     - 1.28% (8.96 mV)
-     - fourth whole sign-off run, commit c9b9420
-   * - left for the bumps and the chip above M9
-     - 0.78% (5.5 mV)
+     - Layout of release 1.2 (commit d7bffb7)
+     - Release 1.1 (fourth whole sign-off run, commit c9b9420)
+   * - block's drop, worse rail
+     - 0.79% (5.53 mV)
+     - 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, and 1.22% (8.51 mV) on VDD at the transpose bank TP2
+   * - left for the bumps and the chip above M9, of 2%
+     - 1.21% (8.47 mV)
      - 0.72% (5.0 mV)
-     - same run
-   * - worst point
-     - transpose bank TP2, ``u_transpose.g_bank[2]``, (129.1, 15.0) um
-     - coefficient queue bank CQ0, ``u_coef_queue.u_cq0``, (5.3, 67.8) um
-     - same run
-   * - workload power
+   * - sign-off power figure in the drop check
+     - 68.2 mW
      - 84.87 mW
-     -
-     - same run, 54.8 mW of it in the macros
 
-The block's drop meets its 1.6% design target, so the chip has 0.72% of the supply for its own share, more than the 0.4% planned.
+The release 1.2 figures come from the sign-off's power and drop checks on the layout checked so far, and the whole sign-off run of release 1.2 is to confirm them.
+On that layout the block's drop is about half its 1.6% design target, and the chip has 1.21% of the supply (8.47 mV) for its own share, where 0.4% was planned.
 
 Hold margin
 ===========
@@ -401,7 +429,10 @@ The lengths below are traced from the hand-off netlist.
 The chains hold 22,615 scan flops.
 Data is inverted at every flop, because the scan flop has only an inverted output, so a chain of odd length inverts.
 The four clearing stages of the reset synchronizers have an asynchronous clear and stay off the chains, and no chain ends on a synchronizer stage.
-Clock gates are transparent while ``scan_en`` is high.
+Clock gates are transparent while ``scan_en`` is high, the 18 gates at the SRAM clock pins included.
+In shift every macro clock pin therefore runs at the 100 MHz shift clock, and each macro reads or writes with whatever enables, addresses and data the chains leave at its pins.
+The macros are on no chain and their contents are lost in shift, as in release 1.1, so no SRAM content survives a scan load.
+In capture, with ``scan_en`` low, the gates follow the macros' enables.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
 Shift mode met setup at the outputs by +3.43 ns, hold by +10.9 ps and removal by +13.0 ps in the fourth whole sign-off run (commit c9b9420).
 
@@ -429,6 +460,7 @@ Memories
      - 3
      - coefficient queue and prediction buffer
 
+Each macro clock pin is gated inside the block by the enable of its port (18 gates), and the macros' ports behave as with an ungated clock.
 The 256x128 single-port shape ``fakeram_256x128`` is withdrawn by the memory release and must never be used.
 The synthesized and the hand-off netlists contain none, and neither do the abstract and the timing models.
 
@@ -437,7 +469,9 @@ Not measured
 
 The following has not been checked, and the chip must cover it where it matters:
 
-* IR drop under the locked limits themselves, which the sign-off command refuses, and current density, which the kit does not limit
+* the whole sign-off run of release 1.2, which is to confirm the power and drop that sections Power and Supply give for its layout
+* current density, which the kit does not limit
+* power at any corner but TT, or under any workload but the testbench's
 * the 30 ps port skew in simulation, which is in the constraints only
 * the block timed flat inside the chip
 * timing models of the shift mode, since the views are written from the functional constraints alone

@@ -180,6 +180,7 @@ Wrappers
 --------
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``mbr_sram_sp256x64``, ``mbr_rf1r1w64x64``, ``mbr_rf1r1w128x64``, ``mbr_clock_gate`` and ``mbr_reset_sync``.
+Each SRAM wrapper also gates the clock pins of its macro through ``mbr_clock_gate`` (section Macro clocks), with ``scan_en`` on its test enable input ``test_en``.
 ``mbr_pkg`` holds LANES, the slot count and the shared types.
 Every unit resets synchronously from its own domain's synchronized reset.
 
@@ -213,6 +214,44 @@ The 256x128 single-port shape of the original plan is withdrawn and must not app
      - 128x64 1R1W
      - 8.36 x 33.6
      - prediction buffer
+
+Macro clocks
+------------
+
+Every macro clock pin is driven by a clock gate of its own inside the wrapper, enabled by the enable of the same port.
+A pin therefore pulses only in the cycles in which its port reads or writes, and the macros draw their clock power only in those cycles (section Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 18 12 20
+
+   * - Wrapper
+     - Macro pin
+     - Gate
+     - Enable
+     - Gates in ``mbr``
+   * - ``mbr_sram_sp256x64``
+     - ``clk``
+     - ``u_clk_gate``
+     - ``ce``
+     - 4
+   * - ``mbr_rf1r1w64x64``, ``mbr_rf1r1w128x64``
+     - ``wclk``
+     - ``u_wclk_gate``
+     - ``wen``
+     - 7
+   * - ``mbr_rf1r1w64x64``, ``mbr_rf1r1w128x64``
+     - ``rclk``
+     - ``u_rclk_gate``
+     - ``ren``
+     - 7
+
+The macros' enable pins stay connected, so each macro sees the same cycles, addresses and data as with an ungated clock, and a disabled read port holds its output data.
+Their place in the clock tree is given under Clocks and resets.
+
+The two ports of a 1R1W macro are clocked through separate gates, whose outputs can differ by a few picoseconds, so a read and a write of one word in the same cycle has no defined result.
+No unit does this in a functional cycle, and each 1R1W wrapper asserts at every clock edge with ``scan_en`` low that a cycle which enables both ports has different read and write addresses.
+The assertion is off in shift, where the macros' contents are lost anyway (section Modes and scan).
 
 Coefficient queue
 -----------------
@@ -759,14 +798,20 @@ The drops of the block and of the chip above M9 add, so the block's own drop is 
 That leaves 2.8 mV for the bumps and the chip's metal above M9.
 
 The sign-off check adds the locked limits' macro power to each macro view's own power at the workload.
-A 1R1W view draws 5.5 mW, above the 3 mW taken here, and the limits add nothing to it.
-A 256x64 view draws 2.835 to 2.854 mW, and the limits add 1.2 mW, which gives 4.035 to 4.054 mW.
-``make check-macro-power`` holds each macro of a sign-off run to the figures taken here, because a change in the SRAM clocking would lower the views' own power.
-On the routed block with the wider M6 straps, the sign-off's drop check read 1.22% (8.51 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at 84.87 mW.
-The block's own drop therefore meets the 1.6% design target and leaves 0.72% of the supply (5.0 mV) for the bumps and the chip's metal above M9, where 0.4% was planned.
+With the clock pins gated, a 256x64 view draws 1.19 to 1.21 mW of its own at the workload and a 1R1W view 1.875 to 1.892 mW, in the sign-off's power check on the layout of release 1.2 (commit d7bffb7).
+The limits add 2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro, and the drop check then takes each bank at 4.09 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, just above the figures taken here.
+Adding the full 4 mW and 3 mW to the gated views would overstate the drop by the views' own power and leave the chip less than its share.
+``make check-macro-power`` holds each macro of a sign-off run to at least the figures taken here, because the views' own power follows the enables and therefore the workload.
+In release 1.1 the ungated views drew 2.835 to 2.854 mW (256x64) and 5.51 to 5.53 mW (1R1W), and the limits added 1.2 mW to each 256x64 macro alone.
+
+The sign-off's power and drop checks on the same layout of release 1.2 read 0.79% (5.53 mV) on the worse rail, at a sign-off figure of 68.2 mW.
+The block's own drop therefore meets the 1.6% design target and leaves 1.21% of the supply (8.47 mV) for the bumps and the chip's metal above M9, where 0.4% was planned.
+The whole sign-off run of release 1.2 is to confirm this figure.
+Release 1.1, with the wider M6 straps and ungated macro clocks, read 1.22% (8.51 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at a sign-off figure of 84.87 mW (fourth whole sign-off run).
 
 The flow's own drop estimate (``make ir``) takes each instance's power from a sign-off run's power table, the same feed points as pin squares as wide as an M9 strap, and the resistances that the sign-off check uses.
 On the two databases where both were run it read 0.05 to 0.23 points over the sign-off figure, because its analysis models the supply pins of the 128x64 macros differently, so it is used to compare grids and the sign-off check judges them.
+
 Clocks and resets
 =================
 
@@ -778,6 +823,20 @@ A core event that the control side must see is held until it is read, and a regi
 The chip keeps the edges of the two clocks within 30 ps of each other at the ports, either one first, at every corner.
 The constraints add that skew to the setup and hold uncertainty of every path between the clocks, in both directions and in both modes, so the block closes against any port skew within the bound, which the interface document states for the chip.
 
+The 18 SRAM clock gates (section Macro clocks) take ``clk`` from the ungated register tree that clocked the macro pins in release 1.1.
+A gate must not be fed from behind another unit's clock gate, because that gate can close while the macro is still in use.
+The lanes' gates, for example, close during a cache miss while reconstruction still reads the prediction buffer, and the row engine's gates close while the column engine reads the transpose banks.
+Each gate stands where a leaf buffer would, one gate delay ahead of the register leaves, so that its macro pin arrives with the flops around it.
+A gate hung on a leaf net beside the flops would make the pin arrive one gate delay late, and every path launched by the macro, the cache read path among them, would lose that delay while the hold padding on the macro inputs grew.
+
+The tree is built without the gates, whose clock inputs are taken off the clock port first.
+Afterwards the gates of each macro are fed by a twin of the buffer above the leaf buffer nearest the macro, that is a buffer of the same cell on the same input net, placed beside the macro (instance ``clkbuf_macro_<macro>``, net ``clknet_macro_<macro>``).
+Both gates of a 1R1W macro hang side by side on that net.
+Each gate is sized up to ICGx8DC_ASAP7_75t_L, because a macro clock pin loads 25 fF, which the smallest gate drives in about 170 ps at SS and ICGx8DC in about 35 ps, as a leaf buffer does.
+The clock tree step stops if a gate takes its clock from anything but a clock port, and ``make macro-clocks`` fails if a gate's clock is not reached from its port through buffers alone.
+The same target gives the rising arrival of each macro pin against the mean of the ``clk`` flops within 30 um, at SS and FF with extracted parasitics.
+On the routed layout of release 1.2 (commit d7bffb7) the pins arrive 22.7 ps before to 13.4 ps after those flops at SS, and 12.9 ps before to 13.0 ps after at FF (run record "Clock tree and the SRAM clock pins").
+
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the control domain.
 Each reset port clears the two clearing stages of its domain's ``mbr_reset_sync`` at once, and they release at the second clock edge at which the port is seen high.
 Two aligning stages, ordinary flops, follow them, and the domain's reset comes from the second, so it asserts two edges after the port falls and ends four edges after the port rises, both on clock edges.
@@ -785,6 +844,7 @@ All other flops reset synchronously from it, because ASAP7's scan flops have no 
 Ready outputs and ``pix_valid`` are gated from the clearing stages as well, so they close at once when the port falls.
 The scan-mode bypass gates the reset port with ``scan_mode`` in a gate of its own, so that with ``scan_mode`` held at 0 the raw reset reaches only the clearing stages.
 Every functional clock gate is open while its domain's synchronized reset is asserted, so gated flops see the reset.
+The SRAM clock gates have no reset term, since the macros hold no state that a reset clears.
 The reset behaviour seen at the ports is specified in the interface document.
 
 Modes and scan
@@ -818,6 +878,8 @@ Each scan output is driven by a buffer from the last flop of its chain.
 The four clearing stages of the reset synchronizers have an asynchronous clear, which no scan flop offers, so they stay off the chains, and in scan mode each synchronizer is bypassed from its reset port.
 The four aligning stages are ordinary flops on the chains, and no chain ends on any stage of a reset synchronizer.
 Clock gates are inferred or instantiated per unit through ``mbr_clock_gate`` and are transparent while ``scan_en`` is high.
+This holds for the 18 SRAM clock gates too, so in shift every macro clock pin runs at the 100 MHz shift clock, and each macro reads or writes with whatever enables, addresses and data the chains leave at its pins.
+The macros are on no chain, and their contents are lost in shift.
 
 Timing budget
 =============
@@ -876,6 +938,7 @@ Cache read path.
 The worst known path runs from the four cache banks (256 bits) through the bank select and byte rotate into the 88-bit rotate register, across an M7 that is one third taken.
 The rotate register then feeds every lane in the next cycle, and that wire is not yet in any estimate.
 It is 240 ps of derated access, about 100 ps of bank select and rotate, about 60 um of wire (about 50 ps buffered) and 30 ps of setup, plus the 75 ps of uncertainty and derate, so it uses about 500 ps of the cycle.
+The banks' clock gates stand ahead of the register leaves (section Clocks and resets), so the access starts with the flops around the banks and no gate delay is added to it.
 The remaining margin of about 500 ps covers detours around the reserved M7 tracks.
 
 Port budgets.
@@ -917,6 +980,73 @@ There are two timing exceptions, each with its reason written in the constraints
   Shift mode and the layout constraints time the two ports against their clocks instead, so that removal is checked and padded at the clearing stages.
 * In ``func`` the scan ports are bounded by a maximum delay of one core period, and ``scan_in`` has no hold check.
   A scan input reaches only SI pins, which ``scan_en`` holds off, and a scan output follows the last flop of its chain, so the chains carry data only in ``shift``, where the scan ports have their budgets.
+
+Power
+=====
+
+Power is judged at TT on the activity of the ``workload`` run, in the sign-off's power check, which takes each macro at its view's own power.
+Two figures come from that check, and only the first is drawn by the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Figure
+     - Contents
+     - Target
+   * - own power
+     - every standard cell and macro at its own power at the workload
+     - at most 52 mW
+   * - sign-off figure
+     - the own power plus the macro power that the locked limits add for the drop check (20.0 mW in all, section Power grid)
+     - none
+
+The 20.0 mW that the limits add stand in for the specification's macro power in the drop check (section Power grid), and no workload draws them.
+The chip budgets the block's own power.
+
+The target rests on the gated macro clocks.
+Each macro view charges 1.345 pJ on each edge of each clock pin, so a pin that runs every cycle costs 2.69 mW at 1 GHz whether its port is enabled or not.
+In release 1.1, with ungated pins, the macros drew 50.0 mW of their own, 48.4 mW of it on the clock pins, while the workload enables each port 32% to 39% of the time.
+Gated, a pin runs only in the cycles in which its port is enabled.
+A workload that kept every enable high in every cycle would bring the macros back to about their release 1.1 figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group (mW)
+     - Release 1.2
+     - Release 1.1
+   * - macros, own
+     - 18.0
+     - 50.0
+   * - flops
+     - 16.9
+     - 16.9
+   * - clock gates
+     - 0.24
+     - 0.12
+   * - clock buffers
+     - 7.08
+     - 7.02
+   * - hold buffers
+     - 0.37
+     - 0.30
+   * - other standard cells
+     - 5.61
+     - 5.72
+   * - own power
+     - 48.2
+     - 80.07
+   * - added by the limits
+     - 20.0
+     - 4.8
+   * - sign-off figure
+     - 68.2
+     - 84.87
+
+The release 1.2 column comes from ``make power-groups`` on the sign-off's power check of the layout of commit d7bffb7, and the release 1.1 column the same script on the release run of 1.1 (run record "Power by group and unit").
+The clock gates group holds the 18 SRAM clock gates in release 1.2, 310 gates against 292.
 
 Sizing
 ======
@@ -1046,10 +1176,19 @@ A figure marked as an estimate rests on the typical-only SRAM views.
    * - SLVT share of cells
      - at most 35%
      - 3.8% placed, 5.42% of the routed netlist
-   * - Static IR drop, each rail, sign-off's power and drop checks at the specification's macro power
+   * - Own power at the workload, TT, sign-off's power check on the layout of release 1.2 (commit d7bffb7)
+     - at most 52 mW
+     - 48.2 mW, 18.0 mW of it in the macros (80.07 mW in release 1.1, 50.0 mW of it in the macros)
+   * - Sign-off power figure, own power plus the limits' macro power, same check
+     -
+     - 68.2 mW, with 20.0 mW added (84.87 mW in release 1.1, with 4.8 mW added)
+   * - Static IR drop, worse rail, sign-off's power and drop checks on the layout of release 1.2 (commit d7bffb7)
      - 1.6% designed, 2% limit
-     - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at 84.87 mW with the wider M6 straps; 1.69% and 1.77% with the M6 straps at 0.288 um
-   * - Static IR drop, flow estimate on the same routed database (estimate)
+     - 0.79% (5.53 mV)
+   * - Static IR drop, each rail, release 1.1, sign-off's power and drop checks at the specification's macro power
+     - 1.6% designed, 2% limit
+     - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at a sign-off figure of 84.87 mW with the wider M6 straps, and 1.69% and 1.77% with the M6 straps at 0.288 um
+   * - Static IR drop, flow estimate on the routed database of release 1.1 (estimate)
      - 1.6%
      - VDD 1.27%, VSS 1.51%
 
@@ -1155,6 +1294,14 @@ The exact case in which a queued read's second line shares the set of a later mi
 Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.
 Scan is held off in both testbenches.
 
+A clock gate held open changes nothing at the ports, so the testbench alone cannot see it.
+The checker ``mbr_macro_clock_check`` is bound to each of the 18 gated macro clock pins.
+It samples the enable while ``clk`` is low, as the gate's latch does, and counts the pin's rising edges from one falling edge of ``clk`` to the next.
+With ``scan_en`` low, a cycle whose enable is high must give exactly one edge and any other cycle none, and a miss counts as an error of the run.
+The sign-off's design check refuses a ``bind`` in the main testbench, so the checker runs in a second testbench of the same top, which the sign-off's coverage and mutant runs use with the ``workload`` run and the ``random`` run for seed 1.
+``make check-macro-clocks`` builds the main testbench with the checker and runs all 12 of its runs on the RTL.
+The collision assertion of the 1R1W wrappers (section Macro clocks) is compiled into every RTL run of ``mbr_tb``, and the netlists carry no assertions.
+
 The project's own scripts cover what the sign-off command does not measure.
 ``make ci`` runs the design check, the testbench through the sign-off command, the flow to detailed placement, and the checks marked CI below.
 
@@ -1204,11 +1351,14 @@ The project's own scripts cover what the sign-off command does not measure.
    * - every macro of the sign-off run draws at least the power taken here for IR analysis
      - ``scripts/check_macro_power.py`` (``make check-macro-power``)
      - outside CI
+   * - every SRAM clock pin pulses in exactly the functional cycles in which its enable is high, in all 12 runs of ``mbr_tb`` on the RTL
+     - ``tb/mbr_macro_clock_check.sv``, ``scripts/macro_clock_bench.py`` (``make check-macro-clocks``)
+     - outside CI
    * - hand-off timing models against the routed block at each corner (within 1 ps both ways, and a guarded arc between the block and the block plus its margin and 1 ps), abstract pins, tracks and supply pins, GDS top cell and macros
      - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)
      - outside CI, with the hand-off
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power and view checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power, view and macro clock checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
 ``make signoff`` runs them after the sign-off command, so that the hand-off views are judged in the same run as the block.
 Until an own check passes it stands in ``signoff/pending`` under its own name (a key without a colon), with its figure and cause, and ``make own-checks`` also fails where a failing check has no row or a passing one still has one.
 Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block", "Timing models: guard-band at m_axi_arready" and "IR drop: where it is made, the estimate and the M6 grid" list.
