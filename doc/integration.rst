@@ -7,12 +7,9 @@ Its command and coefficient ports face the entropy decoder on the west edge, the
 The chip carries two slices.
 Port behaviour, registers and formats are given in the interface description.
 
-The sign-off command passes the block: its fourth whole sign-off run (commit c9b9420) and the release run of release 1.1 ended in SIGNOFF PASS, with the macros at the specification's power in the drop check.
-One own check fails on a listed miss, the SS model's clock to output at ``pix_valid`` (section Hand-off views).
-The release note gives the release, its open items and what was not checked.
-
 Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, which changes nothing at the ports and lowers the block's power (sections Power, Supply and Scan).
-Its whole sign-off run has not been made yet, and the figures below are those of release 1.1 unless they name the layout of release 1.2.
+The sign-off command passes the block: the fifth whole sign-off run (commit e95fc46) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and every own check passed.
+The release note gives the release, its open items and what was not checked.
 
 Hand-off views
 ==============
@@ -53,32 +50,18 @@ The abstract and the three timing models are also committed under ``views/``, co
 ``make check-views`` checks the views as the top level reads them: each timing model against the block's own timing with its SPEF, one corner a session, the abstract's pins, M7 tracks and supply pins, and the GDS's top cell and macros.
 The scan shift simulation of ``make check-scan`` reads its chains from the scan description.
 
-The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, and the worst setup path from ``m_axi_arready`` uses it, so the models as written give that input's setup too small.
-``make handoff`` raises the two setup tables of that port in each model by the shortfall plus a margin of 0.2 ps, so the margin is in the model and the chip adds nothing at that input.
-The models are then within 1 ps of the block at every other arc, and at ``m_axi_arready`` between 0 and 0.21 ps above it.
-The SS model's clock to output at ``pix_valid`` (falling, late) is 1.10 ps above the block's, because the writer adds a small fixed amount to each stage of a late clock-to-output path, so it errs on the safe side by 0.1 ps more than the check's bound.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Guard-band on the setup at ``m_axi_arready``
-     - SS
-     - TT
-     - FF
-   * - rising data
-     - +1.05 ps
-     - +4.90 ps
-     - +4.62 ps
-   * - falling data
-     - +7.38 ps
-     - +5.17 ps
-     - +3.57 ps
+The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, so a model as written gives the setup of an input whose worst path uses that arc too small.
+In release 1.2 this is the TT model's setup at ``m_axi_rlast`` for rising data, 1.03 ps short.
+``make handoff`` raises that table by the shortfall plus a margin of 0.2 ps, to +1.23 ps, so the margin is in the model and the chip adds nothing at that input.
+The models are then within 1 ps of the block at every arc, and the guarded arc 0.20 ps above it.
+At their slowest slews the tables of ``m_axi_arready`` and the TT falling table of ``m_axi_rlast`` read up to 0.18 ps below the block, within that bound.
+The late clock to output at ``pix_valid``, 1.10 ps above the block in release 1.1, reads 0.31 to 0.54 ps above it in release 1.2.
+In release 1.1 the guard-band stood on the setup at ``m_axi_arready`` instead (+1.05 to +7.38 ps).
 
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built in the fourth whole sign-off run (commit c9b9420), whose layout flow, RTL and constraints the release carries, unless a run is named.
+The figures in this document come from the hand-off views built in the fifth whole sign-off run (commit e95fc46), whose layout flow, RTL and constraints the release carries, unless a run is named.
 
 Clocks
 ======
@@ -119,22 +102,22 @@ The values below are for a rising edge with a 20 ps transition at the port, and 
      - ``cfg_clk`` min (ps)
      - ``cfg_clk`` max (ps)
    * - SS
-     - 218.9
-     - 263.0
-     - 66.6
-     - 76.2
+     - 219.7
+     - 267.2
+     - 69.6
+     - 80.7
    * - TT
-     - 164.7
-     - 198.5
-     - 51.1
-     - 58.7
+     - 164.0
+     - 204.9
+     - 53.5
+     - 62.4
    * - FF
-     - 132.3
-     - 162.3
-     - 42.1
-     - 48.8
+     - 132.5
+     - 169.8
+     - 44.2
+     - 51.9
 
-Note that ``cfg_clk`` reaches the block's registers 152 to 187 ps before ``clk`` at SS.
+Note that ``cfg_clk`` reaches the block's registers 150 to 187 ps before ``clk`` at SS.
 That difference is timed inside the block.
 The chip must not balance the two ports against each other by these figures, because the 30 ps bound applies at the ports.
 
@@ -238,7 +221,7 @@ Reference fetch and throughput
      - two 16-byte beats (ARSIZE 4, INCR) for each 32-byte line
    * - cycles per macroblock at LANES = 3, fetch latency 60 to 100 cycles
      - 147 (147 x 3 = 441, limit 768)
-     - ``workload`` run, fourth whole sign-off run, commit c9b9420
+     - ``workload`` run, fifth whole sign-off run, commit e95fc46
    * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles
      - 234 (234 x 3 = 702)
      - run record "Fetch latency and the read queue", seed 1
@@ -262,8 +245,8 @@ The abstract of the hand-off views blocks the other 2,288 M7 tracks and leaves t
 Power
 =====
 
-The chip should budget the block's own power at the workload, 48.2 mW at TT, of which the eleven macros draw 18.0 mW (sign-off's power check on the layout of release 1.2, commit d7bffb7).
-The sign-off figure of the same check, 68.2 mW, is not a draw.
+The chip should budget the block's own power at the workload, 48.20 mW at TT, of which the eleven macros draw 17.99 mW (fifth whole sign-off run, commit e95fc46).
+The sign-off figure of the same check, 68.20 mW, is not a draw.
 It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
 
 .. list-table::
@@ -271,16 +254,16 @@ It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to e
    :widths: 40 30 30
 
    * - Figure
-     - Layout of release 1.2 (commit d7bffb7)
+     - Release 1.2 (fifth whole sign-off run, commit e95fc46)
      - Release 1.1 (release run)
    * - own power at the workload, TT
-     - 48.2 mW
+     - 48.20 mW
      - 80.07 mW
    * - of it in the macros
-     - 18.0 mW
-     - 50.0 mW
+     - 17.99 mW
+     - 50.00 mW
    * - sign-off figure, not a draw
-     - 68.2 mW
+     - 68.20 mW
      - 84.87 mW
    * - of it added by the limits
      - 20.0 mW
@@ -328,20 +311,22 @@ In release 1.2 the sign-off's drop check takes each 256x64 macro at 4.09 to 4.11
    :widths: 34 33 33
 
    * - Figure
-     - Layout of release 1.2 (commit d7bffb7)
+     - Release 1.2 (fifth whole sign-off run, commit e95fc46)
      - Release 1.1 (fourth whole sign-off run, commit c9b9420)
-   * - block's drop, worse rail
-     - 0.79% (5.53 mV)
-     - 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, and 1.22% (8.51 mV) on VDD at the transpose bank TP2
+   * - block's drop, VDD
+     - 0.71% (4.99 mV) at the transpose bank TP2
+     - 1.22% (8.51 mV) at the transpose bank TP2
+   * - block's drop, VSS
+     - 0.79% (5.53 mV) at the coefficient queue bank CQ0
+     - 1.28% (8.96 mV) at the coefficient queue bank CQ0
    * - left for the bumps and the chip above M9, of 2%
-     - 1.21% (8.47 mV)
-     - 0.72% (5.0 mV)
+     - 1.29% (9.0 mV) on VDD, 1.21% (8.5 mV) on VSS
+     - 0.78% (5.5 mV) on VDD, 0.72% (5.0 mV) on VSS
    * - sign-off power figure in the drop check
-     - 68.2 mW
+     - 68.20 mW
      - 84.87 mW
 
-The release 1.2 figures come from the sign-off's power and drop checks on the layout checked so far, and the whole sign-off run of release 1.2 is to confirm them.
-On that layout the block's drop is about half its 1.6% design target, and the chip has 1.21% of the supply (8.47 mV) for its own share, where 0.4% was planned.
+The block's drop is about half its 1.6% design target, and the chip has 1.21% of the supply (8.5 mV) for its own share on the worse rail, where 0.4% was planned.
 
 Hold margin
 ===========
@@ -355,21 +340,21 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
    :widths: 16 28 28 28
 
    * - Corner
-     - Sign-off hold slack, ``func`` (fourth whole sign-off run, commit c9b9420)
+     - Sign-off hold slack, ``func`` (fifth whole sign-off run, commit e95fc46)
      - Flow's timing of the hand-off views
      - Left for timing inside the chip
    * - SS
      - +26.3 ps
-     - +26.4 ps
+     - +27.0 ps
      - +20.3 ps
    * - TT
-     - +18.0 ps
-     - +18.1 ps
-     - +12.0 ps
+     - +18.6 ps
+     - +19.0 ps
+     - +12.6 ps
    * - FF
-     - +10.9 ps
-     - +10.7 ps
-     - +4.9 ps
+     - +11.7 ps
+     - +11.7 ps
+     - +5.7 ps
 
 The FF figure is an estimate, because it rests on the typical-only SRAM views.
 
@@ -434,7 +419,7 @@ In shift every macro clock pin therefore runs at the 100 MHz shift clock, and ea
 The macros are on no chain and their contents are lost in shift, as in release 1.1, so no SRAM content survives a scan load.
 In capture, with ``scan_en`` low, the gates follow the macros' enables.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
-Shift mode met setup at the outputs by +3.43 ns, hold by +10.9 ps and removal by +13.0 ps in the fourth whole sign-off run (commit c9b9420).
+Shift mode met setup at the outputs by +3.42 ns, hold by +11.7 ps and removal by +16.5 ps in the fifth whole sign-off run (commit e95fc46).
 
 Memories
 ========
@@ -469,7 +454,6 @@ Not measured
 
 The following has not been checked, and the chip must cover it where it matters:
 
-* the whole sign-off run of release 1.2, which is to confirm the power and drop that sections Power and Supply give for its layout
 * current density, which the kit does not limit
 * power at any corner but TT, or under any workload but the testbench's
 * the 30 ps port skew in simulation, which is in the constraints only

@@ -798,15 +798,14 @@ The drops of the block and of the chip above M9 add, so the block's own drop is 
 That leaves 2.8 mV for the bumps and the chip's metal above M9.
 
 The sign-off check adds the locked limits' macro power to each macro view's own power at the workload.
-With the clock pins gated, a 256x64 view draws 1.19 to 1.21 mW of its own at the workload and a 1R1W view 1.875 to 1.892 mW, in the sign-off's power check on the layout of release 1.2 (commit d7bffb7).
+With the clock pins gated, a 256x64 view draws 1.19 to 1.21 mW of its own at the workload and a 1R1W view 1.875 to 1.892 mW, in the fifth whole sign-off run (commit e95fc46).
 The limits add 2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro, and the drop check then takes each bank at 4.09 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, just above the figures taken here.
 Adding the full 4 mW and 3 mW to the gated views would overstate the drop by the views' own power and leave the chip less than its share.
 ``make check-macro-power`` holds each macro of a sign-off run to at least the figures taken here, because the views' own power follows the enables and therefore the workload.
 In release 1.1 the ungated views drew 2.835 to 2.854 mW (256x64) and 5.51 to 5.53 mW (1R1W), and the limits added 1.2 mW to each 256x64 macro alone.
 
-The sign-off's power and drop checks on the same layout of release 1.2 read 0.79% (5.53 mV) on the worse rail, at a sign-off figure of 68.2 mW.
-The block's own drop therefore meets the 1.6% design target and leaves 1.21% of the supply (8.47 mV) for the bumps and the chip's metal above M9, where 0.4% was planned.
-The whole sign-off run of release 1.2 is to confirm this figure.
+The same run's drop check read 0.71% (4.99 mV) on VDD at the transpose bank TP2 and 0.79% (5.53 mV) on VSS at the coefficient queue bank CQ0, at a sign-off figure of 68.20 mW.
+The block's own drop therefore meets the 1.6% design target and leaves 1.21% of the supply (8.5 mV) on the worse rail for the bumps and the chip's metal above M9, where 0.4% was planned.
 Release 1.1, with the wider M6 straps and ungated macro clocks, read 1.22% (8.51 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at a sign-off figure of 84.87 mW (fourth whole sign-off run).
 
 The flow's own drop estimate (``make ir``) takes each instance's power from a sign-off run's power table, the same feed points as pin squares as wide as an M9 strap, and the resistances that the sign-off check uses.
@@ -1045,7 +1044,7 @@ A workload that kept every enable high in every cycle would bring the macros bac
      - 68.2
      - 84.87
 
-The release 1.2 column comes from ``make power-groups`` on the sign-off's power check of the layout of commit d7bffb7, and the release 1.1 column the same script on the release run of 1.1 (run record "Power by group and unit").
+The release 1.2 column comes from ``make power-groups`` on the fifth whole sign-off run (commit e95fc46), and the release 1.1 column the same script on the release run of 1.1 (run record "Power by group and unit").
 The clock gates group holds the 18 SRAM clock gates in release 1.2, 310 gates against 292.
 
 Sizing
@@ -1118,7 +1117,7 @@ The cells go mostly to the 256 tags in flops (about 18,000 cells with their gate
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
 
-The figures below come from the RTL runs and from the fourth whole sign-off run (``make signoff`` on a clean checkout of commit c9b9420, the freeze with the wider M6 grid and the changed macro power), unless a row names another run.
+The figures below come from the RTL runs and from the fifth whole sign-off run (``make signoff`` on a clean checkout of commit e95fc46, release 1.2 with the gated SRAM clocks), unless a row names another run.
 A figure marked as an estimate rests on the typical-only SRAM views.
 
 .. list-table::
@@ -1133,10 +1132,10 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3
    * - Synthesized cells, LANES = 4 and LANES = 3
      - about 50,000 planned
-     - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80)
+     - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80), 85,392 in release 1.2
    * - Placed cells, after scan and repair
      - about 50,000 planned, corrected to about 91,000
-     - 91,146 placed and 101,196 routed at the fourth whole sign-off run (with the clock tree, repair buffers and macros)
+     - 91,097 placed and 101,155 routed at the fifth whole sign-off run (with the clock tree, repair buffers and macros)
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -1145,7 +1144,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 at the trial, 16,485 um2 routed at the fourth whole sign-off run
+     - 12,748 um2 and 14,767 um2 at the trial, 16,488 um2 routed at the fifth whole sign-off run
    * - Die outline, as set in the flow
      - about 1.3:1
      - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
@@ -1167,24 +1166,24 @@ A figure marked as an estimate rests on the typical-only SRAM views.
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
      - setup +29.3 ps at SS, hold +26.4 ps at SS and +11.0 ps at FF
-   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), fourth whole run
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), fifth whole run
      - at least 0
-     - setup +37.8, +148.9 and +205.6 ps, hold +26.3, +18.0 and +10.9 ps (estimate), TNS 0
-   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), fourth whole run
+     - setup +27.3, +144.2 and +205.3 ps, hold +26.3, +18.6 and +11.7 ps (estimate), TNS 0
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), fifth whole run
      - at least 0
-     - setup at the outputs +3.43, +3.61 and +3.70 ns, hold +26.3, +18.0 and +10.9 ps, removal +39.5, +21.2 and +13.0 ps
+     - setup at the outputs +3.42, +3.59 and +3.69 ns, hold +26.3, +18.6 and +11.7 ps, removal +47.0, +26.2 and +16.5 ps
    * - SLVT share of cells
      - at most 35%
-     - 3.8% placed, 5.42% of the routed netlist
-   * - Own power at the workload, TT, sign-off's power check on the layout of release 1.2 (commit d7bffb7)
+     - 4.6% placed, 4.31% of the routed netlist
+   * - Own power at the workload, TT, fifth whole run
      - at most 52 mW
-     - 48.2 mW, 18.0 mW of it in the macros (80.07 mW in release 1.1, 50.0 mW of it in the macros)
-   * - Sign-off power figure, own power plus the limits' macro power, same check
+     - 48.20 mW, 17.99 mW of it in the macros (80.07 mW in release 1.1, 50.00 mW of it in the macros)
+   * - Sign-off power figure, own power plus the limits' macro power, fifth whole run
      -
-     - 68.2 mW, with 20.0 mW added (84.87 mW in release 1.1, with 4.8 mW added)
-   * - Static IR drop, worse rail, sign-off's power and drop checks on the layout of release 1.2 (commit d7bffb7)
+     - 68.20 mW, with 20.0 mW added (84.87 mW in release 1.1, with 4.8 mW added)
+   * - Static IR drop, each rail, fifth whole run
      - 1.6% designed, 2% limit
-     - 0.79% (5.53 mV)
+     - VDD 0.71% (4.99 mV), VSS 0.79% (5.53 mV)
    * - Static IR drop, each rail, release 1.1, sign-off's power and drop checks at the specification's macro power
      - 1.6% designed, 2% limit
      - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at a sign-off figure of 84.87 mW with the wider M6 straps, and 1.69% and 1.77% with the M6 straps at 0.288 um
@@ -1285,8 +1284,10 @@ It is not part of the sign-off testbench.
      -
 
 Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze ``intra``, ``core_reset`` and ``cfg_reset`` passed for seeds 1 to 5, ``random`` for seeds 1 to 6 and every other run for seed 1, with four more runs from random initial values.
-The second, third and fourth whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants.
-Both survivors are equivalent at the ports.
+The second, third and fourth whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants, and so did the fifth, whose draw changed with the RTL of release 1.2.
+The survivors of the fourth run are both equivalent at the ports, and the fifth run keeps the first of them (``&lane_idle``).
+The fifth run's other survivor holds the cache's ``head_chroma`` at 0, so a chroma read whose window starts at byte 6 or 7 of its first bank also enables the third bank, as a luma read does.
+That bank's data is used by no lane, so nothing changes at the ports, and the mutant only breaks the rule that a read enables only the banks that hold window pixels, which no test of the fifth run held.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.
 The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when macroblocks taken from a full coefficient queue come out less often than every 60 cycles.

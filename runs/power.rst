@@ -332,4 +332,94 @@ connections; the power at any corner but TT, or under any workload but the bench
 Release 1.2
 -----------
 
-The same tables will be made from release 1.2's recorded run.
+Release 1.2 gates each SRAM clock pin with its port's enable, so a macro's clock pins charge only in the
+cycles that use it. The tables come from the fifth whole sign-off run (commit e95fc46), with the limits of that
+commit, which add 2.9 mW to each fakeram_256x64 and 1.2 mW to each 1R1W macro::
+
+   make power-groups SIGNOFF_RUN=<output folder of the run>
+
+.. code-block:: text
+
+   standard cells                                                590703    30.212     0.000     0.000    30.212
+   macros, own                                                       11     0.000    17.987     0.000    17.987
+   added by the limits                                               11     0.000     0.000    20.000    20.000
+   sign-off figure                                               590714    30.212    17.987    20.000    68.200
+   block's own power                                             590714    30.212    17.987     0.000    48.200
+
+The sign-off figure and the macro total match the run's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, own (mW)
+     - Release 1.2, own (mW)
+     - Release 1.2, sign-off (mW)
+   * - each 1R1W macro (CQ0, CQ1, PB, TP0 to TP3)
+     - 5.511 to 5.532
+     - 1.875 to 1.892
+     - 3.075 to 3.092
+   * - each 256x64 bank (RC0 to RC3)
+     - 2.835 to 2.854
+     - 1.191 to 1.213
+     - 4.091 to 4.113
+   * - macros together
+     - 50.003
+     - 17.987
+     - 37.987
+   * - flops
+     - 16.916
+     - 16.913
+     - 16.913
+   * - clock gates
+     - 0.119 (292)
+     - 0.236 (310)
+     - 0.236
+   * - clock buffers
+     - 7.015 (942)
+     - 7.079 (874)
+     - 7.079
+   * - hold buffers
+     - 0.298 (8,955)
+     - 0.373 (8,984)
+     - 0.373
+   * - rest
+     - 5.719
+     - 5.610
+     - 5.610
+   * - block's own power
+     - 80.070
+     - 48.200
+     -
+   * - sign-off figure
+     - 84.870
+     - 68.200
+     - 68.200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - ``u_mc.u_refcache``, with its four banks and what the limits add
+     - 20.686
+     - 20.958
+   * - ``u_transpose``
+     - 22.209
+     - 12.511
+   * - ``u_coef_queue``
+     - 11.165
+     - 6.315
+   * - ``u_pred_buf``
+     - 5.543
+     - 3.119
+   * - every other unit and the cells without a unit
+     - 25.267
+     - 25.297
+
+The unit rows hold what the limits add (4.8 mW in release 1.1, all in the cache; 20.0 mW in release 1.2). The
+macros' own power fell by 32.0 mW, as the specification planned (about 18 mW), and the standard cells rose by
+0.15 mW, of which 0.12 mW is the 18 new clock gates and 0.08 mW the 29 more hold buffers. The own power, 48.20 mW,
+meets the target of at most 52 mW. The activity of each enable is that of release 1.1, since the gates change no
+cycle at the ports.

@@ -298,3 +298,43 @@ standard-cell area without macros, taps and fill.
      - 101,196
      - 16,485
      - Release 1.1
+   * - SRAM clock gates on the feed net of the nearest leaf buffer (first attempt)
+     - global route
+     - +42.6
+     - 0
+     - +10.1
+     - 0
+     -
+     - 100,392
+     - 16,418
+     - Clock tree and the SRAM clock pins
+   * - SRAM clock gates fed by a twin of the leaf's feed buffer, to GDS
+     - GDS
+     - +23.0
+     - 0
+     - +11.9
+     - 0
+     - 0 (router)
+     - 101,155
+     - 16,488
+     - Clock tree and the SRAM clock pins
+   * - timing models of release 1.2, guard-band at m_axi_rlast (make guard-band-figures, make check-views)
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing models: guard-band at m_axi_arready
+   * - whole sign-off from a clean checkout of e95fc46 (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS; own checks 10 of 10
+     - +27.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 101,155
+     - 16,488
+     - Fifth whole sign-off run
