@@ -2,7 +2,7 @@
         check-macro-power
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
-    check-views check-macro-clocks
+    check-views check-macro-clocks check-bank-enables
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -135,3 +135,10 @@ check-macro-clocks: tb/mbr_macro_clock_check.sv scripts/macro_clock_bench.py des
 	@mkdir -p $(LOGS)
 	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_macro_clock_check.sv \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/macro_clocks
+
+# Each read of the reference cache enables at most three banks, and at most two when every enabled bank
+# holds a chroma line, in each run of the bench. The check is bound into the banks for the same reason.
+check-bank-enables: tb/mbr_bank_enable_check.sv scripts/macro_clock_bench.py design.json
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_bank_enable_check.sv \
+	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/bank_enables

@@ -176,3 +176,69 @@ assertion carries no message, so the line gives only its file, line and instance
 assertions, so the gate-level runs do not check it.
 
 Not run: the mutant run, with or without the checker, and a forced collision inside the whole bench.
+
+Cache bank enables
+------------------
+
+A read of the reference cache enables only the banks that hold window pixels, which is two banks for a chroma row
+of 9 pixels and two or three for a luma row of 11 (specification, section "Reference cache"). An extra bank
+changes nothing at the ports, so the fifth whole sign-off run left the mutant that holds ``head_chroma`` at 0 as
+survivor 27 (record "Fifth whole sign-off run", section Mutants). ``tb/mbr_bank_enable_check.sv`` binds a checker
+to each ``fakeram_256x64``, the four cache banks, and runs in the second bench beside the macro clock check. It
+follows the AXI read port at the bench's top. Each accepted AR request outside the core reset is queued with its
+line, which is luma or chroma by the padded planes of the bench's frame buffers, and each fill (``we_in`` high)
+takes the oldest entry, so the checker knows the line in every set of every bank. A read may enable at most three
+banks, and at most two when every enabled bank holds a chroma line. Pins are sampled at the falling edge of
+``clk``. The queue is emptied while ``rst_n`` is low. A line written after that, from the fetch buffer before the
+core's own reset asserts, leaves its set unknown, as does a line outside every plane, and an unknown set is never
+held to the chroma rule.
+
+The runs were built with Verilator as the sign-off builds its bench, with both checkers bound, and the mutant
+run was a scratch copy of the RTL with ``!head_chroma`` in ``head_ce`` replaced by ``!1'b0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL and runs
+     - Result
+   * - as it stands, all 12 tests of the main bench
+     - 12 of 12 ``BENCH PASS``
+   * - ``head_chroma`` held at 0, ``+test=workload``
+     - ``ERROR workload seed 1 t=585000: chroma read at t=584.500 ns enables 3 banks: bank 1 set 71 line 00112320
+       bank 2 set 71 line 00112320 bank 3 set 71 line 00112320``, exit 1
+   * - ``head_chroma`` held at 0, ``+test=random +seed=1``
+     - fails in the same way at 369.5 ns (``bank 1 set de line 010c3d00`` and banks 2 and 3), exit 1
+
+``signoff run signoff/mbr.toml --only mutants -j 4`` then ran with the new file in the second bench's list, on
+the same draw as the fifth whole run. It reported ``PASS  mutants      2 of 2 items passed, 494 s``, and survivor
+27 was caught by the second bench's random run::
+
+   ERROR random seed 1 t=388000: chroma read at t=387.500 ns enables 3 banks: bank 1 set c6 line 010c3e00 ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant check
+     - Fifth whole run
+     - With the bank enable check
+   * - all, caught
+     - 28 of 30
+     - 29 of 30
+   * - control, caught
+     - 20 of 20
+     - 20 of 20
+   * - survivors
+     - 27, 28
+     - 28 (``&lane_idle`` stuck at 1)
+
+A release run does not count the second bench, and by the main bench alone the figure stays at 28 of 30
+(93.3%). ``--only design,coverage`` accepted the new list: design 14 of 14 items, coverage 1536 of 1536 lines and
+660 of 660 branches, and both runs of the second bench gave ``BENCH PASS``.
+
+Luma reads are held only to three banks, because a bank's contents do not show where the window starts, and a
+chroma read whose extra bank reads the set of an unneeded second line (window at byte 22 or 23) is not held to
+the rule. ``make check-bank-enables``, one of the own checks, builds the main bench with this checker and runs all 12 of
+its tests on the RTL: 12 of 12 pass. Not run: the new checker at gate level and in the rest of the sign-off. The four-state simulator was not used, since it does not compile the
+bench as it stands (``PAD`` is imported into ``tb/mbr_tb.sv`` from two packages).
