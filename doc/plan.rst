@@ -1288,6 +1288,7 @@ The second, third and fourth whole sign-off runs each killed 28 of 30 drawn muta
 The survivors of the fourth run are both equivalent at the ports, and the fifth run keeps the first of them (``&lane_idle``).
 The fifth run's other survivor holds the cache's ``head_chroma`` at 0, so a chroma read whose window starts at byte 6 or 7 of its first bank also enables the third bank, as a luma read does.
 That bank's data is used by no lane, so nothing changes at the ports, and the mutant only breaks the rule that a read enables only the banks that hold window pixels, which no test of the fifth run held.
+The checker ``mbr_bank_enable_check``, added after release 1.2, holds that rule in the second testbench (below) and catches the mutant, so a mutant check on the same draw catches 29 of 30.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.
 The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
@@ -1301,6 +1302,8 @@ It samples the enable while ``clk`` is low, as the gate's latch does, and counts
 With ``scan_en`` low, a cycle whose enable is high must give exactly one edge and any other cycle none, and a miss counts as an error of the run.
 The sign-off's design check refuses a ``bind`` in the main testbench, so the checker runs in a second testbench of the same top, which the sign-off's coverage and mutant runs use with the ``workload`` run and the ``random`` run for seed 1.
 ``make check-macro-clocks`` builds the main testbench with the checker and runs all 12 of its runs on the RTL.
+The checker ``mbr_bank_enable_check`` is bound to the four cache banks in the same second testbench, and ``make check-bank-enables`` runs it in the same way.
+It learns from the AXI read port and the fills which line each set holds, and fails a read that enables more than three banks, or more than two when every enabled bank holds a chroma line.
 The collision assertion of the 1R1W wrappers (section Macro clocks) is compiled into every RTL run of ``mbr_tb``, and the netlists carry no assertions.
 
 The project's own scripts cover what the sign-off command does not measure.
@@ -1354,6 +1357,9 @@ The project's own scripts cover what the sign-off command does not measure.
      - outside CI
    * - every SRAM clock pin pulses in exactly the functional cycles in which its enable is high, in all 12 runs of ``mbr_tb`` on the RTL
      - ``tb/mbr_macro_clock_check.sv``, ``scripts/macro_clock_bench.py`` (``make check-macro-clocks``)
+     - outside CI
+   * - every cache read enables at most three banks, and at most two on chroma lines, in all 12 runs of ``mbr_tb`` on the RTL
+     - ``tb/mbr_bank_enable_check.sv``, ``scripts/macro_clock_bench.py`` (``make check-bank-enables``)
      - outside CI
    * - hand-off timing models against the routed block at each corner (within 1 ps both ways, and a guarded arc between the block and the block plus its margin and 1 ps), abstract pins, tracks and supply pins, GDS top cell and macros
      - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)

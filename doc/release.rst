@@ -2,6 +2,103 @@
 Chilcotin-MBR release
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 of ``mbr`` is commit ``c38e2d7`` (tag ``mbr-1.2``), the commit that carries the fifth whole sign-off run's record.
+It puts a clock gate at each of the 18 SRAM clock pins, enabled by the macro's own enable for that port, which brings the block's own power at the workload from 80.07 mW to 48.20 mW against a target of at most 52 mW.
+The ports see the same cycles and data as in release 1.1, and the testbench of release 1.1 passes unchanged.
+The outline, floorplan, power grid, constraints and lane count are those of release 1.1, which stays buildable from ``db4b070``.
+The sign-off command passes the block with the release bars, and every own check passes.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``c38e2d7`` with an empty build folder rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off with the release bars, and then the project's own checks.
+``make handoff`` and ``make check-views`` ran afterwards in the same checkout.
+
+The verdict was SIGNOFF PASS: 30 checks passed, among them lock (the testbench of release 1.1 equal to its locked copy) and record (18 of 18 figures within the bars of ``runs/signoff.csv``), and frozen, antenna, levels and faults had nothing to judge.
+Every figure of the report equalled the fifth whole run's.
+Setup slack in ``func`` was +27.3, +144.2 and +205.3 ps and hold slack +26.3, +18.6 and +11.7 ps at SS, TT and FF, DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and 28 of 30 mutants and 20 of 20 control mutants were caught.
+
+All ten own checks passed, among them the SRAM clock pins in all 12 runs of the testbench and the macro power, and ``signoff/pending`` lists nothing.
+``make check-views`` passed after ``make handoff``: 7,464 figures within 1 ps and 0.01 fF, and the guarded setup at ``m_axi_rlast`` 0.20 ps above the block.
+The abstract and the three timing models were byte-equal to ``views/``.
+CI passed on the release commit in 797 s, with the release run going on beside it.
+The run record "Releases", section "Release 1.2", gives the report's lines.
+
+Power is given as two figures.
+The block's own power at the workload is 48.20 mW, 17.99 mW of it in the macros, and the chip budgets this figure.
+The sign-off figure, 68.20 mW, adds the 20.0 mW that the locked limits put on the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each macro at the specification's power, and no workload draws it.
+The drop was 0.71% (4.99 mV) on VDD and 0.79% (5.53 mV) on VSS against 2%.
+
+The figures of the block are those of the fifth whole sign-off run (commit ``e95fc46``, ``make signoff SIGNOFF_FLAGS=--record``), which the release run matched.
+The README's targets table and the run record "Fifth whole sign-off run" give them, and the run record "Power by group and unit" splits the power.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these into ``build/mbr/handoff/`` from the routed database, and ``make views`` copies the abstract and the timing models into ``views/``, where they are committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files
+   * - layout
+     - ``mbr.gds``
+   * - abstract
+     - ``mbr.lef`` (also ``views/mbr.lef``)
+   * - timing models
+     - ``mbr_ss.lib``, ``mbr_tt.lib``, ``mbr_ff.lib`` (also in ``views/``), with the guard-band on the TT setup at ``m_axi_rlast`` (rising data); the models as written stay in ``unguarded/``
+   * - parasitics
+     - ``mbr_ss.spef``, ``mbr_tt.spef``, ``mbr_ff.spef``
+   * - netlist
+     - ``mbr.v``
+   * - constraints
+     - ``mbr_func.sdc``, ``mbr_shift.sdc``
+   * - scan description
+     - ``mbr_scan.def`` (DEF SCANCHAINS), ``mbr_scan.stil`` (STIL protocol)
+
+The integration notes give what the chip must provide for these views to hold: the clock port skew, the bump feed, the resets of the links' far ends, the fetch latency and the hold margin, and the power to budget.
+In shift, the macros' clock gates are open and the macros are clocked at 100 MHz with whatever the chains leave at their pins.
+The margin at ``m_axi_rlast`` is in the models, and the chip adds nothing there.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - mutant in the cache's ``head_chroma``
+     - The fifth whole run left a mutant that holds ``head_chroma`` at 0, which enables an unused third bank on some chroma reads and costs power alone. No test of the release held the bank-enable rule. A bank enable check added after the release catches it in the second testbench (29 of 30), which a release run does not count.
+   * - macro clock check outside the main testbench
+     - The sign-off's design check refuses a ``bind`` in the main testbench, so the check of the 18 gated pins runs as a second testbench in the coverage and mutant checks and as an own check, and a release run does not count the second testbench.
+   * - timing models
+     - The model writer leaves out a full adder's ``CON`` to ``SN`` arc, so the TT setup at ``m_axi_rlast`` carries a guard-band of +1.23 ps, and the unguarded tables of ``m_axi_arready`` and ``m_axi_rlast`` read up to 0.18 ps below the block at their slowest slews, within the 1 ps bound.
+   * - drop estimate
+     - The flow's estimate read 0.05 (VDD) and 0.23 (VSS) points over the sign-off check on release 1.1's layout, at the register-file macros. It was not measured again on this layout.
+   * - size
+     - 85,239 logic cells and 101,155 routed cells against about 50,000 planned, at the lowest allowed lane count.
+   * - mutants
+     - 28 of 30 caught. The other survivor (``&lane_idle`` stuck at 1) is equivalent at the ports, for the reason in the specification.
+   * - prediction-path unit bench
+     - Runs in the four-state simulator only, because Verilator 5.046 loses queues held in an array of three (a short case is kept in ``tools/``).
+
+Not checked
+-----------
+
+DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
+Current density is not limited by the kit.
+The SRAM clock gates' enable paths were timed at global route and in the sign-off, and the macro pins' arrival against the flops at SS and FF only, not at TT.
+The guarded setup was timed at the model's table points and the midpoints between them, not beyond its last slew.
+The shift mode has no timing model, capture has no constraints of its own and was not simulated, and the block was not timed flat inside a chip.
+Timing, power and drop that rest on the SRAM macros are estimates, because their views are typical only, and power was judged at TT under the testbench's workload only.
+
 Release 1.1
 ===========
 
@@ -23,7 +120,7 @@ The own checks passed 8 of 9.
 ``make check-views`` failed on the one row that ``signoff/pending`` lists for it: the SS timing model's late clock to output at ``pix_valid`` is 1.10 ps above the block, past the 1 ps bound on the safe side, because the layout tool's model writer adds a fixed amount to each stage of such a path.
 The guarded setup at ``m_axi_arready`` was 0.20 to 0.21 ps above the block at every corner, the abstract and GDS checks passed, and the abstract and the three timing models rebuilt byte-equal to ``views/``.
 CI passed on the release commit in 699 s.
-The run record "Release 1.1" gives the report's lines.
+The run record "Releases", section "Release 1.1", gives the report's lines.
 
 The figures of the block are those of the fourth whole sign-off run (commit ``c9b9420``, ``make signoff SIGNOFF_FLAGS=--record``), which the release run matched.
 The README's targets table and the run record "Fourth whole sign-off run" give them.

@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit c38e2d7 (tag ``mbr-1.2``), the commit that carries the fifth whole sign-off run's record.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of it with an empty build folder, then ``make
+handoff`` and ``make check-views`` in the same checkout. The sign-off took 3,572 s at four jobs, and the whole
+target 72.6 minutes, with CI running beside it.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        45 of 45 items passed, 1621 s
+   PASS  power        4 of 4 items passed, 1676 s
+   PASS  ir           2 of 2 items passed, 2188 s
+   PASS  drc          3 of 3 items passed, 3494 s
+   PASS  mutants      2 of 2 items passed, 3572 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mbr: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: check-macro-clocks passed
+   own-checks: 10 passed, 0 failed, 0 pending rows out of place
+
+The verdict is SIGNOFF PASS with the release bars, and every own check passed. The lock check held the
+testbench of release 1.1 equal to its locked copy. Every figure of the report equalled the fifth whole run's
+but the simulator's time: setup +27.3 ps and hold +11.7 ps, 68.20 mW, 0.71357% and 0.78971% of drop, 101,155
+placed cells counted by the check, 566,764 um of wire. The block's own power at the workload is the power figure
+less the 20.0 mW that the limits add, 48.20 mW. The mutant check reported the same two survivors as the fifth
+run, the cache's ``head_chroma`` and ``&lane_idle``.
+
+``make check-views``, run again after ``make handoff``::
+
+   check_timing_model: PASS, ss/tt/ff, 7464 figures within 1.0 ps and 0.01 fF, worst setup +0.66 ps
+   (ss s_axil_araddr[2]), ... setup guarded +0.20 ps (tt m_axi_rlast)
+   check_abstract: PASS, 583 signal pins on their edges and layers, 1144 of 3432 M7 tracks free for the top
+   level, VDD on M9, VSS on M9
+   check_gds: PASS, top mbr, 11 macros as in the netlist (4 fakeram_256x64, 3 fakeregfile_128x64,
+   4 fakeregfile_64x64), no withdrawn shape
+
+Every view that the release note names was written, and the abstract and the three timing models were
+byte-equal to the committed ``views/``.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of c38e2d7 passed its 8 steps in 797 s, while the
+release run went on beside it.
+
+Not checked: DRC on the 299 windows that the deck did not draw; device-level LVS.
+
 Release 1.1
 -----------
 

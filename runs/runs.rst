@@ -338,3 +338,13 @@ standard-cell area without macros, taps and fill.
      - 101,155
      - 16,488
      - Fifth whole sign-off run
+   * - release run from a clean checkout of c38e2d7, mbr-1.2 (make signoff SIGNOFF_FLAGS=--release, make handoff, make check-views)
+     - sign-off, SIGNOFF PASS with the release bars; own checks 10 of 10
+     - +27.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 101,155
+     - 16,488
+     - Releases

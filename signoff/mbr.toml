@@ -32,7 +32,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The macro clock check and the cache bank enable check bind into the SRAM models, which the main
 # bench may not do, so they run as a second bench of the same top. It counts in the coverage and
-# mutant runs; make check-macro-clocks runs the clock check with every test of the main bench.
+# mutant runs. make check-macro-clocks and make check-bank-enables run each with every test of the
+# main bench.
 [[extra_bench]]
 top = "mbr_tb"
 files = ["tb/mbr_model_pkg.sv", "tb/mbr_bench_pkg.sv", "tb/mbr_axil_master.sv", "tb/mbr_fetch_slave.sv", "tb/mbr_pixel_sink.sv", "tb/mbr_stream_source.sv", "tb/mbr_macro_clock_check.sv", "tb/mbr_bank_enable_check.sv", "tb/mbr_tb.sv"]
