@@ -623,8 +623,9 @@ The synthesized netlist with its scan flops swapped in has 15,057 um2 of standar
 The die grew from 215.568 by 166.320 um when the read queue was deepened from 48 to 80 entries, which had taken the starting utilization to 56.1%.
 The width is a whole number of 0.216 um steps (four placement sites) and the height of 1.08 um steps (four rows).
 
-RTL freeze is declared at commit cc78038, the last change of the RTL, and it fixes this outline: die 219.672 by 169.560 um, core 217.512 by 167.400 um (36,411.5 um2), 54.0% utilization at the floorplan.
-Later changes to the layout keep the outline, and a change to the RTL after the freeze is made as an ECO on the frozen database.
+RTL freeze is declared at commit cc78038, and it fixes this outline: die 219.672 by 169.560 um, core 217.512 by 167.400 um (36,411.5 um2), 54.0% utilization at the floorplan.
+Later changes to the layout keep the outline.
+The SRAM clock gates of release 1.2 are the one change to the RTL after the freeze, made for power (section Power); they move the clock tree, so the layout was rebuilt from synthesis with the outline, floorplan, power grid and constraints unchanged.
 
 Macro placement
 ---------------
