@@ -423,3 +423,634 @@ macros' own power fell by 32.0 mW, as the specification planned (about 18 mW), a
 0.15 mW, of which 0.12 mW is the 18 new clock gates and 0.08 mW the 29 more hold buffers. The own power, 48.20 mW,
 meets the target of at most 52 mW. The activity of each enable is that of release 1.1, since the gates change no
 cycle at the ports.
+
+Register clocking (release 1.2)
+-------------------------------
+
+Release 1.2 draws 16.913 mW in its 22,619 flops and 7.079 mW in the clock tree's 874 buffers, about half of the
+block's own 48.20 mW. ``make power-groups`` now also traces the clock of each flop in the netlist of the run's
+layout (``POWER_NETLIST``, by default ``build/mbr/final.v``). The trace starts at the flop's clock pin and goes up
+through buffers and inverters to ``clk`` or ``cfg_clk``, or to the output of a clock gate and from the gate's own
+clock pin on to its port. Each flop then falls in one of three classes: on the ungated tree with a hold
+multiplexer, on the ungated tree without one, or behind a gate. The clock buffers are traced from their inputs in
+the same way. The tables go to ``build/mbr/power_clocking.csv`` as well (``CLOCKING_CSV``), with one row for each
+class, domain, unit, gate and register group. A register group is a flop's instance name without its bit
+indices, and for a gated flop the gate as well.
+
+A flop has a hold multiplexer when the first cell of two or more inputs behind its D pin, past buffers, takes
+the flop's own output on one of its inputs. That input may be the output net itself or a copy of it through
+buffers and at most one inverter. The scan flops are SDFH, whose only output is QN, so the multiplexer takes
+either QN through an inverter (an AO32x1 with the reset folded in, in most cases) or QN directly in an inverting
+cell. The same rule is applied behind the gates, where it finds the lanes' inner enables. The synthesis name of
+an enable flop (``$_DFFE_PP_``) is counted beside the rule, but it does not decide the class.
+
+An enable flop on the ungated tree draws its full clock power whether it loads or not, because its clock pin
+toggles in every cycle and only the multiplexer in front of D keeps the value. The 7,851 such flops that the
+rule finds draw 8.879 mW, 1.13 uW each, as much as a flop that loads in every cycle. A flop behind one of the
+unit or tag gates draws 0.19 uW. The lane gates stay open. Their enables are high 99.4% of the time at the
+workload, so the 4,200 lane flops draw 1.32 uW each, and the 97 buffers below the three lane gates draw 2.014 mW
+of the 2.437 mW drawn below all gates.
+
+This is the reason for the change after the freeze that release 1.3 makes: every register group that loads on an
+enable gets a clock gate of its own, and the lane gates give way to gates on the groups inside each lane.
+
+The tables come from a whole sign-off run of release 1.2 at c38e2d7 and its layout. Its sign-off figure
+(68.200 mW) and macro total (37.987 mW) match the run's report. That run's instance table, clock listing and
+activity are byte-equal to those of an earlier power run of the same layout, and its routed netlist to the one
+traced before, so every figure below is the same for both. The run ends in SIGNOFF FAIL on the lock check
+alone, because the lock names ``tb/mbr_bank_enable_check.sv``, which was added after that commit. Its power check
+passed. The scripts of this commit were run on that run's output folder and routed netlist, with ``SIGNOFF_RUN``
+and ``POWER_NETLIST`` naming them::
+
+   make power-groups SIGNOFF_RUN=... POWER_NETLIST=...
+   make gate-table SIGNOFF_RUN=... POWER_NETLIST=... GATE_RUN_NAME="of release 1.2 (c38e2d7)"
+
+.. code-block:: text
+
+   power_groups: clocking of the flops traced in build/mbr/final.v
+
+   flops by clocking class (hold mux: by the netlist's rule; enable: named as enable flops by synthesis)
+                                                                flops       mW  uW each hold mux  enable
+   ungated, hold multiplexer                                     7851    8.879    1.131     7851    7851
+   ungated, no hold multiplexer                                   492    0.604    1.227        0     369
+   behind a gate                                                14276    7.430    0.520     3741    4185
+   flops                                                        22619   16.913    0.748    11592   12405
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - Power (mW)
+     - Each (uW)
+     - Named as enable flops
+     - Specification
+   * - on the ungated tree, with a hold multiplexer
+     - 7,851
+     - 8.879
+     - 1.13
+     - 7,851
+     - 8,220, 9.32 mW
+   * - on the ungated tree, without one
+     - 492
+     - 0.604
+     - 1.23
+     - 369
+     - 123, 0.17 mW
+   * - behind the three lane gates
+     - 4,200
+     - 5.524
+     - 1.32
+     - 4,185
+     - 4,200, 5.52 mW
+   * - behind the other gates
+     - 10,076
+     - 1.907
+     - 0.19
+     - 0
+     - 10,076, 1.91 mW
+   * - flops
+     - 22,619
+     - 16.913
+     - 0.75
+     - 12,405
+     - 22,619, 16.91 mW
+
+The rule finds 369 fewer hold multiplexers on the ungated tree than the specification counts. Each of those
+369 flops is named as an enable flop, but synthesis built its hold term in two cells. The flop's QN and the
+enable meet in a NOR2x1, which feeds the C input of an AO331x1 that drives D (``u_seq.head_data[59]`` and
+``u_mc.u_refcache.f_set[27][5]``, for example), so the output reaches the D cell through a gate and not an
+inverter. Most of them are in the cache's ``f_set`` (90 of its 384 flops) and ``q_pending`` (69 of 160), the
+sequencer's ``pred_job`` (43) and ``head_data`` (36), and ``u_mc.ctx_other_addr`` (20). No flop without the
+enable name has a hold multiplexer by the rule. Counted by the name, the split is the specification's: 8,220
+flops at 9.318 mW and 123 at 0.164 mW, which the specification gives as 0.17 mW. Behind the lane gates, the rule
+finds 3,741 of the 4,185 flops with an inner enable for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and class
+     - Flops
+     - Power (mW)
+     - Each (uW)
+   * - ``clk``, ungated, hold multiplexer
+     - 7,400
+     - 8.607
+     - 1.16
+   * - ``clk``, ungated, no hold multiplexer
+     - 486
+     - 0.600
+     - 1.23
+   * - ``clk``, behind a gate
+     - 14,276
+     - 7.430
+     - 0.52
+   * - ``cfg_clk``, ungated, hold multiplexer
+     - 451
+     - 0.273
+     - 0.61
+   * - ``cfg_clk``, ungated, no hold multiplexer
+     - 6
+     - 0.004
+     - 0.61
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Hold multiplexer, flops
+     - mW
+     - No hold multiplexer, flops
+     - mW
+     - Behind gates, flops
+     - mW
+   * - ``u_mc.u_refcache``
+     - 3,541
+     - 4.067
+     - 232
+     - 0.288
+     - 5,376
+     - 0.064
+   * - ``u_mc.u_fetch``
+     - 2,068
+     - 2.415
+     - 26
+     - 0.034
+     - 0
+     - 0.000
+   * - ``u_mc.g_lane[0]``
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - 1,400
+     - 1.844
+   * - ``u_mc.g_lane[1]``
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - 1,400
+     - 1.836
+   * - ``u_mc.g_lane[2]``
+     - 0
+     - 0.000
+     - 0
+     - 0.000
+     - 1,400
+     - 1.844
+   * - ``u_seq``
+     - 878
+     - 1.013
+     - 102
+     - 0.121
+     - 0
+     - 0.000
+   * - ``u_mc``
+     - 827
+     - 1.000
+     - 55
+     - 0.069
+     - 0
+     - 0.000
+   * - ``u_recon``
+     - 19
+     - 0.025
+     - 26
+     - 0.035
+     - 2,828
+     - 0.527
+   * - ``u_itx_col``
+     - 0
+     - 0.000
+     - 3
+     - 0.004
+     - 579
+     - 0.439
+   * - ``u_itx_row``
+     - 0
+     - 0.000
+     - 3
+     - 0.003
+     - 502
+     - 0.358
+   * - ``u_iq``
+     - 23
+     - 0.027
+     - 4
+     - 0.005
+     - 531
+     - 0.325
+   * - ``u_csr``
+     - 451
+     - 0.273
+     - 2
+     - 0.001
+     - 0
+     - 0.000
+   * - ``u_transpose``
+     - 19
+     - 0.026
+     - 21
+     - 0.024
+     - 132
+     - 0.111
+   * - ``u_coef_queue``
+     - 18
+     - 0.025
+     - 1
+     - 0.001
+     - 128
+     - 0.082
+   * - ``u_pred_buf``
+     - 7
+     - 0.008
+     - 9
+     - 0.011
+     - 0
+     - 0.000
+   * - ``u_core_reset_sync``
+     - 0
+     - 0.000
+     - 4
+     - 0.005
+     - 0
+     - 0.000
+   * - ``u_cfg_reset_sync``
+     - 0
+     - 0.000
+     - 4
+     - 0.002
+     - 0
+     - 0.000
+
+The register groups on the ungated tree that draw most are these. The CSV holds all 795 groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Clock
+     - Hold multiplexer
+     - Flops
+     - Power (mW)
+   * - ``u_mc.u_fetch.lines``
+     - ``clk``
+     - yes
+     - 1,296
+     - 1.504
+   * - ``u_mc.u_refcache.q_set0``
+     - ``clk``
+     - yes
+     - 640
+     - 0.706
+   * - ``u_mc.u_refcache.q_set1``
+     - ``clk``
+     - yes
+     - 560
+     - 0.618
+   * - ``u_mc.u_fetch.buffer_data``
+     - ``clk``
+     - yes
+     - 512
+     - 0.594
+   * - ``u_mc.u_refcache.q_rot``
+     - ``clk``
+     - yes
+     - 400
+     - 0.441
+   * - ``u_mc.u_refcache.f_miss``
+     - ``clk``
+     - yes
+     - 336
+     - 0.372
+   * - ``u_seq.desc_vector``
+     - ``clk``
+     - yes
+     - 320
+     - 0.356
+   * - ``u_mc.u_refcache.f_set``
+     - ``clk``
+     - yes
+     - 294
+     - 0.324
+   * - ``u_csr.csr_ref_base``
+     - ``cfg_clk``
+     - yes
+     - 324
+     - 0.196
+   * - ``u_mc.u_refcache.q_lane``
+     - ``clk``
+     - yes
+     - 160
+     - 0.178
+   * - ``u_mc.u_fetch.low_half``
+     - ``clk``
+     - yes
+     - 128
+     - 0.157
+   * - ``u_mc.u_refcache.even_valid``
+     - ``clk``
+     - yes
+     - 125
+     - 0.149
+   * - ``u_mc.u_refcache.odd_valid``
+     - ``clk``
+     - yes
+     - 123
+     - 0.147
+   * - ``u_mc.u_refcache.rot_data``
+     - ``clk``
+     - yes
+     - 84
+     - 0.121
+   * - ``u_mc.ctx_addr``
+     - ``clk``
+     - yes
+     - 96
+     - 0.114
+   * - ``u_mc.u_refcache.q_pending``
+     - ``clk``
+     - yes
+     - 91
+     - 0.105
+   * - ``u_mc.job``
+     - ``clk``
+     - yes
+     - 86
+     - 0.101
+   * - ``u_mc.u_refcache.f_set``
+     - ``clk``
+     - no
+     - 90
+     - 0.099
+   * - ``u_seq.pic_bwd_base``
+     - ``clk``
+     - yes
+     - 81
+     - 0.098
+   * - ``u_seq.pic_fwd_base``
+     - ``clk``
+     - yes
+     - 81
+     - 0.098
+
+The gates with flops behind them, generate loops together, and the clock buffers below them. The 18 SRAM
+clock gates drive macro pins alone and have no buffer below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Gates
+     - Flops
+     - Power (mW)
+     - Each (uW)
+     - Hold multiplexer
+     - Buffers below
+     - Buffers (mW)
+   * - ``u_mc.g_lane[*].u_lane.u_gate``
+     - 3
+     - 4,200
+     - 5.524
+     - 1.32
+     - 3,741
+     - 97
+     - 2.014
+   * - ``u_recon.g_buffer[*].g_column[*].u_gate``
+     - 16
+     - 2,048
+     - 0.243
+     - 0.12
+     - 0
+     - 106
+     - 0.034
+   * - ``u_itx_col.u_pair_gate``
+     - 1
+     - 268
+     - 0.199
+     - 0.74
+     - 0
+     - 9
+     - 0.043
+   * - ``u_iq.u_level_gate``
+     - 1
+     - 273
+     - 0.163
+     - 0.60
+     - 0
+     - 9
+     - 0.048
+   * - ``u_itx_row.u_pair_gate``
+     - 1
+     - 221
+     - 0.154
+     - 0.70
+     - 0
+     - 8
+     - 0.041
+   * - ``u_recon.u_add_gate``
+     - 1
+     - 196
+     - 0.147
+     - 0.75
+     - 0
+     - 7
+     - 0.037
+   * - ``u_itx_col.u_half_gate``
+     - 1
+     - 180
+     - 0.139
+     - 0.77
+     - 0
+     - 7
+     - 0.028
+   * - ``u_itx_row.u_half_gate``
+     - 1
+     - 149
+     - 0.114
+     - 0.76
+     - 0
+     - 7
+     - 0.024
+   * - ``u_transpose.u_col_gate``
+     - 1
+     - 132
+     - 0.111
+     - 0.84
+     - 0
+     - 7
+     - 0.023
+   * - ``u_itx_col.u_row_gate``
+     - 1
+     - 131
+     - 0.101
+     - 0.77
+     - 0
+     - 6
+     - 0.021
+   * - ``u_iq.u_product_gate``
+     - 1
+     - 157
+     - 0.093
+     - 0.59
+     - 0
+     - 7
+     - 0.029
+   * - ``u_itx_row.u_row_gate``
+     - 1
+     - 132
+     - 0.091
+     - 0.69
+     - 0
+     - 6
+     - 0.021
+   * - ``u_coef_queue.u_out_gate``
+     - 1
+     - 128
+     - 0.082
+     - 0.64
+     - 0
+     - 6
+     - 0.022
+   * - ``u_iq.u_output_gate``
+     - 1
+     - 101
+     - 0.070
+     - 0.69
+     - 0
+     - 6
+     - 0.019
+   * - ``u_recon.g_entry[*].u_gate``
+     - 3
+     - 390
+     - 0.062
+     - 0.16
+     - 0
+     - 21
+     - 0.012
+   * - ``u_recon.u_out_gate``
+     - 1
+     - 130
+     - 0.050
+     - 0.39
+     - 0
+     - 6
+     - 0.011
+   * - ``u_mc.u_refcache.g_set[*].u_even_gate``
+     - 128
+     - 2,688
+     - 0.032
+     - 0.01
+     - 0
+     - 128
+     - 0.004
+   * - ``u_mc.u_refcache.g_set[*].u_odd_gate``
+     - 128
+     - 2,688
+     - 0.032
+     - 0.01
+     - 0
+     - 128
+     - 0.004
+   * - ``u_recon.u_low_gate``
+     - 1
+     - 64
+     - 0.025
+     - 0.38
+     - 0
+     - 1
+     - 0.005
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock buffers
+     - Buffers
+     - Power (mW)
+   * - ungated ``clk`` tree, the SRAM gates' feed buffers included
+     - 291
+     - 4.528
+   * - ungated ``cfg_clk`` tree
+     - 11
+     - 0.113
+   * - below the three lane gates
+     - 97
+     - 2.014
+   * - below the other gates
+     - 475
+     - 0.424
+
+The routed netlist holds 13,845 AO32x1 cells of 0.117 um2 each in the kit's LEF, 1,614.9 um2 together, which is
+9.8% of the 16,487.8 um2 of standard cells less fill and taps. The specification's 13,250 cells (1,545 um2, 8.6%)
+are the RVT AO32x1 of the synthesized netlist alone, against its cell area of 17,892 um2. The layout remapped
+part of them to LVT and SLVT, and synthesis gave 14,080 in all three flavours. Of the 11,592 hold multiplexers
+that the rule finds, 8,558 are AO32x1, 1,054 AO21x1, 794 OAI22x1, 512 OAI21x1 and 385 AO332x1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Hold multiplexers
+   * - ``AO32x1_ASAP7_75t_R``
+     - 12,723
+     - 1,484.0
+     - 8,154
+   * - ``AO32x1_ASAP7_75t_L``
+     - 1,056
+     - 123.2
+     - 401
+   * - ``AO32x1_ASAP7_75t_SL``
+     - 66
+     - 7.7
+     - 3
+
+``make gate-table`` writes the clock gate table ``doc/clock_gates.rst`` from the list ``doc/clock_gates.tsv``
+(``GATE_LIST``), the netlist and the run's ``activity/activity.tcl``. The list names each gate's wrapper instance,
+with ``[*]`` for every index of a generate loop, and gives the number of gates that the row matches, the register
+group, the flops behind each gate, the load condition, the own check that holds the gate's clock and the release
+that added it. Every gate of the netlist must fall in exactly one row, each row must match its number of gates,
+and each gate must drive exactly the row's number of flops, traced as above. The enable duty is that of each
+gate's ``ENA`` pin, which is the load condition or the domain's reset. The 28 rows of release 1.2 cover its 310
+gates: the SRAM gates' enables are high 32.4% (1R1W ports) and 38.9% to 39.2% (cache banks) of the time, the tag
+gates' 0.08% to 0.16%, the pipeline stage gates' 32.5%, the residual column gates' 2.1%, and the lane gates'
+99.4%.
+
+Inputs that the scripts refuse, each with exit status 1 (make ends with 2). The power runs used the run above,
+and the broken netlist is a copy of ``final.v`` in which the clock pin of ``u_csr.irq`` is connected to the
+flop's own D net::
+
+   make power-groups POWER_NETLIST=build/mbr/place_detail.v
+   power_groups: FAIL, build/mbr/place_detail.v does not match the power table: 797 instances
+   of the netlist are not in the power table, first _091917_; 495380 instances of the power table are not in the
+   netlist, first FILLER_0_10
+
+   make power-groups POWER_NETLIST=build/power-bad/clock/final.v
+   power_groups: FAIL, the clock of u_csr.irq$_DFF_P_ cannot be traced: net _058727_ is driven by _124201_
+   (AND3x1_ASAP7_75t_R) pin Y, not by a buffer, an inverter, a clock gate or a clock port
+
+   make power-groups POWER_NETLIST=build/power-bad/none/final.v
+   power_groups: FAIL, no netlist build/power-bad/none/final.v
+
+   make gate-table ... GATE_LIST=build/power-bad/entries.tsv      (128 tag gates listed as 127)
+   gate_table: FAIL, u_mc.u_refcache.g_set[*].u_even_gate (line 11) matches 128 gates in
+   build/mbr/final.v, the list says 127
+
+   make gate-table ... GATE_LIST=build/power-bad/flops.tsv        (1,401 flops for each lane gate)
+   gate_table: FAIL, u_mc.g_lane[0].u_lane.u_gate.icg drives 1400 flops, line 13 of build/power-bad/flops.tsv
+   says 1401 (3 gates of the row differ)
+
+   make gate-table SIGNOFF_RUN=build/power-bad/no-activity ...
+   gate_table: FAIL, no activity file build/power-bad/no-activity/activity/activity.tcl
+
+The script now also fails on a netlist that it cannot read, a cell of the netlist that no LEF file of the kit
+holds, an instance whose cell differs between the netlist and the power table, a flop count that differs from the
+clock listing's, and a clock that passes two gates. A failing clocking check stops the script before it prints
+or writes anything.
+
+Not checked: hold terms that synthesis built over two or more cells, which the rule misses (the 369 flops above
+and 444 in the lanes); whether the cell that the rule finds really holds the value in some cycle, since a
+counter bit would pass it as well, though every flop that it finds is an enable flop by name; the power of the
+hold multiplexers themselves, which stands in the rest group; and the activity at any workload but the bench's.
