@@ -1,5 +1,5 @@
 # clock tree, routing and eco, each from the checkpoint of the one before
-.PHONY: cts global_route route eco gds layout-picture drop-picture handoff signoff macro-clocks
+.PHONY: cts global_route route eco gds layout-picture drop-picture handoff signoff macro-clocks gate-timing
 
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
@@ -130,6 +130,20 @@ signoff: $(OUT)/final.gds
 	@test "$$(cat $(LOGS)/signoff_status.txt)" = 0
 
 # SRAM clock pins against the flops around them, one corner a session
+# enable timing, gated and ungated arrivals and the port registers' spread, at each stage and corner
+# in sessions of their own
+GATE_STAGES ?= place_detail global_route
+GATE_CORNERS := ss tt ff
+
+gate-timing:
+	@for stage in $(GATE_STAGES); do for corner in $(GATE_CORNERS); do \
+	    test -f $(OUT)/$$stage.odb || { echo "gate-timing: no $(OUT)/$$stage.odb"; exit 1; }; \
+	    GATE_STAGE=$$stage CLOCK_CORNER=$$corner $(call pnr_run,flow/gate_timing.tcl,$(LOGS)/gate_timing_$${stage}_$$corner.log) \
+	        > /dev/null || { tail -n 20 $(LOGS)/gate_timing_$${stage}_$$corner.log; exit 1; }; \
+	    echo "gate-timing $$stage $$corner: $$(grep -E '^figure (enable_setup_ps|enable_hold_ps|hold_buffers|clock_clk_(gated|ungated|gates)_mean_ps|clock_clk_port_spread_ps)' \
+	        $(LOGS)/gate_timing_$${stage}_$$corner.log | awk '{ printf "%s %s  ", $$2, $$3 }')"; \
+	done; done
+
 macro-clocks: $(LOGS)/macro_clocks_final_ss.txt $(LOGS)/macro_clocks_final_ff.txt
 
 $(LOGS)/macro_clocks_final_%.txt: $(OUT)/final.odb flow/macro_clocks.tcl

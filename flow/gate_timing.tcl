@@ -1,0 +1,200 @@
+source flow/load.tcl
+
+# One corner is loaded in each session, as for the timing models.
+set clock_corner $::env(CLOCK_CORNER)
+set corners [list $clock_corner [string toupper $clock_corner]]
+set gate_stage $::env(GATE_STAGE)
+
+if {$gate_stage ne "place_detail"} { set ::clock_tree_built 1 }
+open_stage $gate_stage
+if {$gate_stage eq "place_detail"} {
+    estimate_parasitics -placement
+} elseif {$gate_stage eq "global_route"} {
+    set_propagated_clock [all_clocks]
+    read_guides $stage_dir/global_route.guide
+    estimate_parasitics -global_routing
+} elseif {$gate_stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $stage_dir/gate_timing_$clock_corner.spef
+    read_spef $stage_dir/gate_timing_$clock_corner.spef
+    file delete $stage_dir/gate_timing_$clock_corner.spef
+} else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+set log $stage_dir/logs/gate_timing_${gate_stage}_$clock_corner.txt
+set handle [open $log w]
+
+# gates and what they clock
+# A gate drives an SRAM clock pin or a group of registers through the buffers below it.
+proc is_buffer {master} {
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+proc sinks_below {net} {
+    set registers {}
+    set macros {}
+    set buffers 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend macros $inst
+            } elseif {[is_buffer [$master getName]]} {
+                incr buffers
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* [$master getName]]} {
+                lappend registers $inst
+            }
+        }
+    }
+    return [list $registers $macros $buffers]
+}
+
+set register_gates {}
+set macro_gates {}
+set gated {}
+set gate_buffers 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [sinks_below [[$inst findITerm GCLK] getNet]] registers macros buffers
+    if {[llength $macros]} {
+        lappend macro_gates $inst
+        continue
+    }
+    lappend register_gates $inst
+    incr gate_buffers $buffers
+    foreach register $registers { dict set gated [$register getName] [$inst getName] }
+}
+report_figure register_gates [llength $register_gates]
+report_figure macro_gates [llength $macro_gates]
+report_figure gated_registers [dict size $gated]
+report_figure buffers_below_gates $gate_buffers
+
+# enable timing
+# The gate sees the clock ahead of its flops, so its enable has less time than a D path.
+proc worst_to {pins delay} {
+    if {![llength $pins]} { return [list "none" ""] }
+    set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return [list "none" ""] }
+    set path [lindex $paths 0]
+    return [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
+
+set enable_pins [lmap inst $register_gates { get_pins [$inst getName]/ENA }]
+set macro_enable_pins [lmap inst $macro_gates { get_pins [$inst getName]/ENA }]
+lassign [worst_to $enable_pins max] slack endpoint
+report_figure enable_setup_ps $slack
+puts $handle "worst register gate enable, setup: $slack ps at $endpoint"
+lassign [worst_to $enable_pins min] slack endpoint
+report_figure enable_hold_ps $slack
+puts $handle "worst register gate enable, hold: $slack ps at $endpoint"
+lassign [worst_to $macro_enable_pins max] slack endpoint
+report_figure macro_enable_setup_ps $slack
+puts $handle "worst macro gate enable, setup: $slack ps at $endpoint"
+report_figure setup_wns_ps [format %.1f [sta::worst_slack -max]]
+report_figure hold_wns_ps [format %.1f [sta::worst_slack -min]]
+if {[llength $enable_pins]} {
+    with_output_to_variable text {
+        report_checks -to $enable_pins -path_delay max -group_path_count 3 -digits 1
+    }
+    puts $handle $text
+}
+
+# Before the tree the clocks are ideal, so arrivals are reported from the tree on.
+if {$gate_stage ne "place_detail"} {
+    # arrival at the registers, gated and ungated, and at the gates
+    proc summary {values} {
+        set count [llength $values]
+        if {!$count} { return [list 0 0 0 0] }
+        set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+        return [list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set free {}
+        set behind {}
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            if {[dict exists $gated [[sta::sta_to_db_inst $cell] getName]]} {
+                lappend behind $arrival
+            } else {
+                lappend free $arrival
+            }
+        }
+        set gate_arrivals {}
+        foreach inst $register_gates {
+            set pin [get_pins [$inst getName]/CLK]
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0} continue
+            lappend gate_arrivals [get_property $pin arrival_max_rise]
+        }
+        set all [concat $free $behind]
+        lassign [summary $all] count mean least most
+        report_figure clock_${name}_insertion_ps [format %.1f $mean]
+        report_figure clock_${name}_skew_ps [format %.1f [expr {$most - $least}]]
+        foreach {label values} [list ungated $free gated $behind gates $gate_arrivals] {
+            lassign [summary $values] count mean least most
+            report_figure clock_${name}_${label}_registers $count
+            puts $handle [format "%s %s: %d pins, arrival mean %.1f ps, %.1f to %.1f ps" \
+                $name $label $count $mean $least $most]
+            if {$count} { report_figure clock_${name}_${label}_mean_ps [format %.1f $mean] }
+        }
+    }
+
+    # registers on port paths about their mean arrival
+    # The resets and the scan ports reach every register and are not port paths of a function.
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name in {rst_n cfg_rst_n} || [string match scan_* $name]} continue
+        lappend data_inputs $port
+    }
+    set data_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} { lappend data_outputs $port }
+    }
+    set port_registers {}
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+        lappend port_registers [get_full_name $pin]
+    }
+    foreach pin [get_fanin -to $data_outputs -startpoints_only -only_cells] {
+        lappend port_registers [get_full_name $pin]
+    }
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set arrivals {}
+        foreach cell [lsort -unique $port_registers] {
+            set pins [get_pins -quiet $cell/CLK]
+            if {![llength $pins]} continue
+            if {![string match *DF* [get_property [get_property [get_cells $cell] liberty_cell] name]]} continue
+            if {[lsearch -exact [get_name [get_property $pins clocks]] $name] < 0} continue
+            set arrival [get_property $pins arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            lappend arrivals $arrival
+        }
+        lassign [summary $arrivals] count mean least most
+        set spread [expr {$count ? max($most - $mean, $mean - $least) : 0}]
+        report_figure clock_${name}_port_registers $count
+        report_figure clock_${name}_port_spread_ps [format %.1f $spread]
+        puts $handle [format "%s port registers: %d, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+            $name $count $mean $least $most $spread]
+    }
+}
+
+# hold buffers
+set hold_buffers 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
+}
+report_figure hold_buffers $hold_buffers
+close $handle
