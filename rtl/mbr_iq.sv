@@ -82,15 +82,23 @@ module mbr_iq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_job_ready && res_job_valid) begin
-      job_intra <= res_job.intra;
-      job_tt <= res_job.tt;
-      job_mquant <= next_mquant;
-      job_nonuniform <= next_nonuniform;
-      job_double <= {next_mquant, res_job.halfqp};
-      job_dcstep <= next_dcstep;
-    end
+  logic job_clk;
+
+  mbr_clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (res_job_ready && res_job_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_intra <= res_job.intra;
+    job_tt <= res_job.tt;
+    job_mquant <= next_mquant;
+    job_nonuniform <= next_nonuniform;
+    job_double <= {next_mquant, res_job.halfqp};
+    job_dcstep <= next_dcstep;
   end
 
   // clamp and three times the level

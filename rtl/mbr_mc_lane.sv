@@ -120,17 +120,11 @@ module mbr_mc_lane (
     return ctl;
   endfunction
 
-  // gated clock, running while a block is queued or a row waits for the buffer
-  logic gclk;
+  // lane enable, while a block is queued or a row waits for the buffer
+  // Each register group is gated on it and its own load. The valid bits, pointers and counters
+  // run on the free clock, which is safe because the lane is drained whenever it is off.
   logic busy;
-
-  mbr_clock_gate u_gate (
-    .clk     (clk),
-    .en      (busy || job_push),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (gclk)
-  );
+  logic active;
 
   // blocks handed to this lane
   job_t       jobs [JOBS];
@@ -141,22 +135,39 @@ module mbr_mc_lane (
 
   assign job_room = (job_wr - job_rd) != 3'(JOBS);
   assign busy = job_wr != job_rd || wr_req;
+  assign active = busy || job_push;
   assign idle = !busy;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       job_wr <= '0;
     end else if (job_push) begin
       job_wr <= job_wr + 3'd1;
     end
-    if (job_push) begin
-      jobs[job_wr[1:0]].chroma <= job_chroma;
-      jobs[job_wr[1:0]].bidir <= job_bidir;
-      jobs[job_wr[1:0]].fx <= job_fx;
-      jobs[job_wr[1:0]].fy <= job_fy;
-      jobs[job_wr[1:0]].slot <= job_slot;
-      jobs[job_wr[1:0]].blk <= job_blk;
+  end
+
+  for (genvar e = 0; e < JOBS; e++) begin : g_job
+    logic job_clk;
+    job_t entry;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (active && job_push && job_wr[1:0] == 2'(e)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      entry.chroma <= job_chroma;
+      entry.bidir <= job_bidir;
+      entry.fx <= job_fx;
+      entry.fy <= job_fy;
+      entry.slot <= job_slot;
+      entry.blk <= job_blk;
     end
+
+    assign jobs[e] = entry;
   end
 
   // row control, decoded when the cache issues the row and carried with it
@@ -174,7 +185,7 @@ module mbr_mc_lane (
   // a row that needs the horizontal filter can follow the last one by eight cycles
   assign row_ready = timer == 3'd0 && !(row_issue && row_compute);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       ctl1_valid <= 1'b0;
       ctl2_valid <= 1'b0;
@@ -192,15 +203,46 @@ module mbr_mc_lane (
         timer <= timer - 3'd1;
       end
     end
-    if (row_issue) begin
-      ctl1 <= ctl_issue;
-    end
-    if (row_issue && row_first) begin
-      job_cur <= jobs[job_next[1:0]];
-    end
-    if (ctl1_valid) begin
-      ctl2 <= ctl1;
-    end
+  end
+
+  logic ctl1_clk;
+  logic job_cur_clk;
+  logic ctl2_clk;
+
+  mbr_clock_gate u_ctl1_gate (
+    .clk     (clk),
+    .en      (active && row_issue),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (ctl1_clk)
+  );
+
+  always_ff @(posedge ctl1_clk) begin
+    ctl1 <= ctl_issue;
+  end
+
+  mbr_clock_gate u_job_cur_gate (
+    .clk     (clk),
+    .en      (active && row_issue && row_first),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (job_cur_clk)
+  );
+
+  always_ff @(posedge job_cur_clk) begin
+    job_cur <= jobs[job_next[1:0]];
+  end
+
+  mbr_clock_gate u_ctl2_gate (
+    .clk     (clk),
+    .en      (active && ctl1_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (ctl2_clk)
+  );
+
+  always_ff @(posedge ctl2_clk) begin
+    ctl2 <= ctl1;
   end
 
   // Row history of both predictions. The near bank always holds the history of the prediction
@@ -231,18 +273,46 @@ module mbr_mc_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       near_dir <= 1'b0;
     end else if (bank_swap) begin
       near_dir <= ctl1.h.dir;
     end
+  end
+
+  // near bank
+  logic near_clk;
+
+  mbr_clock_gate u_near_gate (
+    .clk     (clk),
+    .en      (active && (bank_swap || ctl2_valid)),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (near_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
     if (bank_swap) begin
       near <= far;
-      far <= near_next;
-    end else if (ctl2_valid) begin
+    end else begin
       near <= near_next;
     end
+  end
+
+  // far bank
+  logic far_clk;
+
+  mbr_clock_gate u_far_gate (
+    .clk     (clk),
+    .en      (active && bank_swap),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (far_clk)
+  );
+
+  always_ff @(posedge far_clk) begin
+    far <= near_next;
   end
 
   always_comb begin
@@ -277,15 +347,18 @@ module mbr_mc_lane (
 
   // Horizontal filter input, loaded three edges after the cache address register. It holds the
   // vertical sums in carry-save form, and the tap stage adds the four columns it takes.
+  // The last column only loads, while the others also shift, so the two have gates of their own.
   logic        hin_load;
-  logic [15:0] hin_sum [COLUMNS];
-  logic [15:0] hin_carry [COLUMNS];
+  logic [15:0] hin_sum [COLUMNS - 1];
+  logic [15:0] hin_carry [COLUMNS - 1];
+  logic [15:0] hin_last_sum;
+  logic [15:0] hin_last_carry;
   logic [3:0]  hcount;
   horizontal_t hctl;
 
   assign hin_load = ctl2_valid && ctl2.compute;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       hcount <= '0;
     end else if (hin_load) begin
@@ -293,15 +366,49 @@ module mbr_mc_lane (
     end else if (hcount != 4'd0) begin
       hcount <= hcount - 4'd1;
     end
+  end
+
+  // last column and control
+  logic hin_clk;
+
+  mbr_clock_gate u_hin_gate (
+    .clk     (clk),
+    .en      (active && hin_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (hin_clk)
+  );
+
+  always_ff @(posedge hin_clk) begin
+    hin_last_sum <= vsum[COLUMNS - 1];
+    hin_last_carry <= vcarry[COLUMNS - 1];
+    hctl <= ctl2.h;
+  end
+
+  // shifting columns
+  logic hin_shift_clk;
+
+  mbr_clock_gate u_hin_shift_gate (
+    .clk     (clk),
+    .en      (active && (hin_load || hcount != 4'd0)),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (hin_shift_clk)
+  );
+
+  always_ff @(posedge hin_shift_clk) begin
     if (hin_load) begin
-      hin_sum <= vsum;
-      hin_carry <= vcarry;
-      hctl <= ctl2.h;
-    end else if (hcount != 4'd0) begin
       for (int c = 0; c < COLUMNS - 1; c++) begin
+        hin_sum[c] <= vsum[c];
+        hin_carry[c] <= vcarry[c];
+      end
+    end else begin
+      for (int c = 0; c < COLUMNS - 2; c++) begin
         hin_sum[c] <= hin_sum[c + 1];
         hin_carry[c] <= hin_carry[c + 1];
       end
+      hin_sum[COLUMNS - 2] <= hin_last_sum;
+      hin_carry[COLUMNS - 2] <= hin_last_carry;
     end
   end
 
@@ -324,21 +431,32 @@ module mbr_mc_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       tap_valid <= 1'b0;
     end else begin
       tap_valid <= hcount != 4'd0;
     end
-    if (hcount != 4'd0) begin
-      tap <= column;
-      tap_px <= 3'(4'd8 - hcount);
-      tap_shape <= hctl.shape;
-      tap_bias <= hctl.bias;
-      tap_shift <= hctl.shift;
-      tap_dir <= hctl.dir;
-      tap_bidir <= hctl.bidir;
-    end
+  end
+
+  logic tap_clk;
+
+  mbr_clock_gate u_tap_gate (
+    .clk     (clk),
+    .en      (active && hcount != 4'd0),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap <= column;
+    tap_px <= 3'(4'd8 - hcount);
+    tap_shape <= hctl.shape;
+    tap_bias <= hctl.bias;
+    tap_shift <= hctl.shift;
+    tap_dir <= hctl.dir;
+    tap_bidir <= hctl.bidir;
   end
 
   logic [19:0] hsum;
@@ -371,20 +489,31 @@ module mbr_mc_lane (
   logic               sum_dir;
   logic               sum_bidir;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= tap_valid;
     end
-    if (tap_valid) begin
-      sum <= hsum;
-      sum_carry <= hcarry;
-      sum_px <= tap_px;
-      sum_shift <= tap_shift;
-      sum_dir <= tap_dir;
-      sum_bidir <= tap_bidir;
-    end
+  end
+
+  logic sum_clk;
+
+  mbr_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (active && tap_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= hsum;
+    sum_carry <= hcarry;
+    sum_px <= tap_px;
+    sum_shift <= tap_shift;
+    sum_dir <= tap_dir;
+    sum_bidir <= tap_bidir;
   end
 
   // clip
@@ -399,18 +528,29 @@ module mbr_mc_lane (
   assign total = signed'(sum + sum_carry);
   assign scaled = total >>> sum_shift;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= 1'b0;
     end else begin
       pixel_valid <= sum_valid;
     end
-    if (sum_valid) begin
-      pixel <= (scaled < 0) ? 8'd0 : (scaled > 20'sd255) ? 8'd255 : scaled[7:0];
-      pixel_px <= sum_px;
-      pixel_dir <= sum_dir;
-      pixel_bidir <= sum_bidir;
-    end
+  end
+
+  logic pixel_clk;
+
+  mbr_clock_gate u_pixel_gate (
+    .clk     (clk),
+    .en      (active && sum_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel <= (scaled < 0) ? 8'd0 : (scaled > 20'sd255) ? 8'd255 : scaled[7:0];
+    pixel_px <= sum_px;
+    pixel_dir <= sum_dir;
+    pixel_bidir <= sum_bidir;
   end
 
   // bidirectional average and row assembly
@@ -427,16 +567,46 @@ module mbr_mc_lane (
   assign forward_half = pixel_bidir && !pixel_dir;
   assign row_end = pixel_valid && !forward_half && pixel_px == 3'd7;
 
-  always_ff @(posedge gclk) begin
-    if (pixel_valid && forward_half) begin
-      fwd_row[pixel_px] <= pixel;
+  // one gate for each byte of the two rows
+  for (genvar k = 0; k < 8; k++) begin : g_forward
+    logic       forward_clk;
+    logic [7:0] value;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (active && pixel_valid && forward_half && pixel_px == 3'(k)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (forward_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      value <= pixel;
     end
-    if (pixel_valid && !forward_half && pixel_px != 3'd7) begin
-      asm_row[pixel_px] <= out_byte;
-    end
+
+    assign fwd_row[k] = value;
   end
 
-  always_ff @(posedge gclk) begin
+  for (genvar k = 0; k < 7; k++) begin : g_assembly
+    logic       assembly_clk;
+    logic [7:0] value;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (active && pixel_valid && !forward_half && pixel_px == 3'(k)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (assembly_clk)
+    );
+
+    always_ff @(posedge assembly_clk) begin
+      value <= out_byte;
+    end
+
+    assign asm_row[k] = value;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       wr_req <= 1'b0;
       out_row <= '0;
@@ -452,11 +622,23 @@ module mbr_mc_lane (
         wr_req <= 1'b0;
       end
     end
-    if (row_end) begin
-      wr_data <= {out_byte, asm_row[6], asm_row[5], asm_row[4], asm_row[3], asm_row[2], asm_row[1], asm_row[0]};
-      wr_addr <= {jobs[job_rd[1:0]].slot, jobs[job_rd[1:0]].blk, out_row};
-      wr_done <= out_row == 3'd7;
-    end
+  end
+
+  // buffer write
+  logic write_clk;
+
+  mbr_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (active && row_end),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_data <= {out_byte, asm_row[6], asm_row[5], asm_row[4], asm_row[3], asm_row[2], asm_row[1], asm_row[0]};
+    wr_addr <= {jobs[job_rd[1:0]].slot, jobs[job_rd[1:0]].blk, out_row};
+    wr_done <= out_row == 3'd7;
   end
 
 endmodule

@@ -80,10 +80,18 @@ module mbr_recon
   assign pb_rd_en = issue && !job.intra;
   assign pb_rd_addr = {job.slot, job.blk, row};
 
-  always_ff @(posedge clk) begin
-    if (rec_job_ready) begin
-      job <= rec_job;
-    end
+  logic job_clk;
+
+  mbr_clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (rec_job_ready),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job <= rec_job;
   end
 
   // row read stage
