@@ -108,6 +108,7 @@ module mbr
   mbr_csr u_csr (
     .clk            (cfg_clk),
     .rst            (cfg_rst),
+    .scan_en        (scan_en),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (csr_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -164,6 +165,7 @@ module mbr
   mbr_seq u_seq (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (seq_cmd_ready),
     .cmd_data       (cmd_data),

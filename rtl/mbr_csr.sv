@@ -1,6 +1,7 @@
 module mbr_csr (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  s_axil_awvalid,
   output logic                  s_axil_awready,
@@ -55,6 +56,8 @@ module mbr_csr (
   logic [31:0] w_data;
   logic [3:0] w_strb;
   logic       write_go;
+  logic       aw_addr_clk;
+  logic       w_clk;
 
   assign s_axil_awready = !aw_full;
   assign s_axil_wready = !w_full;
@@ -78,14 +81,29 @@ module mbr_csr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!aw_full) begin
-      aw_addr <= s_axil_awaddr;
-    end
-    if (!w_full) begin
-      w_data <= s_axil_wdata;
-      w_strb <= s_axil_wstrb;
-    end
+  mbr_clock_gate u_aw_addr_gate (
+    .clk     (clk),
+    .en      (!aw_full),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (aw_addr_clk)
+  );
+
+  always_ff @(posedge aw_addr_clk) begin
+    aw_addr <= s_axil_awaddr;
+  end
+
+  mbr_clock_gate u_w_gate (
+    .clk     (clk),
+    .en      (!w_full),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_data <= s_axil_wdata;
+    w_strb <= s_axil_wstrb;
   end
 
   // write decode, with unaligned addresses unmapped
@@ -117,53 +135,114 @@ module mbr_csr (
     end
   end
 
-  // registers
+  // control bit and the 3-bit lanes, on the ungated clock
+  logic [1:0][7:5]      stride_low;
+  logic [3:0][2:0][7:5] ref_base_low;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_en <= 1'b0;
-      csr_pic_size <= '0;
-      csr_stride <= '0;
-      csr_ref_base <= '0;
+      stride_low <= '0;
+      ref_base_low <= '0;
     end else if (write_go) begin
       if (aw_addr == ADDR_CTRL && w_strb[0]) begin
         irq_en <= w_data[0];
       end
-      if (aw_addr == ADDR_PIC_SIZE) begin
-        if (w_strb[0]) begin
-          csr_pic_size[7:0] <= w_data[7:0];
-        end
-        if (w_strb[1]) begin
-          csr_pic_size[15:8] <= w_data[15:8];
-        end
-      end
       if (aw_addr == ADDR_STRIDE) begin
         if (w_strb[0]) begin
-          csr_stride[0][7:5] <= w_data[7:5];
-        end
-        if (w_strb[1]) begin
-          csr_stride[0][15:8] <= w_data[15:8];
+          stride_low[0] <= w_data[7:5];
         end
         if (w_strb[2]) begin
-          csr_stride[1][7:5] <= w_data[23:21];
-        end
-        if (w_strb[3]) begin
-          csr_stride[1][15:8] <= w_data[31:24];
+          stride_low[1] <= w_data[23:21];
         end
       end
-      if (write_ref) begin
-        if (w_strb[0]) begin
-          csr_ref_base[write_ref_slot][write_ref_plane][7:5] <= w_data[7:5];
-        end
-        if (w_strb[1]) begin
-          csr_ref_base[write_ref_slot][write_ref_plane][15:8] <= w_data[15:8];
-        end
-        if (w_strb[2]) begin
-          csr_ref_base[write_ref_slot][write_ref_plane][23:16] <= w_data[23:16];
-        end
-        if (w_strb[3]) begin
-          csr_ref_base[write_ref_slot][write_ref_plane][31:24] <= w_data[31:24];
-        end
+      if (write_ref && w_strb[0]) begin
+        ref_base_low[write_ref_slot][write_ref_plane] <= w_data[7:5];
       end
+    end
+  end
+
+  // byte lanes, each gated by its write strobe
+  logic pic_size_write;
+  logic stride_write;
+
+  assign pic_size_write = write_go && aw_addr == ADDR_PIC_SIZE;
+  assign stride_write = write_go && aw_addr == ADDR_STRIDE;
+
+  for (genvar b = 0; b < 2; b++) begin : g_pic_size
+    logic       lane_clk;
+    logic [7:0] lane_value;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pic_size_write && w_strb[b]),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (rst) begin
+        lane_value <= '0;
+      end else begin
+        lane_value <= w_data[8*b +: 8];
+      end
+    end
+
+    assign csr_pic_size[8*b +: 8] = lane_value;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_stride
+    logic       lane_clk;
+    logic [7:0] lane_value;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stride_write && w_strb[2*t + 1]),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (rst) begin
+        lane_value <= '0;
+      end else begin
+        lane_value <= w_data[16*t + 8 +: 8];
+      end
+    end
+
+    assign csr_stride[t] = {lane_value, stride_low[t]};
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_ref_base
+    for (genvar p = 0; p < 3; p++) begin : g_plane
+      logic [31:8] plane_high;
+
+      for (genvar b = 1; b < 4; b++) begin : g_byte
+        logic       lane_clk;
+        logic [7:0] lane_value;
+
+        mbr_clock_gate u_gate (
+          .clk     (clk),
+          .en      (write_go && write_ref && write_ref_slot == 2'(r) && write_ref_plane == 2'(p) && w_strb[b]),
+          .rst     (rst),
+          .test_en (scan_en),
+          .gclk    (lane_clk)
+        );
+
+        always_ff @(posedge lane_clk) begin
+          if (rst) begin
+            lane_value <= '0;
+          end else begin
+            lane_value <= w_data[8*b +: 8];
+          end
+        end
+
+        assign plane_high[8*b +: 8] = lane_value;
+      end
+
+      assign csr_ref_base[r][p] = {plane_high, ref_base_low[r][p]};
     end
   end
 

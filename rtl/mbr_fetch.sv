@@ -3,6 +3,7 @@ module mbr_fetch #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         req_valid,
   input  logic [26:0]  req_line,
@@ -92,10 +93,29 @@ module mbr_fetch #(
       unsent <= unsent + (FW+1)'(claimed) - (FW+1)'(send_take);
       outstanding <= outstanding + (FW+1)'(claimed) - (FW+1)'(line_done);
     end
-    if (req_valid) begin
-      lines[claim_ptr] <= req_line;
-      pairs[claim_ptr] <= req_pair;
+  end
+
+  // one gate for each entry, opened by the push at the claim pointer
+  for (genvar i = 0; i < FILLS; i++) begin : g_line
+    logic        line_clk;
+    logic [26:0] line_stored;
+    logic        pair_stored;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (req_valid && claim_ptr == FW'(i)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line_stored <= req_line;
+      pair_stored <= req_pair;
     end
+
+    assign lines[i] = line_stored;
+    assign pairs[i] = pair_stored;
   end
 
   // Address channel. The valid port and the send logic take two equal flops, as the data ready does.

@@ -46,6 +46,7 @@ module mbr_mc
   logic      prep_valid;
   logic      prep_take;
   logic      setup_done;
+  logic      job_clk;
 
   assign pred_job_ready = !job_valid;
   assign job_bidir = job.dir == DIR_BIDIR;
@@ -71,9 +72,18 @@ module mbr_mc
         launched_second <= launched_first;
       end
     end
-    if (pred_job_valid && pred_job_ready) begin
-      job <= pred_job;
-    end
+  end
+
+  mbr_clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (pred_job_valid && pred_job_ready),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job <= pred_job;
   end
 
   // window corner, before clamping
@@ -93,6 +103,7 @@ module mbr_mc
   logic [1:0]         s1_slot;
   logic [1:0]         s1_fx;
   logic [1:0]         s1_fy;
+  logic               s1_clk;
 
   assign vector = (job_bidir && launched_first) ? job.mv_bwd : job.mv_fwd;
   assign use_backward = job.dir == DIR_BACKWARD || (job_bidir && launched_first);
@@ -106,18 +117,27 @@ module mbr_mc
     end else begin
       s1_valid <= launch;
     end
-    if (launch) begin
-      s1_pass <= launched_first;
-      s1_x <= 18'(origin_x) + 18'(vector.x >>> 2) - (job_luma ? 18'sd1 : 18'sd0);
-      s1_y <= 18'(origin_y) + 18'(vector.y >>> 2) - (job_luma ? 18'sd1 : 18'sd0);
-      s1_x_max <= job_luma ? 18'({pic.width_mb, 4'd0}) + 18'(PAD - 11) : 18'({pic.width_mb, 3'd0}) + 18'(PAD - 9);
-      s1_y_max <= job_luma ? 18'({pic.height_mb, 4'd0}) + 18'(PAD - 11) : 18'({pic.height_mb, 3'd0}) + 18'(PAD - 9);
-      s1_base <= use_backward ? pic.bwd_base[plane] : pic.fwd_base[plane];
-      s1_stride <= job_luma ? pic.luma_stride[15:5] : pic.chroma_stride[15:5];
-      s1_slot <= use_backward ? pic.bwd_ref : pic.fwd_ref;
-      s1_fx <= vector.x[1:0];
-      s1_fy <= vector.y[1:0];
-    end
+  end
+
+  mbr_clock_gate u_s1_gate (
+    .clk     (clk),
+    .en      (launch),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_pass <= launched_first;
+    s1_x <= 18'(origin_x) + 18'(vector.x >>> 2) - (job_luma ? 18'sd1 : 18'sd0);
+    s1_y <= 18'(origin_y) + 18'(vector.y >>> 2) - (job_luma ? 18'sd1 : 18'sd0);
+    s1_x_max <= job_luma ? 18'({pic.width_mb, 4'd0}) + 18'(PAD - 11) : 18'({pic.width_mb, 3'd0}) + 18'(PAD - 9);
+    s1_y_max <= job_luma ? 18'({pic.height_mb, 4'd0}) + 18'(PAD - 11) : 18'({pic.height_mb, 3'd0}) + 18'(PAD - 9);
+    s1_base <= use_backward ? pic.bwd_base[plane] : pic.fwd_base[plane];
+    s1_stride <= job_luma ? pic.luma_stride[15:5] : pic.chroma_stride[15:5];
+    s1_slot <= use_backward ? pic.bwd_ref : pic.fwd_ref;
+    s1_fx <= vector.x[1:0];
+    s1_fy <= vector.y[1:0];
   end
 
   // clamp into the padded plane
@@ -130,6 +150,7 @@ module mbr_mc
   logic [1:0]         s2_slot;
   logic [1:0]         s2_fx;
   logic [1:0]         s2_fy;
+  logic               s2_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,16 +158,25 @@ module mbr_mc
     end else begin
       s2_valid <= s1_valid;
     end
-    if (s1_valid) begin
-      s2_pass <= s1_pass;
-      s2_x <= (s1_x < -18'(PAD)) ? -18'(PAD) : (s1_x > s1_x_max) ? s1_x_max : s1_x;
-      s2_y <= 14'((s1_y < -18'(PAD)) ? -18'(PAD) : (s1_y > s1_y_max) ? s1_y_max : s1_y);
-      s2_base <= s1_base;
-      s2_stride <= s1_stride;
-      s2_slot <= s1_slot;
-      s2_fx <= s1_fx;
-      s2_fy <= s1_fy;
-    end
+  end
+
+  mbr_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s1_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_pass <= s1_pass;
+    s2_x <= (s1_x < -18'(PAD)) ? -18'(PAD) : (s1_x > s1_x_max) ? s1_x_max : s1_x;
+    s2_y <= 14'((s1_y < -18'(PAD)) ? -18'(PAD) : (s1_y > s1_y_max) ? s1_y_max : s1_y);
+    s2_base <= s1_base;
+    s2_stride <= s1_stride;
+    s2_slot <= s1_slot;
+    s2_fx <= s1_fx;
+    s2_fy <= s1_fy;
   end
 
   // Row offset in three partial products. Strides are multiples of 32 bytes, so their low five
@@ -161,6 +191,7 @@ module mbr_mc
   logic [1:0]         s3_slot;
   logic [1:0]         s3_fx;
   logic [1:0]         s3_fy;
+  logic               s3_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,17 +199,26 @@ module mbr_mc
     end else begin
       s3_valid <= s2_valid;
     end
-    if (s2_valid) begin
-      s3_pass <= s2_pass;
-      s3_high <= 19'(s2_y * signed'({1'b0, s2_stride[10:7]}));
-      s3_middle <= 19'(s2_y * signed'({1'b0, s2_stride[6:3]}));
-      s3_low <= 18'(s2_y * signed'({1'b0, s2_stride[2:0]}));
-      s3_x <= s2_x;
-      s3_base <= s2_base;
-      s3_slot <= s2_slot;
-      s3_fx <= s2_fx;
-      s3_fy <= s2_fy;
-    end
+  end
+
+  mbr_clock_gate u_s3_gate (
+    .clk     (clk),
+    .en      (s2_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_pass <= s2_pass;
+    s3_high <= 19'(s2_y * signed'({1'b0, s2_stride[10:7]}));
+    s3_middle <= 19'(s2_y * signed'({1'b0, s2_stride[6:3]}));
+    s3_low <= 18'(s2_y * signed'({1'b0, s2_stride[2:0]}));
+    s3_x <= s2_x;
+    s3_base <= s2_base;
+    s3_slot <= s2_slot;
+    s3_fx <= s2_fx;
+    s3_fy <= s2_fy;
   end
 
   // window address in two additions
@@ -189,6 +229,7 @@ module mbr_mc
   logic [1:0]         s4_slot;
   logic [1:0]         s4_fx;
   logic [1:0]         s4_fy;
+  logic               s4_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,14 +237,23 @@ module mbr_mc
     end else begin
       s4_valid <= s3_valid;
     end
-    if (s3_valid) begin
-      s4_pass <= s3_pass;
-      s4_near <= s3_base + (unsigned'(32'(s3_low)) << 5) + unsigned'(32'(s3_x));
-      s4_far <= (unsigned'(32'(s3_high)) << 12) + (unsigned'(32'(s3_middle)) << 8);
-      s4_slot <= s3_slot;
-      s4_fx <= s3_fx;
-      s4_fy <= s3_fy;
-    end
+  end
+
+  mbr_clock_gate u_s4_gate (
+    .clk     (clk),
+    .en      (s3_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_pass <= s3_pass;
+    s4_near <= s3_base + (unsigned'(32'(s3_low)) << 5) + unsigned'(32'(s3_x));
+    s4_far <= (unsigned'(32'(s3_high)) << 12) + (unsigned'(32'(s3_middle)) << 8);
+    s4_slot <= s3_slot;
+    s4_fx <= s3_fx;
+    s4_fy <= s3_fy;
   end
 
   // prepared block, waiting for a lane
@@ -226,18 +276,41 @@ module mbr_mc
     end else if (prep_take) begin
       prep_valid <= 1'b0;
     end
-    if (s4_valid) begin
-      prep_addr[s4_pass] <= s4_near + s4_far;
-      prep_slot[s4_pass] <= s4_slot;
-      prep_fx[s4_pass] <= s4_fx;
-      prep_fy[s4_pass] <= s4_fy;
-    end
     if (setup_done) begin
       prep_chroma <= !job_luma;
       prep_bidir <= job_bidir;
       prep_buffer_slot <= job.slot;
       prep_blk <= job.blk;
     end
+  end
+
+  // one gate for each pass
+  for (genvar p = 0; p < 2; p++) begin : g_prep
+    logic        pass_clk;
+    logic [31:0] pass_addr;
+    logic [1:0]  pass_slot;
+    logic [1:0]  pass_fx;
+    logic [1:0]  pass_fy;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (s4_valid && s4_pass == 1'(p)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+      pass_addr <= s4_near + s4_far;
+      pass_slot <= s4_slot;
+      pass_fx <= s4_fx;
+      pass_fy <= s4_fy;
+    end
+
+    assign prep_addr[p] = pass_addr;
+    assign prep_slot[p] = pass_slot;
+    assign prep_fx[p] = pass_fx;
+    assign prep_fy[p] = pass_fy;
   end
 
   // row issue, one block for each lane, taking turns
@@ -294,6 +367,7 @@ module mbr_mc
   row_plan_t         turn_row;
   row_plan_t         next_row;
   logic [31:0]       next_addr;
+  logic              switch_take;
 
   assign turn_row = ctx_row[turn];
   assign next_row = plan(ctx_step[turn] + 5'd1, ctx_chroma[turn], ctx_bidir[turn]);
@@ -304,6 +378,7 @@ module mbr_mc
   assign lk_take = lk_valid && lk_ready;
   assign prep_take = !ctx_active[turn] && prep_valid && lane_room[turn];
   assign turn_advance = lk_take ? (turn_row.compute || turn_row.last) : (!ctx_active[turn] && !prep_take);
+  assign switch_take = lk_take && next_row.dir != turn_row.dir;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,31 +394,74 @@ module mbr_mc
         turn <= (int'(turn) == LANES - 1) ? '0 : turn + 1'b1;
       end
     end
-    if (lk_take) begin
-      ctx_step[turn] <= ctx_step[turn] + 5'd1;
-      ctx_row[turn] <= next_row;
-      ctx_first[turn] <= 1'b0;
-      if (next_row.dir == turn_row.dir) begin
-        ctx_addr[turn] <= next_addr;
-      end else begin
-        ctx_addr[turn] <= ctx_other_addr[turn];
-        ctx_other_addr[turn] <= next_addr;
-        ctx_slot[turn] <= ctx_other_slot[turn];
-        ctx_other_slot[turn] <= ctx_slot[turn];
-      end
-    end else if (prep_take) begin
-      ctx_step[turn] <= '0;
-      ctx_row[turn] <= plan(5'd0, prep_chroma, prep_bidir);
-      ctx_first[turn] <= 1'b1;
-      ctx_addr[turn] <= prep_addr[0];
-      ctx_other_addr[turn] <= prep_addr[1];
-      ctx_slot[turn] <= prep_slot[0];
-      ctx_other_slot[turn] <= prep_slot[1];
-    end
     if (prep_take) begin
       ctx_chroma[turn] <= prep_chroma;
       ctx_bidir[turn] <= prep_bidir;
     end
+  end
+
+  // The row fields load on every take of the lane. The other prediction's address and both slots
+  // load only on a new block or a direction change, so they have a gate of their own.
+  for (genvar i = 0; i < LANES; i++) begin : g_context
+    logic        take_clk;
+    logic        switch_clk;
+    logic [4:0]  lane_step;
+    row_plan_t   lane_row;
+    logic        lane_first;
+    logic [31:0] lane_addr;
+    logic [31:0] lane_other_addr;
+    logic [1:0]  lane_slot;
+    logic [1:0]  lane_other_slot;
+
+    mbr_clock_gate u_take_gate (
+      .clk     (clk),
+      .en      ((lk_take || prep_take) && turn == LANE_W'(i)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (take_clk)
+    );
+
+    mbr_clock_gate u_switch_gate (
+      .clk     (clk),
+      .en      ((switch_take || prep_take) && turn == LANE_W'(i)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (switch_clk)
+    );
+
+    always_ff @(posedge take_clk) begin
+      if (lk_take) begin
+        lane_step <= lane_step + 5'd1;
+        lane_row <= next_row;
+        lane_first <= 1'b0;
+        lane_addr <= switch_take ? lane_other_addr : next_addr;
+      end else begin
+        lane_step <= '0;
+        lane_row <= plan(5'd0, prep_chroma, prep_bidir);
+        lane_first <= 1'b1;
+        lane_addr <= prep_addr[0];
+      end
+    end
+
+    always_ff @(posedge switch_clk) begin
+      if (lk_take) begin
+        lane_other_addr <= next_addr;
+        lane_slot <= lane_other_slot;
+        lane_other_slot <= lane_slot;
+      end else begin
+        lane_other_addr <= prep_addr[1];
+        lane_slot <= prep_slot[0];
+        lane_other_slot <= prep_slot[1];
+      end
+    end
+
+    assign ctx_step[i] = lane_step;
+    assign ctx_row[i] = lane_row;
+    assign ctx_first[i] = lane_first;
+    assign ctx_addr[i] = lane_addr;
+    assign ctx_other_addr[i] = lane_other_addr;
+    assign ctx_slot[i] = lane_slot;
+    assign ctx_other_slot[i] = lane_other_slot;
   end
 
   // reference cache and fetch
@@ -405,6 +523,7 @@ module mbr_mc
   ) u_fetch (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_line      (req_line),
     .req_pair      (req_pair),
@@ -467,6 +586,7 @@ module mbr_mc
   logic [LANE_W-1:0] wr_last;
   logic [LANE_W-1:0] wr_pick;
   logic              wr_any;
+  logic              pb_wr_clk;
 
   always_comb begin
     logic [LANE_W:0] index;
@@ -497,11 +617,20 @@ module mbr_mc
         wr_last <= wr_pick;
       end
     end
-    if (wr_any) begin
-      pb_wr_addr <= lane_wr_addr[wr_pick];
-      pb_wr_data <= lane_wr_data[wr_pick];
-      pb_wr_done <= lane_wr_done[wr_pick];
-    end
+  end
+
+  mbr_clock_gate u_pb_wr_gate (
+    .clk     (clk),
+    .en      (wr_any),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (pb_wr_clk)
+  );
+
+  always_ff @(posedge pb_wr_clk) begin
+    pb_wr_addr <= lane_wr_addr[wr_pick];
+    pb_wr_data <= lane_wr_data[wr_pick];
+    pb_wr_done <= lane_wr_done[wr_pick];
   end
 
   always_ff @(posedge clk) begin

@@ -101,15 +101,26 @@ module mbr_refcache #(
     end else begin
       a_valid <= lk_valid && lk_ready;
     end
-    if (lk_valid && lk_ready) begin
-      a_addr <= lk_addr;
-      a_slot <= lk_slot;
-      a_chroma <= lk_chroma;
-      a_lane <= lk_lane;
-      a_compute <= lk_compute;
-      a_dir <= lk_dir;
-      a_first <= lk_first;
-    end
+  end
+
+  logic a_clk;
+
+  mbr_clock_gate u_a_gate (
+    .clk     (clk),
+    .en      (lk_valid && lk_ready),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_addr <= lk_addr;
+    a_slot <= lk_slot;
+    a_chroma <= lk_chroma;
+    a_lane <= lk_lane;
+    a_compute <= lk_compute;
+    a_dir <= lk_dir;
+    a_first <= lk_first;
   end
 
   // set index and tag of both lines, arranged by set parity
@@ -143,6 +154,7 @@ module mbr_refcache #(
   logic              b_compute;
   logic              b_dir;
   logic              b_first;
+  logic              b_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,26 +162,35 @@ module mbr_refcache #(
     end else begin
       b_valid <= a_valid;
     end
-    if (a_valid) begin
-      b_line0 <= a_line0;
-      b_line1 <= a_line1;
-      b_set0 <= a_set0;
-      b_set1 <= a_set1;
-      b_need1 <= a_need1;
-      b_odd <= a_line0[0];
-      b_even_index <= a_line0[0] ? a_set1[7:1] : a_set0[7:1];
-      b_odd_index <= a_line0[0] ? a_set0[7:1] : a_set1[7:1];
-      b_even_tag <= {a_slot, a_line0[0] ? a_line1[26:8] : a_line0[26:8]};
-      b_odd_tag <= {a_slot, a_line0[0] ? a_line0[26:8] : a_line1[26:8]};
-      b_even_need <= !a_line0[0] || a_need1;
-      b_odd_need <= a_line0[0] || a_need1;
-      b_rot <= a_addr[4:0];
-      b_chroma <= a_chroma;
-      b_lane <= a_lane;
-      b_compute <= a_compute;
-      b_dir <= a_dir;
-      b_first <= a_first;
-    end
+  end
+
+  mbr_clock_gate u_b_gate (
+    .clk     (clk),
+    .en      (a_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_line0 <= a_line0;
+    b_line1 <= a_line1;
+    b_set0 <= a_set0;
+    b_set1 <= a_set1;
+    b_need1 <= a_need1;
+    b_odd <= a_line0[0];
+    b_even_index <= a_line0[0] ? a_set1[7:1] : a_set0[7:1];
+    b_odd_index <= a_line0[0] ? a_set0[7:1] : a_set1[7:1];
+    b_even_tag <= {a_slot, a_line0[0] ? a_line1[26:8] : a_line0[26:8]};
+    b_odd_tag <= {a_slot, a_line0[0] ? a_line0[26:8] : a_line1[26:8]};
+    b_even_need <= !a_line0[0] || a_need1;
+    b_odd_need <= a_line0[0] || a_need1;
+    b_rot <= a_addr[4:0];
+    b_chroma <= a_chroma;
+    b_lane <= a_lane;
+    b_compute <= a_compute;
+    b_dir <= a_dir;
+    b_first <= a_first;
   end
 
   // tags in flops, one clock gate for each set
@@ -262,6 +283,7 @@ module mbr_refcache #(
   logic              d_compute;
   logic              d_dir;
   logic              d_first;
+  logic              d_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,21 +291,30 @@ module mbr_refcache #(
     end else begin
       d_valid <= b_valid;
     end
-    if (b_valid) begin
-      d_line0 <= b_line0;
-      d_line1 <= b_line1;
-      d_set0 <= b_set0;
-      d_set1 <= b_set1;
-      d_need1 <= b_need1;
-      d_miss0 <= b_odd ? odd_miss : even_miss;
-      d_miss1 <= b_odd ? even_miss : odd_miss;
-      d_rot <= b_rot;
-      d_chroma <= b_chroma;
-      d_lane <= b_lane;
-      d_compute <= b_compute;
-      d_dir <= b_dir;
-      d_first <= b_first;
-    end
+  end
+
+  mbr_clock_gate u_d_gate (
+    .clk     (clk),
+    .en      (b_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_line0 <= b_line0;
+    d_line1 <= b_line1;
+    d_set0 <= b_set0;
+    d_set1 <= b_set1;
+    d_need1 <= b_need1;
+    d_miss0 <= b_odd ? odd_miss : even_miss;
+    d_miss1 <= b_odd ? even_miss : odd_miss;
+    d_rot <= b_rot;
+    d_chroma <= b_chroma;
+    d_lane <= b_lane;
+    d_compute <= b_compute;
+    d_dir <= b_dir;
+    d_first <= b_first;
   end
 
   // fill requests, line 0 first, the pair being line 0 and the line after it
@@ -416,17 +447,8 @@ module mbr_refcache #(
       end
       q_count <= q_count_next;
     end
-    if (d_valid) begin
-      q_set0[q_wr] <= d_set0;
-      q_set1[q_wr] <= d_set1[7:1];
-      q_need1[q_wr] <= d_need1;
-      q_rot[q_wr] <= d_rot;
-      q_chroma[q_wr] <= d_chroma;
-      q_lane[q_wr] <= d_lane;
-      q_compute[q_wr] <= d_compute;
-      q_dir[q_wr] <= d_dir;
-      q_first[q_wr] <= d_first;
-    end
+
+    // Fills also decrement the pending count, so it keeps the ungated clock.
     for (int i = 0; i < QUEUE; i++) begin
       if (d_valid && q_wr == QW'(i)) begin
         q_pending[i] <= {1'b0, miss0} + {1'b0, miss1};
@@ -434,6 +456,50 @@ module mbr_refcache #(
         q_pending[i] <= q_pending[i] - 2'd1;
       end
     end
+  end
+
+  // queue entries, each written only by the push at the write pointer
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic              entry_clk;
+    logic [7:0]        entry_set0;
+    logic [6:0]        entry_set1;
+    logic              entry_need1;
+    logic [4:0]        entry_rot;
+    logic              entry_chroma;
+    logic [LANE_W-1:0] entry_lane;
+    logic              entry_compute;
+    logic              entry_dir;
+    logic              entry_first;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (d_valid && q_wr == QW'(i)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_set0 <= d_set0;
+      entry_set1 <= d_set1[7:1];
+      entry_need1 <= d_need1;
+      entry_rot <= d_rot;
+      entry_chroma <= d_chroma;
+      entry_lane <= d_lane;
+      entry_compute <= d_compute;
+      entry_dir <= d_dir;
+      entry_first <= d_first;
+    end
+
+    assign q_set0[i] = entry_set0;
+    assign q_set1[i] = entry_set1;
+    assign q_need1[i] = entry_need1;
+    assign q_rot[i] = entry_rot;
+    assign q_chroma[i] = entry_chroma;
+    assign q_lane[i] = entry_lane;
+    assign q_compute[i] = entry_compute;
+    assign q_dir[i] = entry_dir;
+    assign q_first[i] = entry_first;
   end
 
   always_ff @(posedge clk) begin
@@ -452,14 +518,32 @@ module mbr_refcache #(
       end
       f_count <= f_count_next;
     end
-    if (miss0 || miss1) begin
-      f_set[f_wr] <= miss0 ? d_set0 : d_set1;
-      f_miss[f_wr] <= q_wr;
+  end
+
+  // A pair push writes the entry at the write pointer and the one after it, so each entry's gate
+  // opens on either case. Only the first entry of a push can take line 0.
+  for (genvar j = 0; j < FILLS; j++) begin : g_fill
+    localparam int BEFORE = (j == 0) ? FILLS - 1 : j - 1;
+
+    logic          entry_clk;
+    logic [7:0]    entry_set;
+    logic [QW-1:0] entry_miss;
+
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (((miss0 || miss1) && f_wr == FW'(j)) || (miss0 && miss1 && f_wr == FW'(BEFORE))),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_set <= (miss0 && f_wr == FW'(j)) ? d_set0 : d_set1;
+      entry_miss <= q_wr;
     end
-    if (miss0 && miss1) begin
-      f_set[fill_step(f_wr)] <= d_set1;
-      f_miss[fill_step(f_wr)] <= q_wr;
-    end
+
+    assign f_set[j] = entry_set;
+    assign f_miss[j] = entry_miss;
   end
 
   // A fill may overwrite its set once every read queued ahead of its miss has read that set.
@@ -501,9 +585,20 @@ module mbr_refcache #(
     end else begin
       drop <= fill_go && line_err;
     end
-    if (fill_go) begin
-      drop_set <= fill_set;
-    end
+  end
+
+  logic drop_clk;
+
+  mbr_clock_gate u_drop_gate (
+    .clk     (clk),
+    .en      (fill_go),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    drop_set <= fill_set;
   end
 
   // data read of the oldest queued read, in order
@@ -529,6 +624,8 @@ module mbr_refcache #(
   logic              rd_compute;
   logic              rd_dir;
   logic              rd_first;
+  logic              bank_addr_clk;
+  logic              rd_clk;
 
   assign rd_addr_load = read_go;
 
@@ -542,20 +639,40 @@ module mbr_refcache #(
       bank_we <= fill_go;
       rd_valid <= rd_addr_load;
     end
+  end
+
+  mbr_clock_gate u_bank_addr_gate (
+    .clk     (clk),
+    .en      (rd_addr_load || fill_go),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (bank_addr_clk)
+  );
+
+  always_ff @(posedge bank_addr_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rd_addr_load) begin
         bank_addr[b] <= (2'(b) < head_rot[4:3]) ? head_set1 : head_set0;
-      end else if (fill_go) begin
+      end else begin
         bank_addr[b] <= fill_set;
       end
     end
-    if (rd_addr_load) begin
-      rd_rot <= head_rot;
-      rd_lane <= head_lane;
-      rd_compute <= head_compute;
-      rd_dir <= head_dir;
-      rd_first <= head_first;
-    end
+  end
+
+  mbr_clock_gate u_rd_gate (
+    .clk     (clk),
+    .en      (rd_addr_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_rot <= head_rot;
+    rd_lane <= head_lane;
+    rd_compute <= head_compute;
+    rd_dir <= head_dir;
+    rd_first <= head_first;
   end
 
   assign issue_valid = rd_valid;
@@ -619,10 +736,18 @@ module mbr_refcache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r1_valid) begin
-      rot_data <= rotated;
-    end
+  logic rot_clk;
+
+  mbr_clock_gate u_rot_gate (
+    .clk     (clk),
+    .en      (r1_valid),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (rot_clk)
+  );
+
+  always_ff @(posedge rot_clk) begin
+    rot_data <= rotated;
   end
 
   assign idle = !a_valid && !b_valid && !d_valid && q_count == '0 && f_count == '0 && !rd_valid && !r1_valid && !bank_we;

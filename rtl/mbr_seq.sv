@@ -3,6 +3,7 @@ module mbr_seq
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  cmd_valid,
   output logic                  cmd_ready,
@@ -49,6 +50,7 @@ module mbr_seq
   logic [63:0] skid_data;
   logic        cmd_take;
   logic        pop;
+  logic        head_clk;
 
   assign cmd_ready = !skid_valid;
   assign cmd_take = cmd_valid && !skid_valid;
@@ -65,14 +67,25 @@ module mbr_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-      end else begin
-        head_data <= cmd_data;
-      end
+  mbr_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (!head_valid || pop),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data <= skid_data;
+    end else begin
+      head_data <= cmd_data;
     end
+  end
+
+  // The skid register loads on cmd_valid, which arrives late from its port, so it keeps its hold
+  // multiplexer rather than a gate.
+  always_ff @(posedge clk) begin
     if (cmd_take && head_valid && !pop) begin
       skid_data <= cmd_data;
     end
@@ -191,34 +204,77 @@ module mbr_seq
   logic [1:0]            desc_overlap;
   logic [1:0][4:0][31:0] desc_vector;
 
-  always_ff @(posedge clk) begin
-    if (take_mb) begin
-      desc_mb_x[slot_tail] <= head_data[7:0];
-      desc_mb_y[slot_tail] <= head_data[15:8];
-      desc_coded[slot_tail] <= head_cbp;
-      desc_intra[slot_tail] <= head_intra;
-      desc_tt[slot_tail] <= head_data[39:28];
-      desc_qindex[slot_tail] <= head_data[44:40];
-      desc_qmode[slot_tail] <= head_data[46:45];
-      desc_halfqp[slot_tail] <= head_data[47];
-      desc_dir[slot_tail] <= head_dir;
-      desc_mv4[slot_tail] <= head_mv4;
-      desc_overlap[slot_tail] <= head_data[51];
+  for (genvar s = 0; s < 2; s++) begin : g_descriptor
+    logic        header_clk;
+    logic [7:0]  slot_mb_x;
+    logic [7:0]  slot_mb_y;
+    logic [5:0]  slot_coded;
+    logic [5:0]  slot_intra;
+    logic [11:0] slot_tt;
+    logic [4:0]  slot_qindex;
+    logic [1:0]  slot_qmode;
+    logic        slot_halfqp;
+    logic [1:0]  slot_dir;
+    logic        slot_mv4;
+    logic        slot_overlap;
+
+    // header fields
+    mbr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (take_mb && slot_tail == 1'(s)),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      slot_mb_x <= head_data[7:0];
+      slot_mb_y <= head_data[15:8];
+      slot_coded <= head_cbp;
+      slot_intra <= head_intra;
+      slot_tt <= head_data[39:28];
+      slot_qindex <= head_data[44:40];
+      slot_qmode <= head_data[46:45];
+      slot_halfqp <= head_data[47];
+      slot_dir <= head_dir;
+      slot_mv4 <= head_mv4;
+      slot_overlap <= head_data[51];
     end
-    if (take_vector) begin
-      case (vector_beat)
-        2'd0: begin
-          desc_vector[fill_slot][0] <= head_data[31:0];
-          desc_vector[fill_slot][1] <= head_data[63:32];
-        end
-        2'd1: begin
-          desc_vector[fill_slot][2] <= head_data[31:0];
-          desc_vector[fill_slot][3] <= head_data[63:32];
-        end
-        default: begin
-          desc_vector[fill_slot][4] <= head_data[31:0];
-        end
-      endcase
+
+    assign desc_mb_x[s] = slot_mb_x;
+    assign desc_mb_y[s] = slot_mb_y;
+    assign desc_coded[s] = slot_coded;
+    assign desc_intra[s] = slot_intra;
+    assign desc_tt[s] = slot_tt;
+    assign desc_qindex[s] = slot_qindex;
+    assign desc_qmode[s] = slot_qmode;
+    assign desc_halfqp[s] = slot_halfqp;
+    assign desc_dir[s] = slot_dir;
+    assign desc_mv4[s] = slot_mv4;
+    assign desc_overlap[s] = slot_overlap;
+
+    // vector words, two for each beat and one in the third
+    for (genvar k = 0; k < 3; k++) begin : g_beat
+      localparam int WORDS = (k == 2) ? 1 : 2;
+
+      logic                   beat_clk;
+      logic [WORDS-1:0][31:0] beat_words;
+
+      mbr_clock_gate u_gate (
+        .clk     (clk),
+        .en      (take_vector && fill_slot == 1'(s) && ((k == 2) ? vector_beat[1] : vector_beat == 2'(k))),
+        .rst     (rst),
+        .test_en (scan_en),
+        .gclk    (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_words <= head_data[32*WORDS-1:0];
+      end
+
+      for (genvar w = 0; w < WORDS; w++) begin : g_word
+        assign desc_vector[s][2*k + w] = beat_words[w];
+      end
     end
   end
 
@@ -301,6 +357,8 @@ module mbr_seq
   end
 
   // residual jobs
+  logic res_job_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_job_valid <= 1'b0;
@@ -311,17 +369,25 @@ module mbr_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_load) begin
-      res_job.intra <= desc_intra[res_slot][res_blk];
-      res_job.tt <= desc_tt[res_slot][res_blk];
-      res_job.qindex <= desc_qindex[res_slot];
-      res_job.qmode <= desc_qmode[res_slot];
-      res_job.halfqp <= desc_halfqp[res_slot];
-    end
+  mbr_clock_gate u_res_job_gate (
+    .clk     (clk),
+    .en      (res_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (res_job_clk)
+  );
+
+  always_ff @(posedge res_job_clk) begin
+    res_job.intra <= desc_intra[res_slot][res_blk];
+    res_job.tt <= desc_tt[res_slot][res_blk];
+    res_job.qindex <= desc_qindex[res_slot];
+    res_job.qmode <= desc_qmode[res_slot];
+    res_job.halfqp <= desc_halfqp[res_slot];
   end
 
   // reconstruction jobs
+  logic rec_job_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_job_valid <= 1'b0;
@@ -332,15 +398,21 @@ module mbr_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rec_load) begin
-      rec_job.slot <= rec_slot;
-      rec_job.blk <= rec_blk;
-      rec_job.coded <= desc_coded[rec_slot][rec_blk];
-      rec_job.intra <= desc_intra[rec_slot][rec_blk];
-      rec_job.signed_out <= desc_intra[rec_slot][rec_blk] && desc_overlap[rec_slot];
-      rec_job.last <= rec_blk == 3'd5;
-    end
+  mbr_clock_gate u_rec_job_gate (
+    .clk     (clk),
+    .en      (rec_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (rec_job_clk)
+  );
+
+  always_ff @(posedge rec_job_clk) begin
+    rec_job.slot <= rec_slot;
+    rec_job.blk <= rec_blk;
+    rec_job.coded <= desc_coded[rec_slot][rec_blk];
+    rec_job.intra <= desc_intra[rec_slot][rec_blk];
+    rec_job.signed_out <= desc_intra[rec_slot][rec_blk] && desc_overlap[rec_slot];
+    rec_job.last <= rec_blk == 3'd5;
   end
 
   // prediction jobs
@@ -349,6 +421,7 @@ module mbr_seq
   logic       pred_bidir;
   logic [2:0] pred_fwd_index;
   logic [2:0] pred_bwd_index;
+  logic       pred_job_clk;
 
   assign pred_luma = !pred_blk[2];
   assign pred_bidir = desc_dir[pred_slot] == DIR_BIDIR;
@@ -376,16 +449,22 @@ module mbr_seq
 
   // zero the backward vector unless bidirectional, because its descriptor
   // word was not written by this command
-  always_ff @(posedge clk) begin
-    if (pred_load) begin
-      pred_job.slot <= pred_slot;
-      pred_job.blk <= pred_blk;
-      pred_job.mb_x <= desc_mb_x[pred_slot];
-      pred_job.mb_y <= desc_mb_y[pred_slot];
-      pred_job.dir <= desc_dir[pred_slot];
-      pred_job.mv_fwd <= desc_vector[pred_slot][pred_fwd_index];
-      pred_job.mv_bwd <= pred_bidir ? desc_vector[pred_slot][pred_bwd_index] : '0;
-    end
+  mbr_clock_gate u_pred_job_gate (
+    .clk     (clk),
+    .en      (pred_load),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (pred_job_clk)
+  );
+
+  always_ff @(posedge pred_job_clk) begin
+    pred_job.slot <= pred_slot;
+    pred_job.blk <= pred_blk;
+    pred_job.mb_x <= desc_mb_x[pred_slot];
+    pred_job.mb_y <= desc_mb_y[pred_slot];
+    pred_job.dir <= desc_dir[pred_slot];
+    pred_job.mv_fwd <= desc_vector[pred_slot][pred_fwd_index];
+    pred_job.mv_bwd <= pred_bidir ? desc_vector[pred_slot][pred_bwd_index] : '0;
   end
 
   // picture parameters
@@ -400,11 +479,20 @@ module mbr_seq
   logic             pic_rnd;
   logic [1:0]       head_fwd_ref;
   logic [1:0]       head_bwd_ref;
+  logic             pic_clk;
 
   assign head_fwd_ref = head_data[2:1];
   assign head_bwd_ref = head_data[4:3];
 
-  always_ff @(posedge clk) begin
+  mbr_clock_gate u_pic_gate (
+    .clk     (clk),
+    .en      (take_pic),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (pic_clk)
+  );
+
+  always_ff @(posedge pic_clk) begin
     if (rst) begin
       pic_width <= '0;
       pic_height <= '0;
@@ -415,7 +503,7 @@ module mbr_seq
       pic_fwd_ref <= '0;
       pic_bwd_ref <= '0;
       pic_rnd <= 1'b0;
-    end else if (take_pic) begin
+    end else begin
       pic_width <= csr_pic_size[7:0];
       pic_height <= csr_pic_size[15:8];
       pic_luma_stride <= csr_stride[0];
@@ -454,6 +542,7 @@ module mbr_seq
 
   // read error status
   logic clear_take;
+  logic err_addr_clk;
 
   assign clear_take = err_clear != err_clear_ack;
 
@@ -466,26 +555,45 @@ module mbr_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_err <= 1'b0;
+    end else if (fill_err) begin
+      rd_err <= 1'b1;
+    end else if (clear_take) begin
+      rd_err <= 1'b0;
+    end
+  end
+
+  // an error in the cycle of a clear counts as the first after it
+  mbr_clock_gate u_err_addr_gate (
+    .clk     (clk),
+    .en      (fill_err && (!rd_err || clear_take)),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (err_addr_clk)
+  );
+
+  always_ff @(posedge err_addr_clk) begin
+    if (rst) begin
       err_addr <= '0;
     end else begin
-      if (fill_err) begin
-        rd_err <= 1'b1;
-      end else if (clear_take) begin
-        rd_err <= 1'b0;
-      end
-
-      // an error in the cycle of a clear counts as the first after it
-      if (fill_err && (!rd_err || clear_take)) begin
-        err_addr <= fill_err_addr;
-      end
+      err_addr <= fill_err_addr;
     end
   end
 
   // macroblocks out
-  always_ff @(posedge clk) begin
+  logic mb_count_clk;
+
+  mbr_clock_gate u_mb_count_gate (
+    .clk     (clk),
+    .en      (slot_free),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (mb_count_clk)
+  );
+
+  always_ff @(posedge mb_count_clk) begin
     if (rst) begin
       mb_count <= '0;
-    end else if (slot_free) begin
+    end else begin
       mb_count <= mb_count + 32'd1;
     end
   end
