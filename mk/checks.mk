@@ -1,8 +1,8 @@
 .PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization \
-        check-macro-power
+        check-macro-power check-registers check-gate-pulses
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
-    check-views check-macro-clocks check-bank-enables
+    check-views check-macro-clocks check-bank-enables check-registers check-gate-pulses
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -104,6 +104,22 @@ check-reset: tb/mbr_reset_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@grep -E '^(FIGURE|BENCH)' $(LOGS)/check_reset.log || true
 	@tail -n 1 $(LOGS)/check_reset.log | grep -q '^BENCH PASS'
 
+# control registers against their map: byte strobes, read-only fields, reset values and unmapped addresses
+REGISTER_BENCH = $(RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv \
+    tb/mbr_axil_master.sv tb/mbr_register_tb.sv
+REGISTER_SEEDS := 1 2
+
+check-registers: tb/mbr_register_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(CHECKS) $(LOGS)
+	@printf '%s\n' $(REGISTER_BENCH) > $(CHECKS)/registers.f
+	@rm -f $(LOGS)/check_registers_*.log
+	@for seed in $(REGISTER_SEEDS); do \
+	    $(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/registers.f,mbr_register_tb,+seed=$$seed) \
+	        > $(LOGS)/check_registers_$$seed.log 2>&1; \
+	    echo "check-registers seed $$seed: $$(grep -E '^(registers|BENCH)' $(LOGS)/check_registers_$$seed.log | tr '\n' ' ')"; \
+	done
+	@for seed in $(REGISTER_SEEDS); do tail -n 1 $(LOGS)/check_registers_$$seed.log | grep -q '^BENCH PASS$$' || exit 1; done
+
 # withdrawn shapes in every netlist the flow has written
 check-netlists:
 	@test -f $(NETLIST) || { echo "check-netlists: no synthesized netlist $(NETLIST)"; exit 1; }
@@ -142,3 +158,11 @@ check-bank-enables: tb/mbr_bank_enable_check.sv scripts/macro_clock_bench.py des
 	@mkdir -p $(LOGS)
 	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_bank_enable_check.sv \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/bank_enables
+
+# Each register clock gate pulses in exactly the functional cycles in which its group loads, in each run
+# of the bench, with the load taken from the stage valids, pointers and handshakes around the group. The
+# check is bound into the units, so it runs the same way.
+check-gate-pulses: tb/mbr_gate_pulse_check.sv scripts/macro_clock_bench.py design.json
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_gate_pulse_check.sv \
+	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/gate_pulses

@@ -30,14 +30,21 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The macro clock check and the cache bank enable check bind into the SRAM models, which the main
-# bench may not do, so they run as a second bench of the same top. It counts in the coverage and
-# mutant runs. make check-macro-clocks and make check-bank-enables run each with every test of the
-# main bench.
+# The macro clock check and the cache bank enable check bind into the SRAM models, and the gate pulse
+# check into the units, which the main bench may not do, so they run as a second bench of the same
+# top. It counts in the coverage and mutant runs. make check-macro-clocks, make check-bank-enables and
+# make check-gate-pulses run each with every test of the main bench.
 [[extra_bench]]
 top = "mbr_tb"
-files = ["tb/mbr_model_pkg.sv", "tb/mbr_bench_pkg.sv", "tb/mbr_axil_master.sv", "tb/mbr_fetch_slave.sv", "tb/mbr_pixel_sink.sv", "tb/mbr_stream_source.sv", "tb/mbr_macro_clock_check.sv", "tb/mbr_bank_enable_check.sv", "tb/mbr_tb.sv"]
+files = ["tb/mbr_model_pkg.sv", "tb/mbr_bench_pkg.sv", "tb/mbr_axil_master.sv", "tb/mbr_fetch_slave.sv", "tb/mbr_pixel_sink.sv", "tb/mbr_stream_source.sv", "tb/mbr_macro_clock_check.sv", "tb/mbr_bank_enable_check.sv", "tb/mbr_gate_pulse_check.sv", "tb/mbr_tb.sv"]
 plusargs = ["+test=workload", "+test=random +seed=1"]
+
+# The register bench has a top of its own. It writes every control register with each byte strobe and reads
+# every register back against a model of the map, and make check-registers runs it with the same seeds.
+[[extra_bench]]
+top = "mbr_register_tb"
+files = ["tb/mbr_model_pkg.sv", "tb/mbr_bench_pkg.sv", "tb/mbr_axil_master.sv", "tb/mbr_register_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }
