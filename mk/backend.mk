@@ -80,10 +80,10 @@ $(HANDOFF)/views.sdc: constraints/$(DESIGN)_func.sdc
 # path passes that arc reads short of the block. Such a table is raised by its shortfall at zero
 # slew plus the margin derived in the run record "Timing models: guard-band at m_axi_arready", and
 # check-views holds the result between the block and the block plus that margin and its
-# tolerance. On the layout of release 1.2 only m_axi_rlast's rising table at TT passes the arc
-# (1.03 ps short); m_axi_arready's tables, guarded in release 1.1, are within 0.01 ps at zero slew.
+# tolerance. On the layout of release 1.3 no table passes the arc: make guard-band-figures finds
+# m_axi_arready and m_axi_rlast within 0.005 ps at zero slew at every corner, so none is raised.
 VIEW_GUARD_MARGIN_PS := 0.2
-VIEW_GUARD_BAND := tt:m_axi_rlast:setup:rise:1.23
+VIEW_GUARD_BAND :=
 
 # The writer's own first-line comment gives way to one that names the make target, so that the
 # copies committed in views/ say how they were made. The model as written stays in unguarded/.

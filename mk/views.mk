@@ -61,7 +61,8 @@ check-gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v
 
 # shortfall of the models as written at the guarded ports, across their tables, for the margin
 .PHONY: guard-band-figures
-GUARD_PORTS = $(sort $(foreach arc,$(VIEW_GUARD_BAND),$(word 2,$(subst :, ,$(arc)))))
+# the ports whose paths pass the arc that the writer leaves out, guarded or not
+GUARD_PORTS := m_axi_arready m_axi_rlast
 
 $(VIEW_CHECKS)/guard_%.txt: $(HANDOFF)/unguarded/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef flow/guard_band.tcl
 	@mkdir -p $(@D)
