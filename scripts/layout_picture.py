@@ -107,9 +107,12 @@ def assign_units(cells, nets):
     named = {name: path for name, path in paths.items() if path}
     tops = Counter(path[0] for path in named.values())
     split = {top for top, count in tops.items() if count > len(named) / 4}
+    # a part of such an instance below 2% of its cells, such as a register group and its gate, stays with it
+    parts = Counter(tuple(path[:2]) for path in named.values() if len(path) >= 2)
     unit = {}
     for name, path in named.items():
-        deeper = path[0] in split and len(path) >= 2 and re.match(r"[ug]_", path[1])
+        deeper = (path[0] in split and len(path) >= 2 and re.match(r"[ug]_", path[1])
+                  and parts[tuple(path[:2])] > 0.02 * tops[path[0]])
         unit[name] = ".".join(path[:2]) if deeper else path[0]
 
     # cells renamed by synthesis take the unit that most of their neighbours have, a ring at a time

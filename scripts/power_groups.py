@@ -15,7 +15,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 TREE_NAME = re.compile(r"^clkbuf_")
 # the resizer names each buffer of a hold repair hold<n>, at the top of the netlist
 HOLD_NAME = re.compile(r"^hold\d+$")
-SPLIT_UNITS = {"u_mc"}
+# the motion-compensation unit is shown by its cache, fetch unit and lanes; its own registers stay with it
+SPLIT_UNITS = {"u_mc": ("u_refcache", "u_fetch", "g_lane")}
 NO_UNIT = "(no unit)"
 GROUP_ORDER = ["flops", "clock gates", "clock buffers", "hold buffers", "rest"]
 TITLES = {"group": "by group", "total": "totals", "unit": "by unit"}
@@ -135,7 +136,7 @@ def unit_of(name):
     parts = name.split(".")
     if len(parts) == 1:
         return NO_UNIT
-    if parts[0] in SPLIT_UNITS and len(parts) > 2:
+    if parts[0] in SPLIT_UNITS and len(parts) > 2 and re.sub(r"\[\d+\]", "", parts[1]) in SPLIT_UNITS[parts[0]]:
         return ".".join(parts[:2])
     return parts[0]
 
