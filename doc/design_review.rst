@@ -6,6 +6,7 @@ Before any design work the plan was checked against the requirements by working 
 The plan was changed for every finding below, and no requirement was eased.
 Findings DR21 to DR25 come from a second reading of the plan, made once the RTL was complete, and each was run on the design as it then stood.
 Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM clock pins, a change made after the RTL freeze.
+Findings DR31 to DR33 concern the register clock gates of release 1.3, the second change after the freeze.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
@@ -178,3 +179,25 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - The checker ``mbr_macro_clock_check`` is bound to each of the 18 gated pins and fails a run when a pin pulses in a functional cycle whose enable is low, or does not pulse exactly once when it is high.
      - ``make check-macro-clocks`` (all 12 runs on the RTL), and the checker's second testbench in sign-off ``coverage`` and ``mutants``.
        Seen failing with a gate tied open, in the run record "Own checks on bad inputs", section Macro clock gates.
+   * - DR31
+     - medium
+     - Gating by one enable per register breaks where a register loads under two conditions.
+       A read queued with one miss has its pending count set by the push, and a gate that opens only on the push loses the fill's decrement, so the read never becomes ready and the in-order queue hangs at the first miss.
+       A write with strobe 0001 to a reference base gated as one group would load all four bytes, and the tag valid bits are set one set at a time and cleared together.
+     - A group is the set of flops that load under exactly the same condition.
+       ``q_pending``, the tag valid bits and the sequencer's block masks keep their hold multiplexers, and each byte lane of a control register has its own gate under its strobe.
+     - ``random`` and ``workload_far`` (read errors and many misses), the register test ``mbr_register_tb`` with every strobe pattern on every register (``make check-registers`` and the sign-off's second testbenches), and ``mbr_gate_pulse_check`` (DR33).
+   * - DR32
+     - medium
+     - A gate drives its group through a buffer tree and sees the clock about 80 ps before its flops, and its enable setup is about 40 ps longer than a flop's D setup.
+       Release 1.2's worst path, ``m_axi_rlast`` to ``buffer_data`` at +27.3 ps at SS, would lose more than its margin as an enable path.
+     - Enables are taken from registers through shallow logic, budgeted at about 140 ps less than a D path.
+       Groups whose load condition starts at an input port keep their hold multiplexers, among them ``buffer_data``, ``low_half`` and the sequencer's skid register.
+       The control registers' byte lanes, whose write handshake includes ``s_axil_bready``, are gated on the 2 ns ``cfg_clk`` with more than 600 ps of enable slack.
+     - ``make gate-timing`` (worst enable slack at SS, TT and FF at placement, global route and on the routed block, gated against ungated arrivals, port register spread, hold buffers) in the run record "Clock tree and the SRAM clock pins", section "Register clock gates (release 1.3)", and sign-off ``slack`` in ``func`` at every corner in the run record "Sixth whole sign-off run".
+   * - DR33
+     - medium
+     - A gate stuck open reloads its group in every cycle, which nothing at the ports shows where the group is read only in the cycle after its load (the error address, the pipeline stages, the lanes' tap and sum stages), and the equivalence check compares the RTL with its own netlist.
+     - The checker ``mbr_gate_pulse_check`` holds each register gate's clock to pulse only in functional cycles in which its group's load condition holds, taken from a signal other than the gate's enable (the stage's valid, the push and write pointer, the write strobe).
+     - ``make check-gate-pulses`` (all 12 runs on the RTL) and the checker in the second testbench of sign-off ``coverage`` and ``mutants``.
+       Seen failing with a gate forced open, in the run record "Own checks on bad inputs".

@@ -7,8 +7,8 @@ Its command and coefficient ports face the entropy decoder on the west edge, the
 The chip carries two slices.
 Port behaviour, registers and formats are given in the interface description.
 
-Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, which changes nothing at the ports and lowers the block's power (sections Power, Supply and Scan).
-The sign-off command passes the block: the fifth whole sign-off run (commit e95fc46) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and every own check passed.
+Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, and release 1.3 a clock gate on each register group that loads on an enable, which change nothing at the ports and lower the block's power (sections Power, Supply and Scan).
+The sign-off command passes the block: the sixth whole sign-off run (commit 7c12178) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and eleven of the thirteen own checks passed, the view check failing on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views) and the utilization check on the fixed outline.
 The release note gives the release, its open items and what was not checked.
 
 Hand-off views
@@ -50,18 +50,22 @@ The abstract and the three timing models are also committed under ``views/``, co
 ``make check-views`` checks the views as the top level reads them: each timing model against the block's own timing with its SPEF, one corner a session, the abstract's pins, M7 tracks and supply pins, and the GDS's top cell and macros.
 The scan shift simulation of ``make check-scan`` reads its chains from the scan description.
 
-The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, so a model as written gives the setup of an input whose worst path uses that arc too small.
-In release 1.2 this is the TT model's setup at ``m_axi_rlast`` for rising data, 1.03 ps short.
-``make handoff`` raises that table by the shortfall plus a margin of 0.2 ps, to +1.23 ps, so the margin is in the model and the chip adds nothing at that input.
-The models are then within 1 ps of the block at every arc, and the guarded arc 0.20 ps above it.
-At their slowest slews the tables of ``m_axi_arready`` and the TT falling table of ``m_axi_rlast`` read up to 0.18 ps below the block, within that bound.
-The late clock to output at ``pix_valid``, 1.10 ps above the block in release 1.1, reads 0.31 to 0.54 ps above it in release 1.2.
-In release 1.1 the guard-band stood on the setup at ``m_axi_arready`` instead (+1.05 to +7.38 ps).
+The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, so a model as written can give the setup of an input whose worst path uses that arc too small.
+``make handoff`` raises such a table by its shortfall plus a margin of 0.2 ps, so the margin is in the model and the chip adds nothing at that input.
+In release 1.3 no table needs it: ``m_axi_arready`` and ``m_axi_rlast``, whose paths pass that arc, are within 0.005 ps of the block at zero slew at every corner and at most 0.80 ps above it over their tables.
+Release 1.2 raised the TT setup at ``m_axi_rlast`` by 1.23 ps, and release 1.1 the setup at ``m_axi_arready`` (+1.05 to +7.38 ps).
+
+The writer also times slow the paths whose cells take side inputs from flops behind a clock gate.
+In release 1.3 these are the read address paths of the control port, whose read multiplexer selects among the reference base byte lanes, each behind its own gate.
+The models give the setup at ``s_axil_araddr[0]`` to ``[6]`` 1.02 to 22.22 ps above the block (SS ``s_axil_araddr[2]``, rising: 422.34 ps in the model, 400.12 ps in the block), which is on the safe side and fails the 1 ps bound of ``make check-views``.
+The hold arcs agree within 0.003 ps, and with those byte lanes built on hold multiplexers the same setup arcs agree within 0.09 ps.
+A chip that needs the margin may time these inputs from the block's netlist and parasitics instead.
+Every other arc of the three models is within 1 ps of the block.
 
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built in the fifth whole sign-off run (commit e95fc46), whose layout flow, RTL and constraints the release carries, unless a run is named.
+The figures in this document come from the hand-off views built in the sixth whole sign-off run (commit 7c12178), whose layout flow, RTL and constraints the release carries, unless a run is named.
 
 Clocks
 ======
@@ -102,22 +106,22 @@ The values below are for a rising edge with a 20 ps transition at the port, and 
      - ``cfg_clk`` min (ps)
      - ``cfg_clk`` max (ps)
    * - SS
-     - 219.7
-     - 267.2
-     - 69.6
-     - 80.7
+     - 224.0
+     - 281.1
+     - 114.7
+     - 137.3
    * - TT
-     - 164.0
-     - 204.9
-     - 53.5
-     - 62.4
+     - 166.8
+     - 205.3
+     - 85.5
+     - 100.1
    * - FF
-     - 132.5
-     - 169.8
-     - 44.2
-     - 51.9
+     - 131.9
+     - 166.2
+     - 68.4
+     - 79.1
 
-Note that ``cfg_clk`` reaches the block's registers 150 to 187 ps before ``clk`` at SS.
+Note that ``cfg_clk`` reaches the block's registers 87 to 166 ps before ``clk`` at SS, about 50 ps later than in release 1.2 because each control register byte lane now has a clock gate with a tree of its own.
 That difference is timed inside the block.
 The chip must not balance the two ports against each other by these figures, because the 30 ps bound applies at the ports.
 
@@ -245,29 +249,38 @@ The abstract of the hand-off views blocks the other 2,288 M7 tracks and leaves t
 Power
 =====
 
-The chip should budget the block's own power at the workload, 48.20 mW at TT, of which the eleven macros draw 17.99 mW (fifth whole sign-off run, commit e95fc46).
-The sign-off figure of the same check, 68.20 mW, is not a draw.
+The chip should budget the block's own power at the workload, 35.09 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.10 mW (sixth whole sign-off run, commit 7c12178).
+The sign-off figure of the same check, 55.09 mW, is not a draw.
 It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Release 1.2 (fifth whole sign-off run, commit e95fc46)
+     - Release 1.3 (sixth whole run, commit 7c12178)
+     - Release 1.2 (fifth whole run, commit e95fc46)
      - Release 1.1 (release run)
    * - own power at the workload, TT
+     - 35.09 mW
      - 48.20 mW
      - 80.07 mW
    * - of it in the macros
+     - 17.98 mW
      - 17.99 mW
      - 50.00 mW
    * - sign-off figure, not a draw
+     - 55.09 mW
      - 68.20 mW
      - 84.87 mW
    * - of it added by the limits
      - 20.0 mW
+     - 20.0 mW
      - 4.8 mW
+
+The register groups draw clock power only in the cycles in which they load, so the flops' share follows the workload as the macros' does.
+At the workload the register gates are open from below 1% (queue and line list entries) to 88% (the lanes' filter input columns) of the time, as the specification's gate table gives, and a workload that keeps the lanes and the cache busier draws more.
+With every gate open in every cycle the flops and the tree below the gates would draw about the 24 mW of release 1.2.
 
 The macros draw clock power only in the cycles in which their ports are enabled, so their share follows the workload.
 The ``workload`` run enables each port 32% to 39% of the time (activity of the release run of 1.1, which the gates leave unchanged).
@@ -304,29 +317,34 @@ The IR figures take each 256x64 macro at 4 mW or more and each 1R1W macro at 3 m
 
 The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
 The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
-In release 1.2 the sign-off's drop check takes each 256x64 macro at 4.09 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
+In release 1.3 the sign-off's drop check takes each 256x64 macro at 4.10 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
+     - Release 1.3 (sixth whole sign-off run, commit 7c12178)
      - Release 1.2 (fifth whole sign-off run, commit e95fc46)
      - Release 1.1 (fourth whole sign-off run, commit c9b9420)
    * - block's drop, VDD
+     - 0.69% (4.86 mV) at the transpose bank TP2
      - 0.71% (4.99 mV) at the transpose bank TP2
      - 1.22% (8.51 mV) at the transpose bank TP2
    * - block's drop, VSS
+     - 0.73% (5.09 mV) at the coefficient queue bank CQ0
      - 0.79% (5.53 mV) at the coefficient queue bank CQ0
      - 1.28% (8.96 mV) at the coefficient queue bank CQ0
    * - left for the bumps and the chip above M9, of 2%
+     - 1.31% (9.1 mV) on VDD, 1.27% (8.9 mV) on VSS
      - 1.29% (9.0 mV) on VDD, 1.21% (8.5 mV) on VSS
      - 0.78% (5.5 mV) on VDD, 0.72% (5.0 mV) on VSS
    * - sign-off power figure in the drop check
+     - 55.09 mW
      - 68.20 mW
      - 84.87 mW
 
-The block's drop is about half its 1.6% design target, and the chip has 1.21% of the supply (8.5 mV) for its own share on the worse rail, where 0.4% was planned.
+The block's drop is under half its 1.6% design target, and the chip has 1.27% of the supply (8.9 mV) for its own share on the worse rail, where 0.4% was planned.
 
 Hold margin
 ===========
@@ -340,21 +358,21 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
    :widths: 16 28 28 28
 
    * - Corner
-     - Sign-off hold slack, ``func`` (fifth whole sign-off run, commit e95fc46)
+     - Sign-off hold slack, ``func`` (sixth whole sign-off run, commit 7c12178)
      - Flow's timing of the hand-off views
      - Left for timing inside the chip
    * - SS
-     - +26.3 ps
-     - +27.0 ps
-     - +20.3 ps
+     - +25.2 ps
+     - +24.5 ps
+     - +18.5 ps
    * - TT
-     - +18.6 ps
-     - +19.0 ps
-     - +12.6 ps
+     - +18.1 ps
+     - +18.5 ps
+     - +12.1 ps
    * - FF
-     - +11.7 ps
-     - +11.7 ps
-     - +5.7 ps
+     - +9.4 ps
+     - +8.7 ps
+     - +2.7 ps
 
 The FF figure is an estimate, because it rests on the typical-only SRAM views.
 

@@ -847,6 +847,94 @@ Every functional clock gate is open while its domain's synchronized reset is ass
 The SRAM clock gates have no reset term, since the macros hold no state that a reset clears.
 The reset behaviour seen at the ports is specified in the interface document.
 
+Register clock gating
+=====================
+
+Every register group of eight or more flops that holds its value in some cycles takes its clock from a clock gate of its own, enabled by the group's load condition, and has no hold multiplexer.
+A group is the set of flops that load under exactly the same condition, for example the fields of one queue entry that only its push writes, one pipeline stage's data, or one byte lane of a control register under its write strobe.
+The data input may still select between sources, as in a fill list entry that a pair push writes from either line.
+Each gate is an ``mbr_clock_gate`` on the ungated clock of its domain, with ``test_en`` on ``scan_en`` and its reset input on the domain's synchronized reset, so it is open in shift and in reset and the synchronous resets still reach the gated flops.
+Gating is one level deep: no gate takes its clock from another gate.
+
+Flops that load under a second condition keep their hold multiplexers.
+These are the cache's pending fill counts ``q_pending`` (set by the push, decremented by each fill), the tag valid bits (set by a claim one set at a time, cleared together at a picture start or by a drop), and the sequencer's block masks.
+Valid bits, pointers, counters and state machines that change in most cycles stay on the ungated clock, as do groups of fewer than eight flops, such as the 3-bit low lanes of the stride and reference base registers.
+
+A group whose load condition starts at an input port keeps its hold multiplexer, because a gate's enable has about 140 ps less than a D path of the same register (the gate sees the clock about 80 ps before its flops and its enable setup is about 40 ps longer than a scan flop's).
+These groups are the fetch unit's ``buffer_data``, ``buffer_err``, ``low_half`` and ``fill_err_addr`` (loaded on ``m_axi_rvalid`` and ``m_axi_rlast``), ``m_axi_araddr`` (on ``m_axi_arready``), the sequencer's skid register (on ``cmd_valid``) and the control port's read data (on ``s_axil_arvalid``), 804 flops in all.
+A register stage on the read data channel would let the fetch groups be gated from a register, for one more cycle on every fill and 132 more flops clocked in every cycle, against about 0.8 mW for the 672 fetch flops that keep their multiplexers.
+The stage is not built, because the own power target is met without it (section Power) and the port paths keep their release 1.2 timing.
+The control registers' byte lanes are the exception: their load condition includes ``s_axil_bready`` through the write handshake, and they are gated as the plan asks, since on the 2 ns ``cfg_clk`` their enables keep more than 600 ps of slack.
+
+The three lane gates of release 1.2 are replaced by gates on the groups inside each lane, each enabled by the lane's enable (a block queued or a row waiting) together with the group's own load.
+The lane's pointers, valid bits, timer and counters run on the ungated clock with their logic unchanged, which holds the lane in the same state as before because the lane is drained whenever its old gate was closed.
+The filter input register is split by condition: its last column and control only load, while the other columns load or shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Unit
+     - New gates
+     - Kept gates
+     - Flops gated
+     - Groups
+   * - ``u_mc.u_fetch``
+     - 48
+     - 0
+     - 1,344
+     - line list entries
+   * - ``u_mc.u_refcache``
+     - 135
+     - 256
+     - 8,659
+     - lookup stages, read queue and fill list entries, drop set, bank address, read stage, rotate register; the tag sets (kept)
+   * - ``u_mc``
+     - 14
+     - 0
+     - 853
+     - job, address stages s1 to s4, prepared passes, two context groups a lane, buffer write
+   * - ``u_mc.g_lane[*]``
+     - 90
+     - 0
+     - 4,137
+     - job entries, current job, control stages, near and far banks, filter input, tap, sum, pixel, row bytes, write
+   * - ``u_seq``
+     - 15
+     - 0
+     - 862
+     - head, descriptors, job registers, picture registers, error address, macroblock count
+   * - ``u_csr``
+     - 42
+     - 0
+     - 368
+     - write holding registers, byte lanes of picture size, stride and reference bases
+   * - ``u_iq``, ``u_itx_row``, ``u_itx_col``, ``u_transpose``, ``u_recon``, ``u_coef_queue``
+     - 2
+     - 33
+     - 4,728
+     - unit stages of release 1.2, and the quantizer's and reconstruction's job registers
+   * - total
+     - 346
+     - 289
+     - 20,951
+     -
+
+With the 18 SRAM clock gates the block has 653 gates.
+The flop counts are the RTL widths, and synthesis removes 12 unused bits.
+``doc/clock_gates.tsv`` lists every gate with its group, flops, load condition and the own check that holds its clock.
+The table below is generated from that list, the routed netlist and the workload's activity of the named sign-off run by ``make gate-table``, and gives each gate's flops and enable duty at the workload.
+
+.. include:: clock_gates.rst
+
+The tree builder takes each register gate as a sink of its domain's tree and builds a tree of its own below the gate, so a gate drives its group through the buffers below it and sees the clock ahead of its flops.
+Global placement puts each gate beside its group.
+``make gate-timing`` reports at placement, global route and on the routed block, at SS, TT and FF in a session a corner, the worst enable slack of the register gates, the mean arrival of gated and ungated flops and of the gates, each clock's insertion delay, the spread of the port registers about their mean arrival, and the hold buffers.
+On the routed layout of release 1.3 the worst enable setup slack is +74.0, +280.5 and +357.2 ps at SS, TT and FF, at a tag set gate of the cache, the gates see the clock 80 ps before their registers at SS, and the gated registers arrive within 0.2 ps of the ungated ones on average (run record "Clock tree and the SRAM clock pins", section "Register clock gates (release 1.3)").
+
+A gate that opens more often than its group's load condition changes nothing at the ports where the group is read only in the cycle after its load, and the sign-off's equivalence check compares the RTL with its own netlist, so it cannot see such a gate either.
+``mbr_gate_pulse_check`` therefore holds each register gate's output to pulse only in functional cycles in which its group's load condition holds, taken from a signal other than the gate's enable (section Verification).
+
 Modes and scan
 ==============
 
@@ -996,7 +1084,7 @@ Two figures come from that check, and only the first is drawn by the block.
      - Target
    * - own power
      - every standard cell and macro at its own power at the workload
-     - at most 52 mW
+     - at most 42 mW (at most 52 mW until release 1.2)
    * - sign-off figure
      - the own power plus the macro power that the locked limits add for the drop check (20.0 mW in all, section Power grid)
      - none
@@ -1004,7 +1092,7 @@ Two figures come from that check, and only the first is drawn by the block.
 The 20.0 mW that the limits add stand in for the specification's macro power in the drop check (section Power grid), and no workload draws them.
 The chip budgets the block's own power.
 
-The target rests on the gated macro clocks.
+The target rests on the gated macro clocks and, from release 1.3, on the register clock gates.
 Each macro view charges 1.345 pJ on each edge of each clock pin, so a pin that runs every cycle costs 2.69 mW at 1 GHz whether its port is enabled or not.
 In release 1.1, with ungated pins, the macros drew 50.0 mW of their own, 48.4 mW of it on the clock pins, while the workload enables each port 32% to 39% of the time.
 Gated, a pin runs only in the cycles in which its port is enabled.
@@ -1012,41 +1100,58 @@ A workload that kept every enable high in every cycle would bring the macros bac
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Group (mW)
+     - Release 1.3
      - Release 1.2
      - Release 1.1
    * - macros, own
+     - 17.98
      - 18.0
      - 50.0
    * - flops
+     - 7.10
      - 16.9
      - 16.9
    * - clock gates
+     - 0.40
      - 0.24
      - 0.12
    * - clock buffers
+     - 4.01
      - 7.08
      - 7.02
    * - hold buffers
+     - 0.42
      - 0.37
      - 0.30
    * - other standard cells
+     - 5.18
      - 5.61
      - 5.72
    * - own power
+     - 35.09
      - 48.2
      - 80.07
    * - added by the limits
      - 20.0
+     - 20.0
      - 4.8
    * - sign-off figure
+     - 55.09
      - 68.2
      - 84.87
 
-The release 1.2 column comes from ``make power-groups`` on the fifth whole sign-off run (commit e95fc46), and the release 1.1 column the same script on the release run of 1.1 (run record "Power by group and unit").
-The clock gates group holds the 18 SRAM clock gates in release 1.2, 310 gates against 292.
+The release 1.3 column comes from ``make power-groups`` on the sixth whole sign-off run (commit 7c12178), the release 1.2 column from the same script on the fifth (commit e95fc46), and the release 1.1 column from the release run of 1.1 (run record "Power by group and unit").
+The clock gates group holds the 18 SRAM clock gates from release 1.2 on, and the 635 register gates of release 1.3 (292 until release 1.2).
+
+Release 1.3 rests on the register clock gates (section Register clock gating).
+A flop on the ungated tree draws its full clock power whether it loads or holds, about 1.13 uW at the workload, while a flop behind a gate draws it only in the cycles in which its group loads.
+In release 1.2 the 7,851 enable flops on the ungated tree drew 8.88 mW and the 4,200 flops behind the three lane gates, which stay open while a lane works (99.4% of the time at the workload), 5.52 mW.
+In release 1.3 the flops on the ungated tree with a hold multiplexer are 1,465 at 1.72 mW, and the lanes' flops draw 2.38 mW.
+The buffers below the gates draw 1.38 mW, against 2.44 mW below the gates of release 1.2, because each lane's trees now run only with their groups.
+The run record "Power by group and unit", sections "Register clocking (release 1.2)" and "Register clocking (release 1.3)", gives the split by class, unit, group and gate.
 
 Sizing
 ======
@@ -1133,10 +1238,10 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3
    * - Synthesized cells, LANES = 4 and LANES = 3
      - about 50,000 planned
-     - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80), 85,392 in release 1.2
+     - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80), 85,392 in release 1.2, 71,187 in release 1.3 (71,091 logic cells counted by the sign-off)
    * - Placed cells, after scan and repair
      - about 50,000 planned, corrected to about 91,000
-     - 91,097 placed and 101,155 routed at the fifth whole sign-off run (with the clock tree, repair buffers and macros)
+     - 76,358 placed and 88,962 routed at the sixth whole sign-off run, release 1.3 (with the clock tree, repair buffers and macros); 91,097 and 101,155 in release 1.2
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -1145,13 +1250,13 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 at the trial, 16,488 um2 routed at the fifth whole sign-off run
+     - 12,748 um2 and 14,767 um2 at the trial, 16,488 um2 routed in release 1.2, 15,447 um2 in release 1.3
    * - Die outline, as set in the flow
      - about 1.3:1
      - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
    * - Starting utilization
      - 54%
-     - 54.0% at the floorplan, 55.6% placed
+     - 54.0% at the floorplan at the freeze; in release 1.3, with the hold multiplexers gone, 50.5% at the floorplan and 52.2% placed (55.6% placed in release 1.2)
    * - Cycles per macroblock times LANES (RTL, ``workload`` run)
      - at most 768
      - 147 x 3 = 441 (151 x 4 = 604 at four lanes)
@@ -1163,28 +1268,28 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
    * - Worst setup slack at SS, placed
      - no worse than -50 ps
-     - +13.7 ps, TNS 0
+     - +20.7 ps in release 1.3 (+13.7 ps at the freeze), TNS 0
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
-     - setup +29.3 ps at SS, hold +26.4 ps at SS and +11.0 ps at FF
-   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), fifth whole run
+     - setup +23.8 ps at SS, hold +24.5 ps at SS and +10.9 ps at FF in release 1.3 (+29.3, +26.4 and +11.0 ps at the freeze)
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), sixth whole run
      - at least 0
-     - setup +27.3, +144.2 and +205.3 ps, hold +26.3, +18.6 and +11.7 ps (estimate), TNS 0
-   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), fifth whole run
+     - setup +28.4, +154.5 and +210.5 ps, hold +25.2, +18.1 and +9.4 ps (estimate), TNS 0
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), sixth whole run
      - at least 0
-     - setup at the outputs +3.42, +3.59 and +3.69 ns, hold +26.3, +18.6 and +11.7 ps, removal +47.0, +26.2 and +16.5 ps
+     - setup at the outputs +3.48, +3.64 and +3.72 ns, hold +25.2, +18.1 and +9.4 ps, removal +40.6, +20.3 and +11.2 ps
    * - SLVT share of cells
      - at most 35%
-     - 4.6% placed, 4.31% of the routed netlist
-   * - Own power at the workload, TT, fifth whole run
-     - at most 52 mW
-     - 48.20 mW, 17.99 mW of it in the macros (80.07 mW in release 1.1, 50.00 mW of it in the macros)
-   * - Sign-off power figure, own power plus the limits' macro power, fifth whole run
+     - 4.27% of the routed netlist (4.31% in release 1.2)
+   * - Own power at the workload, TT, sixth whole run
+     - at most 42 mW (52 mW until release 1.2)
+     - 35.09 mW, 17.98 mW of it in the macros (48.20 mW in release 1.2, 80.07 mW in release 1.1)
+   * - Sign-off power figure, own power plus the limits' macro power, sixth whole run
      -
-     - 68.20 mW, with 20.0 mW added (84.87 mW in release 1.1, with 4.8 mW added)
-   * - Static IR drop, each rail, fifth whole run
+     - 55.09 mW, with 20.0 mW added (68.20 mW in release 1.2, 84.87 mW in release 1.1 with 4.8 mW added)
+   * - Static IR drop, each rail, sixth whole run
      - 1.6% designed, 2% limit
-     - VDD 0.71% (4.99 mV), VSS 0.79% (5.53 mV)
+     - VDD 0.69% (4.86 mV), VSS 0.73% (5.09 mV)
    * - Static IR drop, each rail, release 1.1, sign-off's power and drop checks at the specification's macro power
      - 1.6% designed, 2% limit
      - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at a sign-off figure of 84.87 mW with the wider M6 straps, and 1.69% and 1.77% with the M6 straps at 0.288 um
@@ -1286,6 +1391,7 @@ It is not part of the sign-off testbench.
 
 Every run of both testbenches passed on the RTL before the second review, the random run for seeds 1 to 40 and every other run for seeds 1 to 8, also from random and all-ones initial values; at the freeze ``intra``, ``core_reset`` and ``cfg_reset`` passed for seeds 1 to 5, ``random`` for seeds 1 to 6 and every other run for seed 1, with four more runs from random initial values.
 The second, third and fourth whole sign-off runs each killed 28 of 30 drawn mutants and 20 of 20 control mutants, and so did the fifth, whose draw changed with the RTL of release 1.2.
+The sixth, whose draw changed with the RTL of release 1.3, killed 29 of 30 and 20 of 20 with both second testbenches counted, and its only survivor is ``&lane_idle`` (below).
 The survivors of the fourth run are both equivalent at the ports, and the fifth run keeps the first of them (``&lane_idle``).
 The fifth run's other survivor holds the cache's ``head_chroma`` at 0, so a chroma read whose window starts at byte 6 or 7 of its first bank also enables the third bank, as a luma read does.
 That bank's data is used by no lane, so nothing changes at the ports, and the mutant only breaks the rule that a read enables only the banks that hold window pixels, which no test of the fifth run held.
@@ -1306,6 +1412,15 @@ The sign-off's design check refuses a ``bind`` in the main testbench, so the che
 The checker ``mbr_bank_enable_check`` is bound to the four cache banks in the same second testbench, and ``make check-bank-enables`` runs it in the same way.
 It learns from the AXI read port and the fills which line each set holds, and fails a read that enables more than three banks, or more than two when every enabled bank holds a chroma line.
 The collision assertion of the 1R1W wrappers (section Macro clocks) is compiled into every RTL run of ``mbr_tb``, and the netlists carry no assertions.
+
+The checker ``mbr_gate_pulse_check`` holds each of the 635 register clock gates in the same way (section Register clock gating).
+Its load condition is taken from the signals around the group, never from the gate's enable: the stage's valid after the edge, the write pointer stepping away from a queue entry, a bit falling in a job mask, the write response of a control register write with the address and strobe taken at their own handshakes, or a fixed pipeline delay from an earlier stage.
+A cycle with the condition must give exactly one edge and any other functional cycle none, and a register gate of the design without a check fails the run.
+The checker joins the same second testbench, and ``make check-gate-pulses`` runs it with all 12 runs of ``mbr_tb``.
+A condition taken from a stage valid moves with that valid, so a fault upstream of both is left to the functional runs.
+
+``mbr_register_tb`` writes every control register with each of the 16 byte strobe patterns, new data each time, and after each write reads all 19 registers back byte by byte against a model of the register map, including the read-only registers, unaligned and unmapped addresses, slow handshakes and both resets.
+It is a second testbench of its own top in the sign-off's coverage and mutant runs, and ``make check-registers`` runs it for seeds 1 and 2.
 
 The project's own scripts cover what the sign-off command does not measure.
 ``make ci`` runs the design check, the testbench through the sign-off command, the flow to detailed placement, and the checks marked CI below.
@@ -1362,11 +1477,17 @@ The project's own scripts cover what the sign-off command does not measure.
    * - every cache read enables at most three banks, and at most two on chroma lines, in all 12 runs of ``mbr_tb`` on the RTL
      - ``tb/mbr_bank_enable_check.sv``, ``scripts/macro_clock_bench.py`` (``make check-bank-enables``)
      - outside CI
+   * - every register clock gate pulses in exactly the functional cycles in which its group loads, in all 12 runs of ``mbr_tb`` on the RTL
+     - ``tb/mbr_gate_pulse_check.sv``, ``scripts/macro_clock_bench.py`` (``make check-gate-pulses``)
+     - outside CI
+   * - every control register under each byte strobe pattern, read back byte by byte
+     - ``tb/mbr_register_tb.sv`` (``make check-registers``)
+     - outside CI
    * - hand-off timing models against the routed block at each corner (within 1 ps both ways, and a guarded arc between the block and the block plus its margin and 1 ps), abstract pins, tracks and supply pins, GDS top cell and macros
      - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)
      - outside CI, with the hand-off
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power, view and macro clock checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power, view, macro clock, bank enable, register and gate pulse checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
 ``make signoff`` runs them after the sign-off command, so that the hand-off views are judged in the same run as the block.
 Until an own check passes it stands in ``signoff/pending`` under its own name (a key without a colon), with its figure and cause, and ``make own-checks`` also fails where a failing check has no row or a passing one still has one.
 Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block", "Timing models: guard-band at m_axi_arready" and "IR drop: where it is made, the estimate and the M6 grid" list.

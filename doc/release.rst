@@ -2,6 +2,58 @@
 Chilcotin-MBR release
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 of ``mbr`` is the commit that carries the sixth whole sign-off run's record.
+It clocks every register group that loads on an enable through a clock gate of its own, removes the group's hold multiplexer, and replaces the three lane gates by gates on the groups inside each lane, which brings the block's own power at the workload from 48.20 mW to 35.09 mW against a target of at most 42 mW.
+The ports see the same cycles and data as in release 1.2, and the testbench of release 1.2 passes unchanged.
+The outline, floorplan, power grid, constraints, lane count and SRAM clock gates are those of release 1.2, which stays buildable from ``c38e2d7``.
+The sign-off command passes the block, and eleven of the thirteen own checks pass (open items below).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``7c12178`` with an empty build folder rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off and then the project's own checks.
+The verdict was SIGNOFF PASS: 29 checks passed, among them lock, and frozen, antenna, levels, faults and record had nothing to judge.
+Setup slack in ``func`` was +28.4, +154.5 and +210.5 ps and hold slack +25.2, +18.1 and +9.4 ps at SS, TT and FF, DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and 29 of 30 mutants and 20 of 20 control mutants were caught.
+The run record "Sixth whole sign-off run" gives the figures against release 1.2.
+
+Power is given as two figures.
+The block's own power at the workload is 35.09 mW, 17.98 mW of it in the macros and 7.10 mW in the flops, and the chip budgets this figure.
+The sign-off figure, 55.09 mW, adds the 20.0 mW that the locked limits put on the macros so that the drop check takes each macro at the specification's power, and no workload draws it.
+The drop was 0.69% (4.86 mV) on VDD and 0.73% (5.09 mV) on VSS against 2%.
+
+Hand-off views
+--------------
+
+The views are those of release 1.2 (below), written from the layout of release 1.3.
+No timing model carries a guard-band, since no table passes the arc that the model writer leaves out.
+The setup at ``s_axil_araddr[0]`` to ``[6]`` reads up to 22.22 ps above the block in the models, on the safe side, and the integration notes give the chip the choice of timing these inputs from the block's netlist and parasitics.
+Every other arc is within 1 ps of the block.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - ``check-views``
+     - The timing models give 32 setup arcs at ``s_axil_araddr`` 1.02 to 22.22 ps above the block. The layout tool's model writer times slow the port paths whose cells take side inputs from flops behind a clock gate, here the reference base byte lanes in the control port's read multiplexer; with those lanes on hold multiplexers the arcs agree within 0.09 ps. The row in ``signoff/pending`` starts with ``tool:``.
+   * - ``check-utilization``
+     - The outline fixed at the RTL freeze is filled to 50.5% at the floorplan against the planned 54%, because the register gates removed the hold multiplexers. The outline is kept, as the release requires.
+   * - port-fed groups
+     - The groups whose load starts at an input port keep their hold multiplexers (804 flops, about 0.8 mW); a register stage on the read data channel, one cycle more on every fill, would let the fetch groups be gated and is not built. The control registers' byte lanes are gated although their write handshake includes ``s_axil_bready``.
+   * - hold buffers
+     - 11,083 against 8,984 in release 1.2, most of them on scan shift paths between neighbours below different gates. Hold at FF is +9.4 ps in the sign-off, and the integration notes leave the chip 2.7 ps of it.
+   * - second testbenches
+     - The gate pulse, SRAM clock, bank enable and register checks run as second testbenches and as own checks, and a release run does not count a second testbench.
+   * - unchanged from release 1.2
+     - The equivalent mutant ``&lane_idle``, the flow's drop estimate against the sign-off at the register-file macros, the size above the planned 50,000 cells, the two-state simulator's queue fault, the repeated butterfly and 1R1W gate code, the reset testbench outside the sign-off bench, DRC on 75 of 374 windows, LVS by metal trace, and capture mode not simulated.
+
 Release 1.2
 ===========
 

@@ -129,7 +129,6 @@ signoff: $(OUT)/final.gds
 	$(MAKE) own-checks
 	@test "$$(cat $(LOGS)/signoff_status.txt)" = 0
 
-# SRAM clock pins against the flops around them, one corner a session
 # enable timing, gated and ungated arrivals and the port registers' spread, at each stage and corner
 # in sessions of their own
 GATE_STAGES ?= place_detail global_route
@@ -144,6 +143,7 @@ gate-timing:
 	        $(LOGS)/gate_timing_$${stage}_$$corner.log | awk '{ printf "%s %s  ", $$2, $$3 }')"; \
 	done; done
 
+# SRAM clock pins against the flops around them, one corner a session
 macro-clocks: $(LOGS)/macro_clocks_final_ss.txt $(LOGS)/macro_clocks_final_ff.txt
 
 $(LOGS)/macro_clocks_final_%.txt: $(OUT)/final.odb flow/macro_clocks.tcl

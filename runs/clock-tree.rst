@@ -278,3 +278,64 @@ Not checked: the first attempt past global route, the offsets at TT and on the f
 paths after routing, and the hold padding at each
 macro input, of which only the total of hold buffers was counted. Where the 6.3 ps of setup between the two
 releases' final timing went was not traced.
+
+Register clock gates (release 1.3)
+----------------------------------
+
+Release 1.3 clocks every register group that loads on an enable through a gate of its own, 635 register gates
+against 292, and the tree builder puts a tree below each gate. ``make gate-timing`` reports each stage at SS, TT
+and FF in a session a corner: the worst setup and hold slack at the gates' enable pins, the mean arrival of the
+gated and ungated registers and of the gates, each clock's insertion delay (the mean arrival at its registers),
+the spread of the registers on port paths about their mean arrival, and the hold buffers. The figures below come
+from the layout of commit 7c12178, which the sixth whole sign-off run rebuilt byte for byte, and for release 1.2
+from the layout of its release commit c38e2d7, run with the same script. Placement has ideal clocks, so it gives
+enable slack only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS / TT / FF)
+     - Release 1.2
+     - Release 1.3
+   * - worst enable setup slack, placed
+     - +185.5 / +389.6 / +442.0 ps
+     - +159.5 / +383.5 / +437.9 ps
+   * - worst enable setup slack, global route
+     - +30.6 / +243.0 / +326.1 ps
+     - +48.3 / +268.7 / +351.2 ps
+   * - worst enable setup slack, routed
+     - +51.8 / +253.2 / +334.5 ps
+     - +74.0 / +280.5 / +357.2 ps
+   * - worst enable hold slack, routed
+     - +221.8 / +146.0 / +100.3 ps
+     - +124.0 / +63.4 / +28.2 ps
+   * - ``clk`` mean arrival, ungated and gated registers, global route
+     - 301.2 and 293.7 / 224.8 and 216.2 / 182.8 and 173.9 ps
+     - 316.1 and 314.9 / 231.6 and 229.1 / 185.4 and 182.8 ps
+   * - ``clk`` mean arrival, ungated and gated registers and the gates, routed
+     - 281.1, 276.8 and 201.0 ps at SS
+     - 293.4, 293.6 and 213.5 ps at SS
+   * - insertion delay, ``clk`` and ``cfg_clk``, routed
+     - 278.3 and 100.3 / 204.9 and 72.4 / 165.0 and 58.0 ps
+     - 293.6 and 154.0 / 212.4 and 109.6 / 168.7 and 85.9 ps
+   * - port registers about their mean arrival, ``clk``, global route and routed
+     - 23.1 and 14.1 ps at SS
+     - 14.5 and 11.3 ps at SS
+   * - hold buffers, global route and routed
+     - 7,343 and 8,984
+     - 9,424 and 11,083
+   * - clock buffers below the register gates
+     - 572
+     - 1,050
+
+The worst enable at every stage is a tag set gate of the cache (``u_mc.u_refcache.g_set[*]``), which release 1.2
+already had; its enable is the tag compare of the lookup. The new gates take their enables from registers through
+a pointer decode or a stage valid and have more slack. The gates see the clock about 80 ps before their registers
+at SS (213.5 ps against 293.6 ps routed), and the gated registers arrive within 0.2 ps of the ungated ones on
+average. ``clk`` reaches its registers 15 ps later than in release 1.2 and ``cfg_clk`` 54 ps later at SS, because
+the 42 gates of the control registers put a level into a tree of 457 registers. The sign-off's port skew, the
+spread of the port registers, is in the run record "Sixth whole sign-off run".
+
+The hold buffers rose by 2,099. 6,201 of the 11,083 drive a scan flop's SI pin: the chains are stitched by
+location, and two neighbours on a chain now often hang below different gates, whose trees end a few picoseconds
+apart, so the shift path from one to the next needs padding. They draw 0.42 mW against 0.37 mW.

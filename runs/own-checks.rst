@@ -242,3 +242,30 @@ chroma read whose extra bank reads the set of an unneeded second line (window at
 the rule. ``make check-bank-enables``, one of the own checks, builds the main bench with this checker and runs all 12 of
 its tests on the RTL: 12 of 12 pass. Not run: the new checker at gate level and in the rest of the sign-off. The four-state simulator was not used, since it does not compile the
 bench as it stands (``PAD`` is imported into ``tb/mbr_tb.sv`` from two packages).
+
+Register clock gates and control registers
+------------------------------------------
+
+Release 1.3 adds two own checks, each also a second testbench of the sign-off's coverage and mutant runs.
+
+``make check-gate-pulses`` builds the main bench with ``mbr_gate_pulse_check`` bound into the units and runs all
+12 tests. For each of the 635 register gates it counts the gate's rising edges in every functional cycle and
+compares them with the group's load condition, taken from the signals around the group. On a scratch copy of the
+RTL with the enable of ``u_mc.u_s2_gate`` tied high, every run failed at once::
+
+   test=workload  FAIL  ... gate pulse: mbr_tb.dut.u_mc.u_s2_gate pulsed at the edge at t=16.500 ns (clk cycle 17) without its load condition
+   macro_clock_bench: FAIL, 12 of 12 runs
+
+On the RTL all 12 runs pass and each log reports ``gate pulse: 635 register gates, 635 checked``. Every gate
+loaded at least once within the sign-off's two runs of that bench (workload and random, seed 1).
+
+``make check-registers`` runs ``mbr_register_tb`` for seeds 1 and 2 (1,757 writes and 9,874 reads each, about
+1 s). On a scratch copy in which byte 2 of the reference base registers loads on strobe bit 1, it failed::
+
+   check-registers seed 1: ... BENCH FAIL registers seed 1: 3142 errors, first: REF_BASE 0,0 reads 5b695a60
+   after 26695a6a with strobe 0011 to REF_BASE 0,0, expected 5b005a60 (byte 2)
+
+Weaknesses: a load condition taken from a stage valid moves with that valid, so a fault upstream of both is left
+to the functional runs; the gate pulse check stops at the first faulty gate of a run; scan is never raised in
+either bench; and the register test leaves the core idle, so the error status, interrupt and macroblock count are
+seen only at zero there and are covered by the main bench's ``errors`` and ``sequence`` runs.

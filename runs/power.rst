@@ -1054,3 +1054,76 @@ Not checked: hold terms that synthesis built over two or more cells, which the r
 and 444 in the lanes); whether the cell that the rule finds really holds the value in some cycle, since a
 counter bit would pass it as well, though every flop that it finds is an enable flop by name; the power of the
 hold multiplexers themselves, which stands in the rest group; and the activity at any workload but the bench's.
+
+Register clocking (release 1.3)
+-------------------------------
+
+The same tables for release 1.3 come from the sixth whole sign-off run (commit 7c12178) and its routed netlist,
+with ``make power-groups`` as above. The block's own power at the workload fell from 48.20 to 35.09 mW, the flops
+from 16.91 to 7.10 mW and the clock buffers from 7.08 to 4.01 mW.
+
+.. code-block:: text
+
+   flops by clocking class (hold mux: by the netlist's rule; enable: named as enable flops by synthesis)
+                                                                flops       mW  uW each hold mux  enable
+   ungated, hold multiplexer                                     1465    1.715    1.170     1465    1464
+   ungated, no hold multiplexer                                   215    0.285    1.325        0      78
+   behind a gate                                                20939    5.103    0.244      819     792
+   flops                                                        22619    7.102    0.314     2284    2334
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - own power at the workload, TT
+     - 48.20 mW
+     - 35.09 mW
+   * - sign-off figure, with the 20.0 mW that the limits add
+     - 68.20 mW
+     - 55.09 mW
+   * - macros, own
+     - 17.99 mW
+     - 17.98 mW
+   * - flops, all
+     - 22,619, 16.91 mW
+     - 22,619, 7.10 mW
+   * - flops on the ungated tree with a hold multiplexer (rule)
+     - 7,851, 8.88 mW
+     - 1,465, 1.72 mW
+   * - flops on the ungated tree without one
+     - 492, 0.60 mW
+     - 215, 0.29 mW
+   * - flops behind a gate
+     - 14,276, 7.43 mW (4,200 of them behind the lane gates at 5.52 mW)
+     - 20,939, 5.10 mW
+   * - clock gates
+     - 310, 0.24 mW
+     - 653, 0.40 mW
+   * - clock buffers on the ungated ``clk`` and ``cfg_clk`` trees
+     - 302, 4.64 mW
+     - 313, 2.63 mW
+   * - clock buffers below the gates
+     - 572, 2.44 mW
+     - 1,050, 1.38 mW
+   * - hold buffers
+     - 8,984, 0.37 mW
+     - 11,083, 0.42 mW
+   * - other standard cells
+     - 5.61 mW
+     - 5.18 mW
+   * - AO32x1 cells of the routed netlist, all flavours
+     - 13,845, 1,614.9 um2 (9.8% of the cell area)
+     - 6,545, 763.4 um2 (4.9%)
+
+The flops that keep a hold multiplexer on the ungated tree are the groups whose load starts at an input port
+(``buffer_data`` 512, ``low_half`` 128, ``m_axi_araddr`` 32, ``fill_err_addr`` 31, the sequencer's skid register
+64, the control port's read data), the flops with two load conditions (``q_pending``, the tag valid bits, the
+block masks) and the groups of fewer than eight flops. They draw 1.72 mW, 0.60 mW of it in ``buffer_data``. The
+819 flops that the rule finds behind gates are not hold multiplexers: the lanes' near bank selects between the
+far bank and its own next row (776), and the macroblock count and the context steps add to their own value. The
+largest gated groups now draw by their load rate: the lanes' filter input columns, which shift in most cycles of a
+busy lane, draw 1.29 mW below their three gates, and the lane gates' 5.52 mW of release 1.2 became 2.38 mW over
+90 gates. The 1,050 buffers below the gates draw 1.38 mW against 2.44 mW for 572 below the 292 gates of
+release 1.2, because the lane trees now run only with their groups.

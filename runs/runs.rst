@@ -348,3 +348,33 @@ standard-cell area without macros, taps and fill.
      - 101,155
      - 16,488
      - Releases
+   * - sign-off run of release 1.2 from a clean checkout of c38e2d7 with the current lock (make signoff), for the power table by clocking class
+     - sign-off, SIGNOFF FAIL on the lock alone (a testbench file added after c38e2d7)
+     - +27.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 101,155
+     - 16,488
+     - Power by group and unit, section "Register clocking (release 1.2)"
+   * - flow of the gated RTL, 8acd5be (make build/mbr/final.gds, make gate-timing, make macro-clocks)
+     - GDS
+     - +23.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 88,962
+     - 15,447
+     - Clock tree and the SRAM clock pins, section "Register clock gates (release 1.3)"
+   * - whole sign-off from a clean checkout of 7c12178 (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS; own checks 11 of 13
+     - +28.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 88,962
+     - 15,447
+     - Sixth whole sign-off run

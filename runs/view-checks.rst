@@ -134,3 +134,31 @@ Each check was run on broken copies of its inputs in a scratch folder, with ``HA
 Not checked: the pulse width and period limits at the clock pins, the values of the two waived reset
 arcs, the shift mode (no views are written for it), and whether the top level can reach the pins without
 a rule violation.
+
+Release 1.3
+-----------
+
+``make check-views`` on the layout of release 1.3 (commit 7c12178, rebuilt in the sixth whole sign-off run)
+passed the abstract and GDS checks and failed the timing models on 32 arcs, all of them setup at
+``s_axil_araddr``::
+
+   check_timing_model: FAIL, ss/tt/ff, 32 faults, first: ss setup s_axil_araddr[0] cfg_clk fall: model 324.24, design 322.21, off by +2.03
+
+The models read 1.02 to 22.22 ps above the block at ``s_axil_araddr[0]`` to ``[6]``, largest at bits 2 to 5
+(SS +21.9 to +22.2 ps, TT +14.5 to +14.6 ps, FF +10.3 to +10.8 ps), which is on the safe side. Static timing on
+the same SPEF finds the worst path of ``s_axil_araddr[2]`` (rising) into ``u_csr.s_axil_rdata[8]`` at 400.12 ps,
+and none of the 33 endpoints that the input reaches gives more, while the model gives 422.34 ps. The hold arcs of
+the same inputs agree within 0.003 ps, and the model writer gives the same tables with the control registers'
+clock gates disabled in the session. The address bits select among the reference base byte lanes in the read
+multiplexer, and those lanes are the only flops behind a clock gate that feed a cell on a port path. A copy of the
+design with those lanes built on hold multiplexers, as in release 1.2, was taken through the flow: its models
+agree with the block within 0.09 ps at every ``s_axil_araddr`` arc. So the writer times a port path slow where
+its cells take side inputs from gated flops. That copy failed on one other arc instead (the SS clock to output of
+``scan_out[4]``, +1.01 ps), so the row in ``signoff/pending`` starts with ``tool:`` and the gates stay as the
+specification asks. The integration notes tell the chip that it may time these inputs from the block's own
+netlist and parasitics.
+
+``make guard-band-figures`` on the same layout finds ``m_axi_arready`` and ``m_axi_rlast`` within 0.005 ps of the
+block at zero slew at every corner and at most 0.80 ps above it (SS, ``m_axi_rlast`` falling at slow slews) over
+their tables, so no table is raised and ``VIEW_GUARD_BAND`` is empty. Not done: a short case of the writer's fault
+outside the design, as ``tools/timing-model-case`` holds for release 1.1's.
