@@ -58,6 +58,7 @@ proc sinks_below {net} {
 
 set register_gates {}
 set macro_gates {}
+set gate_distances {}
 set gated {}
 set gate_buffers 0
 foreach inst [[block] getInsts] {
@@ -70,11 +71,27 @@ foreach inst [[block] getInsts] {
     lappend register_gates $inst
     incr gate_buffers $buffers
     foreach register $registers { dict set gated [$register getName] [$inst getName] }
+
+    # distance from the gate to the centre of its registers
+    if {[llength $registers]} {
+        set sum_x 0
+        set sum_y 0
+        foreach register $registers {
+            lassign [[$register findITerm CLK] getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+        lappend gate_distances [microns [expr {abs($gate_x - $sum_x / [llength $registers]) + abs($gate_y - $sum_y / [llength $registers])}]]
+    }
 }
 report_figure register_gates [llength $register_gates]
 report_figure macro_gates [llength $macro_gates]
 report_figure gated_registers [dict size $gated]
 report_figure buffers_below_gates $gate_buffers
+set gate_distances [lsort -real $gate_distances]
+report_figure gate_to_registers_median_um [format %.1f [lindex $gate_distances [expr {[llength $gate_distances] / 2}]]]
+report_figure gate_to_registers_max_um [format %.1f [lindex $gate_distances end]]
 
 # enable timing
 # The gate sees the clock ahead of its flops, so its enable has less time than a D path.

@@ -327,8 +327,12 @@ enable slack only.
    * - clock buffers below the register gates
      - 572
      - 1,050
+   * - distance from a register gate to the centre of its registers' clock pins, median and largest, placed and routed
+     - 18.0 and 118.5 um, 0.7 and 7.5 um
+     - 17.1 and 75.6 um, 0.7 and 12.3 um
 
-The worst enable at every stage is a tag set gate of the cache (``u_mc.u_refcache.g_set[*]``), which release 1.2
+The tree builder moves each register gate to the centre of the registers below it, where it drives the tree it
+builds for them, so a gate stands beside its group on the routed block. The worst enable at every stage is a tag set gate of the cache (``u_mc.u_refcache.g_set[*]``), which release 1.2
 already had; its enable is the tag compare of the lookup. The new gates take their enables from registers through
 a pointer decode or a stage valid and have more slack. The gates see the clock about 80 ps before their registers
 at SS (213.5 ps against 293.6 ps routed), and the gated registers arrive within 0.2 ps of the ungated ones on
