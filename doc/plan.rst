@@ -864,6 +864,7 @@ A group whose load condition starts at an input port keeps its hold multiplexer,
 These groups are the fetch unit's ``buffer_data``, ``buffer_err``, ``low_half`` and ``fill_err_addr`` (loaded on ``m_axi_rvalid`` and ``m_axi_rlast``), ``m_axi_araddr`` (on ``m_axi_arready``), the sequencer's skid register (on ``cmd_valid``) and the control port's read data (on ``s_axil_arvalid``), 804 flops in all.
 A register stage on the read data channel would let the fetch groups be gated from a register, for one more cycle on every fill and 132 more flops clocked in every cycle, against about 0.8 mW for the 672 fetch flops that keep their multiplexers.
 The stage is not built, because the own power target is met without it (section Power) and the port paths keep their release 1.2 timing.
+The rate and fetch-latency runs were not repeated with a stage, so its cost is the one cycle added to the 250-cycle fetch latency that ``workload_far`` holds at 234 cycles a macroblock, by reasoning alone.
 The control registers' byte lanes are the exception: their load condition includes ``s_axil_bready`` through the write handshake, and they are gated as the plan asks, since on the 2 ns ``cfg_clk`` their enables keep more than 600 ps of slack.
 
 The three lane gates of release 1.2 are replaced by gates on the groups inside each lane, each enabled by the lane's enable (a block queued or a row waiting) together with the group's own load.

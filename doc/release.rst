@@ -5,17 +5,26 @@ Chilcotin-MBR release
 Release 1.3
 ===========
 
-Release 1.3 of ``mbr`` is the commit that carries the sixth whole sign-off run's record.
+Release 1.3 of ``mbr`` is commit ``5ec87aa`` (tag ``mbr-1.3``), the commit that carries the sixth whole sign-off run's record.
 It clocks every register group that loads on an enable through a clock gate of its own, removes the group's hold multiplexer, and replaces the three lane gates by gates on the groups inside each lane, which brings the block's own power at the workload from 48.20 mW to 35.09 mW against a target of at most 42 mW.
 The ports see the same cycles and data as in release 1.2, and the testbench of release 1.2 passes unchanged.
 The outline, floorplan, power grid, constraints, lane count and SRAM clock gates are those of release 1.2, which stays buildable from ``c38e2d7``.
-The sign-off command passes the block, and eleven of the thirteen own checks pass (open items below).
+The sign-off command passes the block with the release bars, and eleven of the thirteen own checks pass (open items below), so release 1.2 remains the last release with every own check passing.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``7c12178`` with an empty build folder rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off and then the project's own checks.
-The verdict was SIGNOFF PASS: 29 checks passed, among them lock, and frozen, antenna, levels, faults and record had nothing to judge.
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``5ec87aa`` inside the project's tree, with an empty build folder, rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off with the release bars, and then the project's own checks.
+``make handoff`` and ``make check-views`` ran afterwards in the same checkout.
+The verdict was SIGNOFF PASS: 30 checks passed, among them lock (the testbench of release 1.2 equal to its locked copy) and record (18 of 18 figures within the bars of ``runs/signoff.csv``), and frozen, antenna, levels and faults had nothing to judge.
+Every figure of the report equalled the sixth whole run's, but the mutant check, which at a release counts the main testbench alone and caught 28 of 30 mutants and 20 of 20 control mutants.
+Eleven of the thirteen own checks passed, as in the sixth run, and ``check-utilization`` and ``check-views`` failed, each with its row in ``signoff/pending``.
+``make handoff`` wrote every view, ``make check-views`` gave the same 32 pessimistic arcs at ``s_axil_araddr`` and passed the abstract and GDS, and the abstract and the three timing models were byte-equal to ``views/``.
+CI passed on the release commit in 818 s, with the release run going on beside it.
+The run record "Releases", section "Release 1.3", gives the report's lines.
+
+The figures of the block come from the sixth whole sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``7c12178`` with an empty build folder, which the release run matched.
+Its verdict was SIGNOFF PASS: 29 checks passed, among them lock, and frozen, antenna, levels, faults and record had nothing to judge.
 Setup slack in ``func`` was +28.4, +154.5 and +210.5 ps and hold slack +25.2, +18.1 and +9.4 ps at SS, TT and FF, DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and 29 of 30 mutants and 20 of 20 control mutants were caught.
 The run record "Sixth whole sign-off run" gives the figures against release 1.2.
 
@@ -50,7 +59,7 @@ Open items
    * - hold buffers
      - 11,083 against 8,984 in release 1.2, most of them on scan shift paths between neighbours below different gates. Hold at FF is +9.4 ps in the sign-off, and the integration notes leave the chip 2.7 ps of it.
    * - second testbenches
-     - The gate pulse, SRAM clock, bank enable and register checks run as second testbenches and as own checks, and a release run does not count a second testbench.
+     - The gate pulse, SRAM clock, bank enable and register checks run as second testbenches and as own checks, and a release run does not count a second testbench. By the main testbench alone the release run's mutant check leaves the mutant that holds the cache's ``head_chroma`` at 0 (power alone), which the bank enable check catches in the second testbench.
    * - unchanged from release 1.2
      - The equivalent mutant ``&lane_idle``, the flow's drop estimate against the sign-off at the register-file macros, the size above the planned 50,000 cells, the two-state simulator's queue fault, the repeated butterfly and 1R1W gate code, the reset testbench outside the sign-off bench, DRC on 75 of 374 windows, LVS by metal trace, and capture mode not simulated.
 

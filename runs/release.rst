@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5ec87aa (tag ``mbr-1.3``), the commit that carries the sixth whole sign-off run's record.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of it inside the project's tree with an empty
+build folder, then ``make handoff`` and ``make check-views`` in the same checkout. The sign-off took 3,195 s at
+four jobs, with CI running beside it for the first 15 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        45 of 45 items passed, 1393 s
+   PASS  power        4 of 4 items passed, 1811 s
+   PASS  ir           2 of 2 items passed, 2265 s
+   PASS  drc          3 of 3 items passed, 3076 s
+   PASS  mutants      2 of 2 items passed, 3195 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mbr: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: check-utilization FAILED, listed in signoff/pending
+   own-checks: check-views FAILED, listed in signoff/pending
+   own-checks: check-gate-pulses passed
+   own-checks: 11 passed, 2 failed, 0 pending rows out of place
+
+The verdict is SIGNOFF PASS with the release bars. The lock check held the testbench of release 1.2 equal to its
+locked copy. Every figure of the report equalled the sixth whole run's but the simulator's time and the mutant
+figure: setup +28.4 ps and hold +9.4 ps, 55.09 mW, 0.69457% and 0.72771% of drop, 88,962 placed cells, 71,091
+logic cells counted by the check. The block's own power at the workload is the power figure less the 20.0 mW that
+the limits add, 35.09 mW. A release run counts no second testbench, so the mutant check caught 28 of 30 (93.3%,
+at least 85% needed) and 20 of 20: besides ``&lane_idle`` it left the mutant that holds the cache's
+``head_chroma`` at 0, which only the bank enable check of the second testbench catches (29 of 30 in the sixth
+run).
+
+Eleven of the thirteen own checks passed, as in the sixth run, among them the gate pulse check (12 of 12 runs),
+the register test, the SRAM clock and bank enable checks and scan shift. ``check-utilization`` (50.5% at the
+floorplan of the fixed outline) and ``check-views`` failed, each with its row in ``signoff/pending``, so the
+target exits with an error although the sign-off passed.
+
+``make handoff`` wrote every view that the release note names, and ``make check-views``, run again after it,
+gave the sixth run's result::
+
+   check_timing_model: FAIL, ss/tt/ff, 32 faults, first: ss setup s_axil_araddr[0] cfg_clk fall: model 324.24,
+   design 322.21, off by +2.03
+   check_abstract: PASS, 583 signal pins on their edges and layers, 1144 of 3432 M7 tracks free for the top
+   level, VDD on M9, VSS on M9
+   check_gds: PASS, top mbr, 11 macros as in the netlist (4 fakeram_256x64, 3 fakeregfile_128x64,
+   4 fakeregfile_64x64), no withdrawn shape
+
+The abstract and the three timing models were byte-equal to the committed ``views/``.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 5ec87aa passed its 8 steps in 818 s, while the release
+run went on beside it.
+
+Not checked: DRC on the 299 windows that the deck did not draw; device-level LVS.
+
 Release 1.2
 -----------
 

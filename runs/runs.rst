@@ -378,3 +378,13 @@ standard-cell area without macros, taps and fill.
      - 88,962
      - 15,447
      - Sixth whole sign-off run
+   * - release run from a clean checkout of 5ec87aa, mbr-1.3 (make signoff SIGNOFF_FLAGS=--release, make handoff, make check-views)
+     - sign-off, SIGNOFF PASS with the release bars; own checks 11 of 13
+     - +28.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 88,962
+     - 15,447
+     - Releases
