@@ -85,7 +85,10 @@ figure = "mb_cycles_times_lanes"
 value = "bench_cycles_per_mb * bench_lanes"
 max = 768
 
-# Outline fixed at RTL freeze: 219.672 x 169.560 um, 54% utilization at the floorplan.
+# Outline of release 1.4: 54% utilization at the floorplan with the cells of release 1.3 after scan
+# (13,783.4 um2) and the macros (4,588.0 um2) gives a core of 34,021 um2 and a die of about
+# 212.5 x 163.9 um (34,830 um2); the ceiling leaves room for the site and row grid.
+# The outline fixed at RTL freeze was 219.672 x 169.560 um (37,248 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 37248
+max = 34950
