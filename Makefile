@@ -57,7 +57,7 @@ place_global: $(OUT)/place_global.odb
 scan_stitch: $(OUT)/scan_stitch.odb
 place: $(OUT)/place_detail.odb
 
-$(OUT)/floorplan.odb: flow/floorplan.tcl $(NETLIST) $(FLOW_COMMON)
+$(OUT)/floorplan.odb: flow/floorplan.tcl flow/macro_keys.tcl $(NETLIST) $(FLOW_COMMON)
 $(OUT)/scan_swap.odb: flow/scan_swap.tcl $(OUT)/floorplan.odb
 $(OUT)/pdn.odb: flow/pdn.tcl $(OUT)/scan_swap.odb
 $(OUT)/place_global.odb: flow/place_global.tcl $(OUT)/pdn.odb

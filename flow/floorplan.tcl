@@ -21,31 +21,7 @@ initialize_floorplan -site $site \
 source $tracks_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# macro queries
-# Each group is found by its master and the unit in its instance path, and its members are
-# numbered by the last index in the path (g_bank[2], u_cq1).
-proc find_macros {master unit count} {
-    set found {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        if {![string match $unit [$inst getName]]} continue
-        set index [lindex [regexp -all -inline {[0-9]+} [$inst getName]] end]
-        if {$count == 1} { set index 0 }
-        if {[dict exists $found $index]} {
-            error "floorplan: two $master in $unit with index $index"
-        }
-        dict set found $index $inst
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        if {![dict exists $found $index]} {
-            error "floorplan: no $master number $index in $unit"
-        }
-    }
-    if {[dict size $found] != $count} {
-        error "floorplan: [dict size $found] $master in $unit, not $count"
-    }
-    return [lmap index [lsort -integer [dict keys $found]] {dict get $found $index}]
-}
+source flow/macro_keys.tcl
 
 proc size_of {inst} {
     set master [$inst getMaster]
@@ -153,12 +129,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
+# Each stretch is held clear of the macros that stand on its edge.
+set macro_keys [macro_keys $caches $transposes $queues $buffers]
 set edge_length [dict create left $die_height right $die_height top $die_width bottom $die_width]
 foreach {edge share patterns} $pin_regions {
+    lassign [pin_stretch $macro_keys $edge $share [dict get $edge_length $edge]] start end
+    set start [format %.3f $start]
+    set end [format %.3f $end]
+    set reached [stretch_macros $macro_keys $edge $start $end $pin_crossed_macros]
+    if {[llength $reached]} {
+        error "floorplan: the $edge stretch $start-$end of $patterns reaches [join $reached {, }]"
+    }
     set names [lmap port [get_ports $patterns] {get_name $port}]
-    set start [format %.3f [expr {[lindex $share 0] * [dict get $edge_length $edge]}]]
-    set end [format %.3f [expr {[lindex $share 1] * [dict get $edge_length $edge]}]]
     set_io_pin_constraint -pin_names $names -region $edge:$start-$end
+    report_figure "pins_${edge}_[lindex $patterns 0]" "$start-$end um, [llength $names] pins"
 }
 set assigned {}
 foreach {edge share patterns} $pin_regions {

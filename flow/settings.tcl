@@ -17,8 +17,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # macros, at the target utilization and aspect. The floorplan reports the core that these give.
 set target_utilization 54.0
 set target_aspect 1.3
-set die_width 219.672
-set die_height 169.560
+set die_width 212.328
+set die_height 164.160
 set core_margin_x 1.080
 set core_margin_y 1.080
 
@@ -35,17 +35,22 @@ set buffer_inset 20.088
 
 # floorplan: pins
 # Each interface takes the stretch of its edge nearest the unit behind it, as shares of the edge.
+# A stretch that would reach a macro standing on its edge ends at the macro's halo instead, named
+# by the macro's key below.
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_regions {
     left   {0.14 0.36} {cmd_*}
     left   {0.38 0.64} {coef_*}
     right  {0.28 0.72} {pix_*}
-    top    {0.02 0.50} {m_axi_*}
-    bottom {0.04 0.40} {s_axil_* irq}
+    top    {0.02 rc0} {m_axi_*}
+    bottom {0.04 tp0} {s_axil_* irq}
     bottom {0.45 0.55} {clk rst_n cfg_clk cfg_rst_n}
-    bottom {0.60 0.96} {scan_*}
+    bottom {tp2 0.96} {scan_*}
 }
+# The command and coefficient pins stand beside the coefficient queue on the west edge, and their
+# routes cross its 8.4 um width above M4, as the floorplan has had them since the freeze.
+set pin_crossed_macros {cq0 cq1}
 
 # floorplan: routing
 # The top level takes every third M7 track over the whole block for its own routes.

@@ -189,12 +189,17 @@ if {!$narrow} {
 
 # pins by edge and layer
 puts "check pins"
+source flow/macro_keys.tcl
+set keys [all_macro_keys]
 set edge_of {}
 foreach {edge share patterns} $pin_regions {
+    set length [microns [expr {$edge in {left right} ? [$die dy] : [$die dx]}]]
+    lassign [pin_stretch $keys $edge $share $length] start end
     foreach port [get_ports $patterns] {
-        dict set edge_of [get_name $port] [list $edge $share]
+        dict set edge_of [get_name $port] [list $edge [list [expr {$start / $length}] [expr {$end / $length}]]]
     }
 }
+set crossing 0
 set misplaced 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -223,13 +228,23 @@ foreach bterm [$block getBTerms] {
         }
         set at [expr {double($along) / $length}]
         if {!$on || $at < [lindex $share 0] || $at > [lindex $share 1] || $layer ni $layers} {
-            fault [format "%s is on %s at %.3f of the edge, not on the %s edge in %s on %s" $name $layer $at $edge $share $layers]
+            fault [format "%s is on %s at %.3f of the edge, not on the %s edge in %.3f to %.3f on %s" $name $layer $at $edge \
+                {*}$share $layers]
             incr misplaced
+        }
+        set low [microns [expr {$edge in {left right} ? [$box yMin] : [$box xMin]}]]
+        set high [microns [expr {$edge in {left right} ? [$box yMax] : [$box xMax]}]]
+        foreach reached [stretch_macros $keys $edge $low $high $pin_crossed_macros] {
+            fault "$name stands over $reached or its halo"
+            incr crossing
         }
     }
 }
 if {!$misplaced} {
     passed "[llength [$block getBTerms]] ports on their edges and layers"
+}
+if {!$crossing} {
+    passed "no pin stands over a macro on its edge or its halo, but beside [join $pin_crossed_macros {, }]"
 }
 
 # routing layers
