@@ -61,7 +61,7 @@ $(OUT)/floorplan.odb: flow/floorplan.tcl flow/macro_keys.tcl $(NETLIST) $(FLOW_C
 $(OUT)/scan_swap.odb: flow/scan_swap.tcl $(OUT)/floorplan.odb
 $(OUT)/pdn.odb: flow/pdn.tcl $(OUT)/scan_swap.odb
 $(OUT)/place_global.odb: flow/place_global.tcl $(OUT)/pdn.odb
-$(OUT)/scan_stitch.odb: flow/scan_stitch.tcl $(OUT)/place_global.odb
+$(OUT)/scan_stitch.odb: flow/scan_stitch.tcl flow/scan_order.tcl $(OUT)/place_global.odb
 $(OUT)/place_detail.odb: flow/place_detail.tcl $(OUT)/scan_stitch.odb
 
 $(OUT)/%.odb:

@@ -18,39 +18,45 @@ proc clock_port {net} {
     return ""
 }
 
+# the driver of a clock pin at this stage: a clock port, or a gate
+proc clock_driver {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
 set flops [dict create]
 foreach inst [[block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set port [clock_port [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm CLK] getNet]
+    set port [clock_port $net]
     if {$port ni {clk cfg_clk}} {
         error "scan: [$inst getName] is clocked from no clock port"
     }
     set box [$inst getBBox]
-    dict lappend flops $port [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend flops $port [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [clock_driver $net]]
 }
 
-# chains by location
-# The core flops are cut into vertical stripes, one chain each, of equal length. A chain climbs the
-# west half of its stripe and comes down the east half, so that both ends lie near the scan pins on
-# the south edge. The control domain has a chain of its own, laid out the same way.
-proc order_stripe {members} {
-    set sorted [lsort -integer -index 1 $members]
-    set half [expr {[llength $sorted] / 2}]
-    set up [lsort -integer -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $sorted $half end]]
-    return [concat $up $down]
-}
-
+# chains by clock gate
+# The core flops are cut into vertical stripes of equal length, one chain each, and the control
+# domain has a chain of its own.
+source flow/scan_order.tcl
+set ports {clk cfg_clk}
 set core_chains [expr {$scan_chains - 1}]
 set core_flops [lsort -integer -index 1 [dict get $flops clk]]
-set chains {}
 set count [llength $core_flops]
+set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    dict set chains $chain [order_stripe [lrange $core_flops $first $last]]
+    dict set chains $chain [scan_order [lrange $core_flops $first $last] $ports $scan_cluster_size]
 }
-dict set chains $scan_control_chain [order_stripe [dict get $flops cfg_clk]]
+dict set chains $scan_control_chain [scan_order [dict get $flops cfg_clk] $ports $scan_cluster_size]
 
 # No chain ends on a stage of a reset synchronizer: the last other flop of such a chain is moved to
 # its end.
@@ -71,6 +77,7 @@ dict for {chain members} $chains {
 # SDFH has only QN, so every chain inverts at each flop. The scan outputs lose their tie cells and
 # get a buffer from the last flop of their chain.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set total_length 0.0
 dict for {chain members} $chains {
     set in_net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
     set out_term [[block] findBTerm "scan_out\[$chain\]"]
@@ -86,11 +93,16 @@ dict for {chain members} $chains {
     }
 
     set previous $in_net
+    set length 0
+    set last [lrange [lindex $members 0] 1 2]
     foreach member $members {
         set inst [[block] findInst [lindex $member 0]]
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
+        incr length [expr {abs([lindex $member 1] - [lindex $last 0]) + abs([lindex $member 2] - [lindex $last 1])}]
+        set last [lrange $member 1 2]
     }
+    set total_length [expr {$total_length + [microns $length]}]
 
     set buffer [odb::dbInst_create [block] $buffer_master scan_out_buffer_$chain]
     [$buffer findITerm A] connect $previous
@@ -100,5 +112,6 @@ dict for {chain members} $chains {
     $buffer setPlacementStatus PLACED
     report_figure "chain_$chain" "[llength $members] flops"
 }
+report_figure scan_link_length_um [format %.0f $total_length]
 
 save_stage scan_stitch

@@ -114,6 +114,9 @@ set scan_enable scan_en
 set scan_keep_out {*sync_stage1* *sync_stage2*}
 set scan_chains 16
 set scan_control_chain 15
+# Free flops are stitched in location clusters of one leaf buffer's load, 21 flops on average in
+# the routed tree of release 1.3.
+set scan_cluster_size 20
 
 # placement
 set place_density 0.62

@@ -378,6 +378,24 @@ proc next_links {net} {
 
 set seen {}
 set chained 0
+set core_lengths {}
+set far_ends 0
+# A chain over the macros on the south edge ends above them, so the ends may lie as far above the
+# chain's lowest flop as those macros and the ones stacked on them reach with their halo.
+set stack_top [$core yMin]
+dict for {key inst} $keys {
+    if {![on_edge $inst bottom]} continue
+    set box [$inst getBBox]
+    set top [$box yMax]
+    dict for {other above} $keys {
+        set upper [$above getBBox]
+        if {[$upper xMin] < [$box xMax] && [$upper xMax] > [$box xMin] && [$upper yMin] - $top <= [dbu $macro_halo]} {
+            set top [expr {max($top, [$upper yMax])}]
+        }
+    }
+    set stack_top [expr {max($stack_top, $top)}]
+}
+set south_reach [expr {$stack_top + [dbu $macro_halo] - [$core yMin]}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set domain [expr {$chain == $scan_control_chain ? "cfg_clk" : "clk"}]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -401,9 +419,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         dict set seen [$what getName] $chain
         if {[clock_port [[$what findITerm CLK] getNet]] ne $domain} { incr mixed }
+        if {!$length} {
+            set first $what
+            set lowest [lindex [$what getLocation] 1]
+        }
+        set lowest [expr {min($lowest, [lindex [$what getLocation] 1])}]
+        set last $what
         incr length
         set net [[$what findITerm QN] getNet]
     }
+    if {$length} {
+        foreach {name flop} [list first $first last $last] {
+            set y [lindex [$flop getLocation] 1]
+            if {$y - $lowest > $south_reach} {
+                fault "chain $chain has its $name flop [format %.1f [microns [expr {$y - $lowest}]]] um above its lowest flop, past [format %.1f [microns $south_reach]] um"
+                incr far_ends
+            }
+        }
+    }
+    if {$chain != $scan_control_chain} { lappend core_lengths $length }
     if {$end ne "" && $end ne "scan_out\[$chain\]"} {
         fault "chain $chain ends at $end"
     }
@@ -412,6 +446,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     incr chained $length
     puts "       chain $chain: $length flops on $domain"
+}
+set core_lengths [lsort -integer $core_lengths]
+if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 1} {
+    fault "core chains hold [lindex $core_lengths 0] to [lindex $core_lengths end] flops, more than one apart"
+} elseif {!$far_ends} {
+    passed "core chains of [lindex $core_lengths 0] to [lindex $core_lengths end] flops, both ends of every chain within [format %.1f [microns $south_reach]] um of its lowest flop"
 }
 if {$chained != $scan_flops} {
     fault "$chained of $scan_flops scan flops are on the chains"
