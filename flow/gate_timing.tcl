@@ -208,10 +208,66 @@ if {$gate_stage ne "place_detail"} {
     }
 }
 
-# hold buffers
+# hold buffers, split by what they end on: a scan flop's SI pin or anything else
+proc hold_ends {inst} {
+    set ends {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set next [$sink getInst]
+            if {[regexp {^hold[0-9]+$} [$next getName]]} {
+                lappend ends {*}[hold_ends $next]
+            } elseif {[[$sink getMTerm] getName] eq "SI"} {
+                lappend ends si
+            } else {
+                lappend ends other
+            }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} { lappend ends other }
+    }
+    return $ends
+}
 set hold_buffers 0
+set hold_scan 0
 foreach inst [[block] getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_buffers }
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    incr hold_buffers
+    if {[lsort -unique [hold_ends $inst]] eq "si"} { incr hold_scan }
 }
 report_figure hold_buffers $hold_buffers
+report_figure hold_buffers_scan $hold_scan
+report_figure hold_buffers_functional [expr {$hold_buffers - $hold_scan}]
+
+# scan links: length from each flop to the one before it, and whether both share a leaf net
+set link_length 0
+set links 0
+set shared 0
+foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    set driver ""
+    while {$driver eq ""} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq ""} break
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            set driver $source
+        } else {
+            set input [lindex [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+            set net [$input getNet]
+        }
+    }
+    if {$driver eq ""} continue
+    incr links
+    lassign [$inst getLocation] x0 y0
+    lassign [$driver getLocation] x1 y1
+    incr link_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {[[$inst findITerm CLK] getNet] eq [[$driver findITerm CLK] getNet]} { incr shared }
+}
+report_figure scan_links $links
+report_figure scan_links_on_one_leaf $shared
+report_figure scan_link_length_um [format %.0f [microns $link_length]]
 close $handle

@@ -139,7 +139,7 @@ gate-timing:
 	    test -f $(OUT)/$$stage.odb || { echo "gate-timing: no $(OUT)/$$stage.odb"; exit 1; }; \
 	    GATE_STAGE=$$stage CLOCK_CORNER=$$corner $(call pnr_run,flow/gate_timing.tcl,$(LOGS)/gate_timing_$${stage}_$$corner.log) \
 	        > /dev/null || { tail -n 20 $(LOGS)/gate_timing_$${stage}_$$corner.log; exit 1; }; \
-	    echo "gate-timing $$stage $$corner: $$(grep -E '^figure (enable_setup_ps|enable_hold_ps|hold_buffers|clock_clk_(gated|ungated|gates)_mean_ps|clock_clk_port_spread_ps)' \
+	    echo "gate-timing $$stage $$corner: $$(grep -E '^figure (enable_setup_ps|enable_hold_ps|hold_buffers[a-z_]*|scan_link[a-z_]*|clock_clk_(gated|ungated|gates)_mean_ps|clock_clk_port_spread_ps)' \
 	        $(LOGS)/gate_timing_$${stage}_$$corner.log | awk '{ printf "%s %s  ", $$2, $$3 }')"; \
 	done; done
 
