@@ -2,7 +2,7 @@
         check-macro-power check-registers check-gate-pulses
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
-    check-views check-macro-clocks check-bank-enables check-registers check-gate-pulses
+    check-views check-address-arcs check-macro-clocks check-bank-enables check-registers check-gate-pulses
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(OUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
