@@ -67,12 +67,21 @@ if {[dict size $widths] == 0} {
 }
 
 # signal pins
-# Pins take their edge and stretch from the pin regions of the flow settings, horizontal pins on the
-# west and east edges, vertical ones on the north and south.
-set width_um [expr {double($width) / $units}]
-set height_um [expr {double($height) / $units}]
-set edge_length [dict create left $height_um right $height_um top $width_um bottom $width_um]
+# Pins take their edge and stretch from the pin regions as the floorplan resolved them against the
+# macros, horizontal pins on the west and east edges, vertical ones on the north and south.
 set layers [dict create left $pin_hor_layers right $pin_hor_layers top $pin_ver_layers bottom $pin_ver_layers]
+if {![file exists $stage_dir/pin_stretches.txt]} {
+    puts "check_abstract: FAIL, no pin stretches from the floorplan in $stage_dir"
+    exit 1
+}
+set stretches {}
+foreach line [read_list $stage_dir/pin_stretches.txt] {
+    lassign $line edge start end patterns
+    lappend stretches $edge [list $start $end] $patterns
+}
+if {[llength $stretches] != [llength $pin_regions]} {
+    fault "$stage_dir/pin_stretches.txt gives [expr {[llength $stretches] / 3}] stretches, the settings [expr {[llength $pin_regions] / 3}]"
+}
 set bits {}
 set signal_pins 0
 foreach mterm [$master getMTerms] {
@@ -82,10 +91,10 @@ foreach mterm [$master getMTerms] {
     set base [regsub {\[\d+\]$} $name {}]
     dict incr bits $base
     set region {}
-    foreach {edge share patterns} $pin_regions {
+    foreach {edge span patterns} $stretches {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                set region [list $edge $share]
+                set region [list $edge $span]
                 break
             }
         }
@@ -95,7 +104,7 @@ foreach mterm [$master getMTerms] {
         fault "$name is in no pin region of the settings"
         continue
     }
-    lassign $region edge share
+    lassign $region edge span
     if {[dict exists $documented $base] && [dict get $documented $base] ne $edge} {
         fault "$name: the settings put it on the $edge edge, the interface on the [dict get $documented $base]"
     }
@@ -104,8 +113,7 @@ foreach mterm [$master getMTerms] {
         fault "$name has no shape"
         continue
     }
-    set low [expr {[lindex $share 0] * [dict get $edge_length $edge]}]
-    set high [expr {[lindex $share 1] * [dict get $edge_length $edge]}]
+    lassign $span low high
     foreach box $boxes {
         set layer [[$box getTechLayer] getName]
         set touches [dict get [dict create left [expr {[$box xMin] == 0}] right [expr {[$box xMax] == $width}] \

@@ -132,6 +132,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Each stretch is held clear of the macros that stand on its edge.
 set macro_keys [macro_keys $caches $transposes $queues $buffers]
 set edge_length [dict create left $die_height right $die_height top $die_width bottom $die_width]
+set stretch_file [open $stage_dir/pin_stretches.txt w]
 foreach {edge share patterns} $pin_regions {
     lassign [pin_stretch $macro_keys $edge $share [dict get $edge_length $edge]] start end
     set start [format %.3f $start]
@@ -143,7 +144,9 @@ foreach {edge share patterns} $pin_regions {
     set names [lmap port [get_ports $patterns] {get_name $port}]
     set_io_pin_constraint -pin_names $names -region $edge:$start-$end
     report_figure "pins_${edge}_[lindex $patterns 0]" "$start-$end um, [llength $names] pins"
+    puts $stretch_file [list $edge $start $end $patterns]
 }
+close $stretch_file
 set assigned {}
 foreach {edge share patterns} $pin_regions {
     lappend assigned {*}[lmap port [get_ports $patterns] {get_name $port}]
