@@ -65,8 +65,8 @@ reason = "every fill is one burst of two beats, so ARLEN is always 1"
 
 [power]
 workload = "+test=workload"
-sources.VDD = [["M9", 5.488, 27.780], ["M9", 5.488, 34.780], ["M9", 5.488, 41.780], ["M9", 12.016, 27.780], ["M9", 12.016, 34.780], ["M9", 12.016, 41.780], ["M9", 18.544, 27.780], ["M9", 18.544, 34.780], ["M9", 18.544, 41.780], ["M9", 51.184, 27.780], ["M9", 51.184, 34.780], ["M9", 51.184, 41.780], ["M9", 57.712, 27.780], ["M9", 57.712, 34.780], ["M9", 57.712, 41.780], ["M9", 64.240, 27.780], ["M9", 64.240, 34.780], ["M9", 64.240, 41.780], ["M9", 103.408, 27.780], ["M9", 103.408, 34.780], ["M9", 103.408, 41.780], ["M9", 109.936, 27.780], ["M9", 109.936, 34.780], ["M9", 109.936, 41.780], ["M9", 116.464, 27.780], ["M9", 116.464, 34.780], ["M9", 116.464, 41.780], ["M9", 155.632, 27.780], ["M9", 155.632, 34.780], ["M9", 155.632, 41.780], ["M9", 162.160, 27.780], ["M9", 162.160, 34.780], ["M9", 162.160, 41.780], ["M9", 168.688, 27.780], ["M9", 168.688, 34.780], ["M9", 168.688, 41.780], ["M9", 201.328, 27.780], ["M9", 201.328, 34.780], ["M9", 201.328, 41.780], ["M9", 207.856, 27.780], ["M9", 207.856, 34.780], ["M9", 207.856, 41.780], ["M9", 214.384, 27.780], ["M9", 214.384, 34.780], ["M9", 214.384, 41.780], ["M9", 5.488, 77.780], ["M9", 5.488, 84.780], ["M9", 5.488, 91.780], ["M9", 12.016, 77.780], ["M9", 12.016, 84.780], ["M9", 12.016, 91.780], ["M9", 18.544, 77.780], ["M9", 18.544, 84.780], ["M9", 18.544, 91.780], ["M9", 51.184, 77.780], ["M9", 51.184, 84.780], ["M9", 51.184, 91.780], ["M9", 57.712, 77.780], ["M9", 57.712, 84.780], ["M9", 57.712, 91.780], ["M9", 64.240, 77.780], ["M9", 64.240, 84.780], ["M9", 64.240, 91.780], ["M9", 103.408, 77.780], ["M9", 103.408, 84.780], ["M9", 103.408, 91.780], ["M9", 109.936, 77.780], ["M9", 109.936, 84.780], ["M9", 109.936, 91.780], ["M9", 116.464, 77.780], ["M9", 116.464, 84.780], ["M9", 116.464, 91.780], ["M9", 155.632, 77.780], ["M9", 155.632, 84.780], ["M9", 155.632, 91.780], ["M9", 162.160, 77.780], ["M9", 162.160, 84.780], ["M9", 162.160, 91.780], ["M9", 168.688, 77.780], ["M9", 168.688, 84.780], ["M9", 168.688, 91.780], ["M9", 201.328, 77.780], ["M9", 201.328, 84.780], ["M9", 201.328, 91.780], ["M9", 207.856, 77.780], ["M9", 207.856, 84.780], ["M9", 207.856, 91.780], ["M9", 214.384, 77.780], ["M9", 214.384, 84.780], ["M9", 214.384, 91.780], ["M9", 5.488, 127.780], ["M9", 5.488, 134.780], ["M9", 5.488, 141.780], ["M9", 12.016, 127.780], ["M9", 12.016, 134.780], ["M9", 12.016, 141.780], ["M9", 18.544, 127.780], ["M9", 18.544, 134.780], ["M9", 18.544, 141.780], ["M9", 51.184, 127.780], ["M9", 51.184, 134.780], ["M9", 51.184, 141.780], ["M9", 57.712, 127.780], ["M9", 57.712, 134.780], ["M9", 57.712, 141.780], ["M9", 64.240, 127.780], ["M9", 64.240, 134.780], ["M9", 64.240, 141.780], ["M9", 103.408, 127.780], ["M9", 103.408, 134.780], ["M9", 103.408, 141.780], ["M9", 109.936, 127.780], ["M9", 109.936, 134.780], ["M9", 109.936, 141.780], ["M9", 116.464, 127.780], ["M9", 116.464, 134.780], ["M9", 116.464, 141.780], ["M9", 155.632, 127.780], ["M9", 155.632, 134.780], ["M9", 155.632, 141.780], ["M9", 162.160, 127.780], ["M9", 162.160, 134.780], ["M9", 162.160, 141.780], ["M9", 168.688, 127.780], ["M9", 168.688, 134.780], ["M9", 168.688, 141.780], ["M9", 201.328, 127.780], ["M9", 201.328, 134.780], ["M9", 201.328, 141.780], ["M9", 207.856, 127.780], ["M9", 207.856, 134.780], ["M9", 207.856, 141.780], ["M9", 214.384, 127.780], ["M9", 214.384, 134.780], ["M9", 214.384, 141.780]]
-sources.VSS = [["M9", 28.336, 2.780], ["M9", 28.336, 9.780], ["M9", 28.336, 16.780], ["M9", 34.864, 2.780], ["M9", 34.864, 9.780], ["M9", 34.864, 16.780], ["M9", 41.392, 2.780], ["M9", 41.392, 9.780], ["M9", 41.392, 16.780], ["M9", 80.560, 2.780], ["M9", 80.560, 9.780], ["M9", 80.560, 16.780], ["M9", 87.088, 2.780], ["M9", 87.088, 9.780], ["M9", 87.088, 16.780], ["M9", 93.616, 2.780], ["M9", 93.616, 9.780], ["M9", 93.616, 16.780], ["M9", 126.256, 2.780], ["M9", 126.256, 9.780], ["M9", 126.256, 16.780], ["M9", 132.784, 2.780], ["M9", 132.784, 9.780], ["M9", 132.784, 16.780], ["M9", 139.312, 2.780], ["M9", 139.312, 9.780], ["M9", 139.312, 16.780], ["M9", 178.480, 2.780], ["M9", 178.480, 9.780], ["M9", 178.480, 16.780], ["M9", 185.008, 2.780], ["M9", 185.008, 9.780], ["M9", 185.008, 16.780], ["M9", 191.536, 2.780], ["M9", 191.536, 9.780], ["M9", 191.536, 16.780], ["M9", 28.336, 52.780], ["M9", 28.336, 59.780], ["M9", 28.336, 66.780], ["M9", 34.864, 52.780], ["M9", 34.864, 59.780], ["M9", 34.864, 66.780], ["M9", 41.392, 52.780], ["M9", 41.392, 59.780], ["M9", 41.392, 66.780], ["M9", 80.560, 52.780], ["M9", 80.560, 59.780], ["M9", 80.560, 66.780], ["M9", 87.088, 52.780], ["M9", 87.088, 59.780], ["M9", 87.088, 66.780], ["M9", 93.616, 52.780], ["M9", 93.616, 59.780], ["M9", 93.616, 66.780], ["M9", 126.256, 52.780], ["M9", 126.256, 59.780], ["M9", 126.256, 66.780], ["M9", 132.784, 52.780], ["M9", 132.784, 59.780], ["M9", 132.784, 66.780], ["M9", 139.312, 52.780], ["M9", 139.312, 59.780], ["M9", 139.312, 66.780], ["M9", 178.480, 52.780], ["M9", 178.480, 59.780], ["M9", 178.480, 66.780], ["M9", 185.008, 52.780], ["M9", 185.008, 59.780], ["M9", 185.008, 66.780], ["M9", 191.536, 52.780], ["M9", 191.536, 59.780], ["M9", 191.536, 66.780], ["M9", 28.336, 102.780], ["M9", 28.336, 109.780], ["M9", 28.336, 116.780], ["M9", 34.864, 102.780], ["M9", 34.864, 109.780], ["M9", 34.864, 116.780], ["M9", 41.392, 102.780], ["M9", 41.392, 109.780], ["M9", 41.392, 116.780], ["M9", 80.560, 102.780], ["M9", 80.560, 109.780], ["M9", 80.560, 116.780], ["M9", 87.088, 102.780], ["M9", 87.088, 109.780], ["M9", 87.088, 116.780], ["M9", 93.616, 102.780], ["M9", 93.616, 109.780], ["M9", 93.616, 116.780], ["M9", 126.256, 102.780], ["M9", 126.256, 109.780], ["M9", 126.256, 116.780], ["M9", 132.784, 102.780], ["M9", 132.784, 109.780], ["M9", 132.784, 116.780], ["M9", 139.312, 102.780], ["M9", 139.312, 109.780], ["M9", 139.312, 116.780], ["M9", 178.480, 102.780], ["M9", 178.480, 109.780], ["M9", 178.480, 116.780], ["M9", 185.008, 102.780], ["M9", 185.008, 109.780], ["M9", 185.008, 116.780], ["M9", 191.536, 102.780], ["M9", 191.536, 109.780], ["M9", 191.536, 116.780], ["M9", 28.336, 152.780], ["M9", 28.336, 159.780], ["M9", 28.336, 166.780], ["M9", 34.864, 152.780], ["M9", 34.864, 159.780], ["M9", 34.864, 166.780], ["M9", 41.392, 152.780], ["M9", 41.392, 159.780], ["M9", 41.392, 166.780], ["M9", 80.560, 152.780], ["M9", 80.560, 159.780], ["M9", 80.560, 166.780], ["M9", 87.088, 152.780], ["M9", 87.088, 159.780], ["M9", 87.088, 166.780], ["M9", 93.616, 152.780], ["M9", 93.616, 159.780], ["M9", 93.616, 166.780], ["M9", 126.256, 152.780], ["M9", 126.256, 159.780], ["M9", 126.256, 166.780], ["M9", 132.784, 152.780], ["M9", 132.784, 159.780], ["M9", 132.784, 166.780], ["M9", 139.312, 152.780], ["M9", 139.312, 159.780], ["M9", 139.312, 166.780], ["M9", 178.480, 152.780], ["M9", 178.480, 159.780], ["M9", 178.480, 166.780], ["M9", 185.008, 152.780], ["M9", 185.008, 159.780], ["M9", 185.008, 166.780], ["M9", 191.536, 152.780], ["M9", 191.536, 159.780], ["M9", 191.536, 166.780]]
+sources.VDD = [["M9", 5.488, 25.080], ["M9", 5.488, 32.080], ["M9", 5.488, 39.080], ["M9", 12.016, 25.080], ["M9", 12.016, 32.080], ["M9", 12.016, 39.080], ["M9", 51.184, 25.080], ["M9", 51.184, 32.080], ["M9", 51.184, 39.080], ["M9", 57.712, 25.080], ["M9", 57.712, 32.080], ["M9", 57.712, 39.080], ["M9", 64.240, 25.080], ["M9", 64.240, 32.080], ["M9", 64.240, 39.080], ["M9", 103.408, 25.080], ["M9", 103.408, 32.080], ["M9", 103.408, 39.080], ["M9", 109.936, 25.080], ["M9", 109.936, 32.080], ["M9", 109.936, 39.080], ["M9", 149.104, 25.080], ["M9", 149.104, 32.080], ["M9", 149.104, 39.080], ["M9", 155.632, 25.080], ["M9", 155.632, 32.080], ["M9", 155.632, 39.080], ["M9", 162.160, 25.080], ["M9", 162.160, 32.080], ["M9", 162.160, 39.080], ["M9", 201.328, 25.080], ["M9", 201.328, 32.080], ["M9", 201.328, 39.080], ["M9", 207.856, 25.080], ["M9", 207.856, 32.080], ["M9", 207.856, 39.080], ["M9", 5.488, 75.080], ["M9", 5.488, 82.080], ["M9", 5.488, 89.080], ["M9", 12.016, 75.080], ["M9", 12.016, 82.080], ["M9", 12.016, 89.080], ["M9", 51.184, 75.080], ["M9", 51.184, 82.080], ["M9", 51.184, 89.080], ["M9", 57.712, 75.080], ["M9", 57.712, 82.080], ["M9", 57.712, 89.080], ["M9", 64.240, 75.080], ["M9", 64.240, 82.080], ["M9", 64.240, 89.080], ["M9", 103.408, 75.080], ["M9", 103.408, 82.080], ["M9", 103.408, 89.080], ["M9", 109.936, 75.080], ["M9", 109.936, 82.080], ["M9", 109.936, 89.080], ["M9", 149.104, 75.080], ["M9", 149.104, 82.080], ["M9", 149.104, 89.080], ["M9", 155.632, 75.080], ["M9", 155.632, 82.080], ["M9", 155.632, 89.080], ["M9", 162.160, 75.080], ["M9", 162.160, 82.080], ["M9", 162.160, 89.080], ["M9", 201.328, 75.080], ["M9", 201.328, 82.080], ["M9", 201.328, 89.080], ["M9", 207.856, 75.080], ["M9", 207.856, 82.080], ["M9", 207.856, 89.080], ["M9", 5.488, 125.080], ["M9", 5.488, 132.080], ["M9", 5.488, 139.080], ["M9", 12.016, 125.080], ["M9", 12.016, 132.080], ["M9", 12.016, 139.080], ["M9", 51.184, 125.080], ["M9", 51.184, 132.080], ["M9", 51.184, 139.080], ["M9", 57.712, 125.080], ["M9", 57.712, 132.080], ["M9", 57.712, 139.080], ["M9", 64.240, 125.080], ["M9", 64.240, 132.080], ["M9", 64.240, 139.080], ["M9", 103.408, 125.080], ["M9", 103.408, 132.080], ["M9", 103.408, 139.080], ["M9", 109.936, 125.080], ["M9", 109.936, 132.080], ["M9", 109.936, 139.080], ["M9", 149.104, 125.080], ["M9", 149.104, 132.080], ["M9", 149.104, 139.080], ["M9", 155.632, 125.080], ["M9", 155.632, 132.080], ["M9", 155.632, 139.080], ["M9", 162.160, 125.080], ["M9", 162.160, 132.080], ["M9", 162.160, 139.080], ["M9", 201.328, 125.080], ["M9", 201.328, 132.080], ["M9", 201.328, 139.080], ["M9", 207.856, 125.080], ["M9", 207.856, 132.080], ["M9", 207.856, 139.080]]
+sources.VSS = [["M9", 28.336, 1.071], ["M9", 28.336, 7.080], ["M9", 28.336, 14.080], ["M9", 34.864, 1.071], ["M9", 34.864, 7.080], ["M9", 34.864, 14.080], ["M9", 74.032, 1.071], ["M9", 74.032, 7.080], ["M9", 74.032, 14.080], ["M9", 80.560, 1.071], ["M9", 80.560, 7.080], ["M9", 80.560, 14.080], ["M9", 87.088, 1.071], ["M9", 87.088, 7.080], ["M9", 87.088, 14.080], ["M9", 126.256, 1.071], ["M9", 126.256, 7.080], ["M9", 126.256, 14.080], ["M9", 132.784, 1.071], ["M9", 132.784, 7.080], ["M9", 132.784, 14.080], ["M9", 139.312, 1.071], ["M9", 139.312, 7.080], ["M9", 139.312, 14.080], ["M9", 178.480, 1.071], ["M9", 178.480, 7.080], ["M9", 178.480, 14.080], ["M9", 185.008, 1.071], ["M9", 185.008, 7.080], ["M9", 185.008, 14.080], ["M9", 28.336, 50.080], ["M9", 28.336, 57.080], ["M9", 28.336, 64.080], ["M9", 34.864, 50.080], ["M9", 34.864, 57.080], ["M9", 34.864, 64.080], ["M9", 74.032, 50.080], ["M9", 74.032, 57.080], ["M9", 74.032, 64.080], ["M9", 80.560, 50.080], ["M9", 80.560, 57.080], ["M9", 80.560, 64.080], ["M9", 87.088, 50.080], ["M9", 87.088, 57.080], ["M9", 87.088, 64.080], ["M9", 126.256, 50.080], ["M9", 126.256, 57.080], ["M9", 126.256, 64.080], ["M9", 132.784, 50.080], ["M9", 132.784, 57.080], ["M9", 132.784, 64.080], ["M9", 139.312, 50.080], ["M9", 139.312, 57.080], ["M9", 139.312, 64.080], ["M9", 178.480, 50.080], ["M9", 178.480, 57.080], ["M9", 178.480, 64.080], ["M9", 185.008, 50.080], ["M9", 185.008, 57.080], ["M9", 185.008, 64.080], ["M9", 28.336, 100.080], ["M9", 28.336, 107.080], ["M9", 28.336, 114.080], ["M9", 34.864, 100.080], ["M9", 34.864, 107.080], ["M9", 34.864, 114.080], ["M9", 74.032, 100.080], ["M9", 74.032, 107.080], ["M9", 74.032, 114.080], ["M9", 80.560, 100.080], ["M9", 80.560, 107.080], ["M9", 80.560, 114.080], ["M9", 87.088, 100.080], ["M9", 87.088, 107.080], ["M9", 87.088, 114.080], ["M9", 126.256, 100.080], ["M9", 126.256, 107.080], ["M9", 126.256, 114.080], ["M9", 132.784, 100.080], ["M9", 132.784, 107.080], ["M9", 132.784, 114.080], ["M9", 139.312, 100.080], ["M9", 139.312, 107.080], ["M9", 139.312, 114.080], ["M9", 178.480, 100.080], ["M9", 178.480, 107.080], ["M9", 178.480, 114.080], ["M9", 185.008, 100.080], ["M9", 185.008, 107.080], ["M9", 185.008, 114.080], ["M9", 28.336, 150.080], ["M9", 28.336, 157.080], ["M9", 28.336, 163.089], ["M9", 34.864, 150.080], ["M9", 34.864, 157.080], ["M9", 34.864, 163.089], ["M9", 74.032, 150.080], ["M9", 74.032, 157.080], ["M9", 74.032, 163.089], ["M9", 80.560, 150.080], ["M9", 80.560, 157.080], ["M9", 80.560, 163.089], ["M9", 87.088, 150.080], ["M9", 87.088, 157.080], ["M9", 87.088, 163.089], ["M9", 126.256, 150.080], ["M9", 126.256, 157.080], ["M9", 126.256, 163.089], ["M9", 132.784, 150.080], ["M9", 132.784, 157.080], ["M9", 132.784, 163.089], ["M9", 139.312, 150.080], ["M9", 139.312, 157.080], ["M9", 139.312, 163.089], ["M9", 178.480, 150.080], ["M9", 178.480, 157.080], ["M9", 178.480, 163.089], ["M9", 185.008, 150.080], ["M9", 185.008, 157.080], ["M9", 185.008, 163.089]]
 
 [[rebuilt]]
 committed = "views/*.lef"
