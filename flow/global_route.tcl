@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $route_layers $route_adjustment
 # Without -allow_congestion an overflow stops the stage here, and the report names its places.
 set congestion $stage_dir/logs/global_route_congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion
+global_route -congestion_report_file $congestion -verbose
 report_figure overflow 0
 
 # timing on the global routes
