@@ -116,6 +116,20 @@ report_figure macro_enable_setup_ps $slack
 puts $handle "worst macro gate enable, setup: $slack ps at $endpoint"
 report_figure setup_wns_ps [format %.1f [sta::worst_slack -max]]
 report_figure hold_wns_ps [format %.1f [sta::worst_slack -min]]
+
+# the floorplan's long paths: cache banks through the rotate into the lanes, engines to and from the
+# transpose macros
+proc worst_path {delay args} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} { return "none" }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+set cache_banks [get_cells u_mc.u_refcache.g_bank*.u_bank.u_macro]
+set transposes [get_cells u_transpose.g_bank*.u_bank.u_macro]
+report_figure cache_read_setup_ps [worst_path max -from $cache_banks]
+report_figure transpose_write_setup_ps [worst_path max -to $transposes]
+report_figure transpose_read_setup_ps [worst_path max -from $transposes]
+report_figure transpose_write_hold_ps [worst_path min -to $transposes]
 if {[llength $enable_pins]} {
     with_output_to_variable text {
         report_checks -to $enable_pins -path_delay max -group_path_count 3 -digits 1

@@ -80,8 +80,8 @@ $(HANDOFF)/views.sdc: constraints/$(DESIGN)_func.sdc
 # path passes that arc reads short of the block. Such a table is raised by its shortfall at zero
 # slew plus the margin derived in the run record "Timing models: guard-band at m_axi_arready", and
 # check-views holds the result between the block and the block plus that margin and its
-# tolerance. On the layout of release 1.3 no table passes the arc: make guard-band-figures finds
-# m_axi_arready and m_axi_rlast within 0.005 ps at zero slew at every corner, so none is raised.
+# tolerance. On the layouts of releases 1.3 and 1.4 no table passes the arc: make guard-band-figures
+# finds m_axi_arready and m_axi_rlast within 0.005 ps at zero slew at every corner, so none is raised.
 VIEW_GUARD_MARGIN_PS := 0.2
 VIEW_GUARD_BAND :=
 
@@ -139,7 +139,7 @@ gate-timing:
 	    test -f $(OUT)/$$stage.odb || { echo "gate-timing: no $(OUT)/$$stage.odb"; exit 1; }; \
 	    GATE_STAGE=$$stage CLOCK_CORNER=$$corner $(call pnr_run,flow/gate_timing.tcl,$(LOGS)/gate_timing_$${stage}_$$corner.log) \
 	        > /dev/null || { tail -n 20 $(LOGS)/gate_timing_$${stage}_$$corner.log; exit 1; }; \
-	    echo "gate-timing $$stage $$corner: $$(grep -E '^figure (enable_setup_ps|enable_hold_ps|hold_buffers[a-z_]*|scan_link[a-z_]*|clock_clk_(gated|ungated|gates)_mean_ps|clock_clk_port_spread_ps)' \
+	    echo "gate-timing $$stage $$corner: $$(grep -E '^figure (setup_wns_ps|hold_wns_ps|cache_read_setup_ps|transpose_[a-z_]*|enable_setup_ps|enable_hold_ps|hold_buffers[a-z_]*|scan_link[a-z_]*|clock_clk_(gated|ungated|gates)_mean_ps|clock_clk_port_spread_ps)' \
 	        $(LOGS)/gate_timing_$${stage}_$$corner.log | awk '{ printf "%s %s  ", $$2, $$3 }')"; \
 	done; done
 
