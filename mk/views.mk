@@ -49,7 +49,7 @@ check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corn
 	    --report $(VIEW_CHECKS)/timing_model.csv
 
 # The model writer's setup arcs at the control port's address read above the block, past the
-# tolerance (tools/README.rst). Until that is mended they are held to the safe side alone.
+# tolerance (Tools, section Notes). Until that is mended they are held to the safe side alone.
 check-address-arcs:
 	@rm -f $(VIEW_CHECKS)/timing_model.csv
 	@$(MAKE) --no-print-directory -s check-timing-model > /dev/null 2>&1 || true
