@@ -1,18 +1,14 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set here [file dirname [file normalize [info script]]]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach group {SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz
-        INVBUF_LVT_SS_nldm_220122.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach group {SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz
+        INVBUF_RVT_SS_nldm_220122.lib.gz SEQ_RVT_SS_nldm_220123.lib} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
 }
-read_verilog $here/gated.v
-link_design gated
-# GATED_SDC=gated_free.sdc leaves scan_en free
-read_sdc $here/[expr {[info exists ::env(GATED_SDC)] ? $::env(GATED_SDC) : "gated.sdc"}]
-write_timing_model -library_name gated_ss gated_ss.lib
+read_verilog $here/joint.v
+link_design joint
+read_sdc $here/joint.sdc
 
 # first row of a check table, at clock slew 0
 proc model_row {file port check key} {
@@ -36,7 +32,7 @@ proc model_row {file port check key} {
     error "no $check $key table for $port"
 }
 
-# input arrival at zero slack, against the clock edge at clk
+# input arrival at zero slack, against the clock edge at cfg_clk
 proc timer_value {port check edge} {
     if {$check eq "setup"} {
         set end [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] 0]
@@ -54,17 +50,29 @@ proc timer_value {port check edge} {
     return [expr {$capture + $margin - $delay}]
 }
 
-foreach port {a b} {
-    foreach check {setup hold} {
-        foreach {edge key} {rise rise_constraint fall fall_constraint} {
-            lassign [model_row gated_ss.lib $port $check $key] slews values
-            foreach slew $slews value $values {
-                set_input_transition $slew [get_ports $port]
-                set timer [timer_value $port $check $edge]
-                puts [format "%s %-5s %s slew %7.2f model %8.2f timer %8.3f difference %+.3f" \
-                    $port $check $edge $slew $value $timer [expr {$value - $timer}]]
+proc compare {file label ports} {
+    foreach port $ports {
+        foreach check {setup hold} {
+            foreach {edge key} {rise rise_constraint fall fall_constraint} {
+                lassign [model_row $file $port $check $key] slews values
+                foreach slew $slews value $values {
+                    set_input_transition $slew [get_ports $port]
+                    set timer [timer_value $port $check $edge]
+                    puts [format "%-8s %s %-5s %s slew %7.2f model %8.2f timer %8.3f difference %+.3f" \
+                        $label $port $check $edge $slew $value $timer [expr {$value - $timer}]]
+                }
+                set_input_transition 0 [get_ports $port]
             }
-            set_input_transition 0 [get_ports $port]
         }
     }
 }
+
+set ports {address2 address3}
+
+write_timing_model -library_name joint_ss joint_ss.lib
+compare joint_ss.lib joint $ports
+
+# the same model with each input of a gate timed on its own
+set_joint_inputs 0
+write_timing_model -library_name joint_ss joint_ss_separate.lib
+compare joint_ss_separate.lib separate $ports

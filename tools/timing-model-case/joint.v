@@ -1,0 +1,165 @@
+module joint (cfg_clk, scan_en, scan_in, address2, address3, write_data, strobe, reset, write_valid, write_full, response_valid, response_ready, address_empty, base_select0, base_select1, base_select2, base_select3, plane_select0, plane_select1, plane_select2, stride_select, side_data, ready_mask, write_ready);
+  input cfg_clk;
+  input scan_en;
+  input scan_in;
+  input address2;
+  input address3;
+  input write_data;
+  input strobe;
+  input reset;
+  input write_valid;
+  input write_full;
+  input response_valid;
+  input response_ready;
+  input address_empty;
+  input base_select0;
+  input base_select1;
+  input base_select2;
+  input base_select3;
+  input plane_select0;
+  input plane_select1;
+  input plane_select2;
+  input stride_select;
+  input side_data;
+  input ready_mask;
+  output write_ready;
+  wire address2_n, address3_n, address4, address4_n, address5, address5_n, decode0, decode1;
+  wire decode2, decode3, decode4, decode5, decode6, decode7, decode8, decode9;
+  wire decode10, decode11, decode12, decode13, decode14, decode15, decode16, handshake;
+  wire lane0, lane0_n, lane1, lane1_n, lane2, lane2_n, lane3, lane3_n;
+  wire lane4, lane4_n, lane5, lane5_n, lane6, lane6_n, lane7, lane7_n;
+  wire lane8, lane8_n, lane9, lane9_n, lane10, lane10_n, lane11, lane11_n;
+  wire lane12, lane12_n, lane_clock0, lane_clock1, lane_clock2, lane_clock3, lane_clock4, lane_clock5;
+  wire lane_clock6, lane_clock7, lane_clock8, lane_clock9, lane_clock10, lane_clock11, lane_clock12, lane_enable0;
+  wire lane_enable1, lane_enable2, lane_enable3, lane_enable4, lane_enable5, lane_enable6, lane_enable7, lane_enable8;
+  wire lane_enable9, lane_enable10, lane_enable11, lane_enable12, merged, picked, read0, read1;
+  wire read2, read3, read_any, read_data_n, read_next, ready, select0, select1;
+  wire select2, select3, select4, select5, select6, select7, select8, select9;
+  wire select10, select11, select_low, side0_n, side1_n, side2_n, side3_n, side4_n;
+  wire side5_n, side6_n, side7_n, side8_n, side9_n, side10_n;
+
+  // address decode
+  DFFHQNx1_ASAP7_75t_R address4_flop (.CLK(cfg_clk), .D(side_data), .QN(address4));
+  DFFHQNx1_ASAP7_75t_R address5_flop (.CLK(cfg_clk), .D(address4), .QN(address5));
+  INVx1_ASAP7_75t_R address2_inverter (.A(address2), .Y(address2_n));
+  INVx2_ASAP7_75t_R address3_inverter (.A(address3), .Y(address3_n));
+  INVx2_ASAP7_75t_R address4_inverter (.A(address4), .Y(address4_n));
+  INVx4_ASAP7_75t_R address5_inverter (.A(address5), .Y(address5_n));
+  AND3x1_ASAP7_75t_R select_gate0 (.A(select_low), .B(address5), .C(address4_n), .Y(select0));
+  AND3x1_ASAP7_75t_R select_gate1 (.A(address5_n), .B(address4), .C(select_low), .Y(select1));
+  AND3x1_ASAP7_75t_R select_gate2 (.A(select_low), .B(address5_n), .C(address4_n), .Y(select2));
+  AND3x1_ASAP7_75t_R select_gate3 (.A(address4), .B(address5), .C(select_low), .Y(select3));
+  AND3x1_ASAP7_75t_R select_gate4 (.A(address5), .B(address2), .C(address4), .Y(select4));
+  AND3x1_ASAP7_75t_R select_gate5 (.A(address5), .B(address2), .C(address4_n), .Y(select5));
+  AND3x1_ASAP7_75t_R select_gate6 (.A(address4), .B(address2), .C(address5_n), .Y(select6));
+  AND3x1_ASAP7_75t_R select_gate7 (.A(address5_n), .B(address2), .C(address4_n), .Y(select7));
+  AND3x1_ASAP7_75t_R select_gate8 (.A(address3), .B(address5), .C(address4), .Y(select8));
+  AND3x1_ASAP7_75t_R select_gate9 (.A(address3), .B(address5), .C(address4_n), .Y(select9));
+  AND3x1_ASAP7_75t_R select_gate10 (.A(address5_n), .B(address3), .C(address4_n), .Y(select10));
+  AND3x1_ASAP7_75t_R select_gate11 (.A(address4), .B(address3), .C(address5_n), .Y(select11));
+  AND2x2_ASAP7_75t_R select_low_gate (.A(address3_n), .B(address2_n), .Y(select_low));
+
+  // side flops
+  DFFHQNx1_ASAP7_75t_R side_flop0 (.CLK(cfg_clk), .D(address5), .QN(side0_n));
+  DFFHQNx1_ASAP7_75t_R side_flop1 (.CLK(cfg_clk), .D(side0_n), .QN(side1_n));
+  DFFHQNx1_ASAP7_75t_R side_flop2 (.CLK(cfg_clk), .D(side1_n), .QN(side2_n));
+  DFFHQNx1_ASAP7_75t_R side_flop3 (.CLK(cfg_clk), .D(side2_n), .QN(side3_n));
+  DFFHQNx1_ASAP7_75t_R side_flop4 (.CLK(cfg_clk), .D(side3_n), .QN(side4_n));
+  DFFHQNx1_ASAP7_75t_R side_flop5 (.CLK(cfg_clk), .D(side4_n), .QN(side5_n));
+  DFFHQNx1_ASAP7_75t_R side_flop6 (.CLK(cfg_clk), .D(side5_n), .QN(side6_n));
+  DFFHQNx1_ASAP7_75t_R side_flop7 (.CLK(cfg_clk), .D(side6_n), .QN(side7_n));
+  DFFHQNx1_ASAP7_75t_R side_flop8 (.CLK(cfg_clk), .D(side7_n), .QN(side8_n));
+  DFFHQNx1_ASAP7_75t_R side_flop9 (.CLK(cfg_clk), .D(side8_n), .QN(side9_n));
+  DFFHQNx1_ASAP7_75t_R side_flop10 (.CLK(cfg_clk), .D(side9_n), .QN(side10_n));
+
+  // lane enables
+  OA211x2_ASAP7_75t_R handshake_gate (.A1(response_ready), .A2(response_valid), .B(address_empty), .C(write_full), .Y(handshake));
+  AND2x2_ASAP7_75t_R decode_gate0 (.A(write_valid), .B(handshake), .Y(decode0));
+  AND2x2_ASAP7_75t_R decode_gate1 (.A(base_select0), .B(decode0), .Y(decode1));
+  AND2x2_ASAP7_75t_R decode_gate2 (.A(plane_select0), .B(decode1), .Y(decode2));
+  AND2x2_ASAP7_75t_R decode_gate3 (.A(plane_select1), .B(decode1), .Y(decode3));
+  AND2x2_ASAP7_75t_R decode_gate4 (.A(plane_select2), .B(decode1), .Y(decode4));
+  AND2x2_ASAP7_75t_R decode_gate5 (.A(base_select1), .B(decode0), .Y(decode5));
+  AND2x2_ASAP7_75t_R decode_gate6 (.A(plane_select0), .B(decode5), .Y(decode6));
+  AND2x2_ASAP7_75t_R decode_gate7 (.A(plane_select1), .B(decode5), .Y(decode7));
+  AND2x2_ASAP7_75t_R decode_gate8 (.A(plane_select2), .B(decode5), .Y(decode8));
+  AND2x2_ASAP7_75t_R decode_gate9 (.A(base_select2), .B(decode0), .Y(decode9));
+  AND2x2_ASAP7_75t_R decode_gate10 (.A(plane_select0), .B(decode9), .Y(decode10));
+  AND2x2_ASAP7_75t_R decode_gate11 (.A(plane_select1), .B(decode9), .Y(decode11));
+  AND2x2_ASAP7_75t_R decode_gate12 (.A(plane_select2), .B(decode9), .Y(decode12));
+  AND2x2_ASAP7_75t_R decode_gate13 (.A(base_select3), .B(decode0), .Y(decode13));
+  AND2x2_ASAP7_75t_R decode_gate14 (.A(plane_select0), .B(decode13), .Y(decode14));
+  AND2x2_ASAP7_75t_R decode_gate15 (.A(plane_select1), .B(decode13), .Y(decode15));
+  AND2x2_ASAP7_75t_R decode_gate16 (.A(plane_select2), .B(decode13), .Y(decode16));
+  AO21x1_ASAP7_75t_R enable_gate0 (.A1(strobe), .A2(decode2), .B(reset), .Y(lane_enable0));
+  AO21x1_ASAP7_75t_R enable_gate1 (.A1(strobe), .A2(decode3), .B(reset), .Y(lane_enable1));
+  AO21x1_ASAP7_75t_R enable_gate2 (.A1(strobe), .A2(decode4), .B(reset), .Y(lane_enable2));
+  AO21x1_ASAP7_75t_R enable_gate3 (.A1(strobe), .A2(decode6), .B(reset), .Y(lane_enable3));
+  AO21x1_ASAP7_75t_R enable_gate4 (.A1(strobe), .A2(decode7), .B(reset), .Y(lane_enable4));
+  AO21x1_ASAP7_75t_R enable_gate5 (.A1(strobe), .A2(decode8), .B(reset), .Y(lane_enable5));
+  AO21x1_ASAP7_75t_R enable_gate6 (.A1(strobe), .A2(decode10), .B(reset), .Y(lane_enable6));
+  AO21x1_ASAP7_75t_R enable_gate7 (.A1(strobe), .A2(decode11), .B(reset), .Y(lane_enable7));
+  AO21x1_ASAP7_75t_R enable_gate8 (.A1(strobe), .A2(decode12), .B(reset), .Y(lane_enable8));
+  AO21x1_ASAP7_75t_R enable_gate9 (.A1(strobe), .A2(decode14), .B(reset), .Y(lane_enable9));
+  AO21x1_ASAP7_75t_R enable_gate10 (.A1(strobe), .A2(decode15), .B(reset), .Y(lane_enable10));
+  AO21x1_ASAP7_75t_R enable_gate11 (.A1(strobe), .A2(decode16), .B(reset), .Y(lane_enable11));
+  AO32x1_ASAP7_75t_R enable_gate12 (.A1(handshake), .A2(stride_select), .A3(strobe), .B1(reset), .B2(reset), .Y(lane_enable12));
+
+  // lane clock gates
+  ICGx1_ASAP7_75t_R lane_gate0 (.ENA(lane_enable0), .GCLK(lane_clock0), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate1 (.ENA(lane_enable1), .GCLK(lane_clock1), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate2 (.ENA(lane_enable2), .GCLK(lane_clock2), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate3 (.ENA(lane_enable3), .GCLK(lane_clock3), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate4 (.ENA(lane_enable4), .GCLK(lane_clock4), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate5 (.ENA(lane_enable5), .GCLK(lane_clock5), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate6 (.ENA(lane_enable6), .GCLK(lane_clock6), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate7 (.ENA(lane_enable7), .GCLK(lane_clock7), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate8 (.ENA(lane_enable8), .GCLK(lane_clock8), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate9 (.ENA(lane_enable9), .GCLK(lane_clock9), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate10 (.ENA(lane_enable10), .GCLK(lane_clock10), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate11 (.ENA(lane_enable11), .GCLK(lane_clock11), .SE(scan_en), .CLK(cfg_clk));
+  ICGx1_ASAP7_75t_R lane_gate12 (.ENA(lane_enable12), .GCLK(lane_clock12), .SE(scan_en), .CLK(cfg_clk));
+
+  // lanes
+  SDFHx1_ASAP7_75t_R lane_flop0 (.CLK(lane_clock0), .QN(lane0_n), .D(write_data), .SE(scan_en), .SI(scan_in));
+  INVx1_ASAP7_75t_R lane_inverter0 (.A(lane0_n), .Y(lane0));
+  SDFHx1_ASAP7_75t_R lane_flop1 (.CLK(lane_clock1), .QN(lane1_n), .D(write_data), .SE(scan_en), .SI(lane0_n));
+  INVx1_ASAP7_75t_R lane_inverter1 (.A(lane1_n), .Y(lane1));
+  SDFHx1_ASAP7_75t_R lane_flop2 (.CLK(lane_clock2), .QN(lane2_n), .D(write_data), .SE(scan_en), .SI(lane1_n));
+  INVx1_ASAP7_75t_R lane_inverter2 (.A(lane2_n), .Y(lane2));
+  SDFHx1_ASAP7_75t_R lane_flop3 (.CLK(lane_clock3), .QN(lane3_n), .D(write_data), .SE(scan_en), .SI(lane2_n));
+  INVx1_ASAP7_75t_R lane_inverter3 (.A(lane3_n), .Y(lane3));
+  SDFHx1_ASAP7_75t_R lane_flop4 (.CLK(lane_clock4), .QN(lane4_n), .D(write_data), .SE(scan_en), .SI(lane3_n));
+  INVx1_ASAP7_75t_R lane_inverter4 (.A(lane4_n), .Y(lane4));
+  SDFHx1_ASAP7_75t_R lane_flop5 (.CLK(lane_clock5), .QN(lane5_n), .D(write_data), .SE(scan_en), .SI(lane4_n));
+  INVx1_ASAP7_75t_R lane_inverter5 (.A(lane5_n), .Y(lane5));
+  SDFHx1_ASAP7_75t_R lane_flop6 (.CLK(lane_clock6), .QN(lane6_n), .D(write_data), .SE(scan_en), .SI(lane5_n));
+  INVx1_ASAP7_75t_R lane_inverter6 (.A(lane6_n), .Y(lane6));
+  SDFHx1_ASAP7_75t_R lane_flop7 (.CLK(lane_clock7), .QN(lane7_n), .D(write_data), .SE(scan_en), .SI(lane6_n));
+  INVx1_ASAP7_75t_R lane_inverter7 (.A(lane7_n), .Y(lane7));
+  SDFHx1_ASAP7_75t_R lane_flop8 (.CLK(lane_clock8), .QN(lane8_n), .D(write_data), .SE(scan_en), .SI(lane7_n));
+  INVx1_ASAP7_75t_R lane_inverter8 (.A(lane8_n), .Y(lane8));
+  SDFHx1_ASAP7_75t_R lane_flop9 (.CLK(lane_clock9), .QN(lane9_n), .D(write_data), .SE(scan_en), .SI(lane8_n));
+  INVx1_ASAP7_75t_R lane_inverter9 (.A(lane9_n), .Y(lane9));
+  SDFHx1_ASAP7_75t_R lane_flop10 (.CLK(lane_clock10), .QN(lane10_n), .D(write_data), .SE(scan_en), .SI(lane9_n));
+  INVx1_ASAP7_75t_R lane_inverter10 (.A(lane10_n), .Y(lane10));
+  SDFHx1_ASAP7_75t_R lane_flop11 (.CLK(lane_clock11), .QN(lane11_n), .D(write_data), .SE(scan_en), .SI(lane10_n));
+  INVx1_ASAP7_75t_R lane_inverter11 (.A(lane11_n), .Y(lane11));
+  SDFHx1_ASAP7_75t_R lane_flop12 (.CLK(lane_clock12), .QN(lane12_n), .D(write_data), .SE(scan_en), .SI(lane11_n));
+  INVx1_ASAP7_75t_R lane_inverter12 (.A(lane12_n), .Y(lane12));
+
+  // read multiplexer
+  SDFHx1_ASAP7_75t_R read_flop (.CLK(cfg_clk), .QN(read_data_n), .D(read_next), .SE(scan_en), .SI(lane12_n));
+  AO32x1_ASAP7_75t_R read_hold (.A1(merged), .A2(side4_n), .A3(side6_n), .B1(read_data_n), .B2(side9_n), .Y(read_next));
+  AO221x1_ASAP7_75t_R read_merge (.A1(side8_n), .A2(side0_n), .B1(side10_n), .B2(side1_n), .C(picked), .Y(merged));
+  AO332x1_ASAP7_75t_R read_mux0 (.A1(select1), .A2(lane9), .A3(lane9), .B1(select8), .B2(lane5), .B3(lane5), .C1(select2), .C2(lane6), .Y(read0));
+  AO332x1_ASAP7_75t_R read_mux1 (.A1(select9), .A2(lane2), .A3(lane2), .B1(select10), .B2(lane8), .B3(lane8), .C1(select11), .C2(lane11), .Y(read1));
+  AO332x1_ASAP7_75t_R read_mux2 (.A1(select0), .A2(lane0), .A3(lane0), .B1(select3), .B2(lane3), .B3(lane3), .C1(select7), .C2(lane7), .Y(read2));
+  AO332x1_ASAP7_75t_R read_mux3 (.A1(select4), .A2(lane4), .A3(lane4), .B1(select5), .B2(lane1), .B3(lane1), .C1(select6), .C2(lane10), .Y(read3));
+  OR4x1_ASAP7_75t_R read_or (.A(read0), .B(read2), .C(read1), .D(read3), .Y(read_any));
+  AO332x1_ASAP7_75t_R read_pick (.A1(side3_n), .A2(side2_n), .A3(side2_n), .B1(side5_n), .B2(lane12), .B3(lane12), .C1(side7_n), .C2(read_any), .Y(picked));
+
+  // write ready
+  BUFx2_ASAP7_75t_R ready_buffer (.A(ready), .Y(write_ready));
+  NOR2x1_ASAP7_75t_R ready_gate (.A(write_full), .B(ready_mask), .Y(ready));
+endmodule
