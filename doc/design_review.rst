@@ -7,6 +7,7 @@ The plan was changed for every finding below, and no requirement was eased.
 Findings DR21 to DR25 come from a second reading of the plan, made once the RTL was complete, and each was run on the design as it then stood.
 Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM clock pins, a change made after the RTL freeze.
 Findings DR31 to DR33 concern the register clock gates of release 1.3, the second change after the freeze.
+Findings DR34 to DR38 concern the outline and scan order of release 1.4, which keeps the RTL of release 1.3.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
@@ -201,3 +202,36 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - The checker ``mbr_gate_pulse_check`` holds each register gate's clock to pulse only in functional cycles in which its group's load condition holds, taken from a signal other than the gate's enable (the stage's valid, the push and write pointer, the write strobe).
      - ``make check-gate-pulses`` (all 12 runs on the RTL) and the checker in the second testbench of sign-off ``coverage`` and ``mutants``.
        Seen failing with a gate forced open, in the run record "Own checks on bad inputs".
+   * - DR34
+     - medium
+     - The cache row keeps its place against the east core edge, so on the smaller die RC0 moves 7.2 um west while half the north edge moves only 3.6 um.
+       A fetch stretch kept at 0.02 to 0.50 of the edge ends at 106.2 um, past RC0's west side at 104.4 um, and several fetch pins would stand over the macro and its halo.
+       The control port stretch (to 0.40 of the south edge) and the scan stretch (from 0.60) reach the transpose columns' halos in the same way, on the old outline too.
+     - A stretch may end at a macro's halo, named in the settings by the macro's key and found from its position.
+       The fetch stretch runs from 0.02 of the north edge to RC0's halo (4.2 to 102.4 um, 175 pins), the control port stretch ends at TP0's halo and the scan stretch starts at TP2's.
+       The floorplan stops when a stretch reaches a macro on its edge or its halo, except the coefficient queue, which the west pins have crossed above M4 since the freeze.
+     - The floorplan's own check, seen failing on the stretch 0.02 to 0.50 in the run record "Own checks on bad inputs"; the layout check of every placed pin against the macros on its edge (CI); sign-off ``routing`` and ``drc``.
+   * - DR35
+     - low
+     - Before the tree is built every free flop of a domain hangs on the clock port's net, so stitching by the clock pin's driver alone would put all free flops of a stripe in one group, and the links between them would still cross leaf buffers.
+     - The free flops of a stripe are split into location clusters of 20 flops, about one leaf buffer's load (21 on average in release 1.3's routed tree), and each cluster is joined like a gate's group.
+       A second ordering after the tree, by leaf buffer, was run and not kept (run record "Outline and scan order (release 1.4)").
+     - The scan links on one leaf net and the SI hold buffers at global route and routed, before and after, in that record; ``make check-scan`` on the routed netlist, every chain.
+   * - DR36
+     - low
+     - Equal chain lengths within one flop cannot hold for all 16 chains while the control domain keeps a chain of its own: 22,615 flops would give 1,413 or 1,414 a chain, and the control domain has 455.
+     - The 15 core chains keep equal lengths within one flop, and the control chain keeps its own length.
+       Both ends of every chain stay low in its stripe, within the reach of the macro stack on the south edge (58.5 um) above its lowest flop.
+     - The layout check of the chains in CI (lengths, ends, domains, every scan flop once), seen failing on unequal chains and on a chain that ends at mid height, in the run record "Own checks on bad inputs"; the hand-off scan description's chain lengths; ``make check-scan``.
+   * - DR37
+     - medium
+     - The chip's top level holds the 219.672 x 169.560 um abstract in its slot, so a smaller die with moved pins cannot replace it unchanged.
+     - Release 1.4 is a new footprint: abstract, pin positions and slot are new, and the limits carry its die as their goal.
+       The integration notes list what changed against release 1.3, which stays buildable from its own commit for the old slot.
+       The reserved M7 tracks keep their phase, because the tracks are drawn from the same grid origin.
+     - ``make check-views`` (abstract against the pin stretches the floorplan resolved), ``signoff lock`` with the die goal, sign-off ``goals``, and the integration notes' change table.
+   * - DR38
+     - none
+     - The M5 and M6 mesh keeps its pitch and offset from the west core edge while the macros move by different amounts, so a pair of straps could miss a narrow macro's supply pins.
+     - No change. Every macro has its own M5 grid at 2.16 um pitch over its whole width, which the core's M6 straps cross along the macro's height, so any position picks up both nets.
+     - CI's unconnected-supply check on the placed layout, sign-off ``grid``, and sign-off ``ir`` at every macro in the whole run.

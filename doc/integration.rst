@@ -2,14 +2,78 @@
 Chilcotin-MBR integration notes
 ===============================
 
-The block ``mbr`` is placed in the decoder chip as one hard macro of 219.672 x 169.560 um that contains its eleven SRAM macros.
+The block ``mbr`` is placed in the decoder chip as one hard macro of 212.328 x 164.160 um (release 1.4) that contains its eleven SRAM macros.
 Its command and coefficient ports face the entropy decoder on the west edge, the pixel port faces the deblocking filter on the east edge, the AXI4 read master faces the frame-memory fabric on the north edge, and the AXI4-Lite slave, clocks, resets and scan ports are on the south edge.
 The chip carries two slices.
 Port behaviour, registers and formats are given in the interface description.
 
 Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, and release 1.3 a clock gate on each register group that loads on an enable, which change nothing at the ports and lower the block's power (sections Power, Supply and Scan).
-The sign-off command passes the block: the sixth whole sign-off run (commit 7c12178) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and eleven of the thirteen own checks passed, the view check failing on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views) and the utilization check on the fixed outline.
+Release 1.4 keeps the RTL of release 1.3 in a smaller outline, sized again at 54% for the gated netlist, with the scan chains stitched by clock gate (section Release 1.4 footprint).
+The sign-off command passes the block: the seventh whole sign-off run (commit dde35d2) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and thirteen of the fourteen own checks passed, the view check failing on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
+
+Release 1.4 footprint
+=====================
+
+Release 1.4 is a new footprint for the chip's top level.
+Its die, pin positions and abstract differ from release 1.3's, so it needs a slot of its own and cannot replace release 1.3 unchanged.
+Release 1.3 stays buildable from its own commit (5ec87aa) for the old slot, and both releases have the same ports, behaviour, registers, clocks and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - die
+     - 219.672 x 169.560 um (37,247.6 um2)
+     - 212.328 x 164.160 um (34,855.8 um2)
+   * - fetch pins, north edge, M5
+     - 4.4 to 109.8 um (0.02 to 0.50)
+     - 4.2 to 102.4 um (0.02 to RC0's halo)
+   * - control port and ``irq`` pins, south edge, M5
+     - 8.8 to 87.9 um (0.04 to 0.40)
+     - 8.5 to 80.7 um (0.04 to TP0's halo)
+   * - clock and reset pins, south edge
+     - 98.9 to 120.8 um
+     - 95.5 to 116.8 um
+   * - scan pins, south edge
+     - 131.8 to 210.9 um (0.60 to 0.96)
+     - 131.6 to 203.8 um (TP2's halo to 0.96)
+   * - command, coefficient and pixel pins
+     - same shares of the west and east edges
+     - same shares of the shorter edges
+   * - M7 tracks, of them reserved for the top level
+     - 3,432, 1,144
+     - 3,318, 1,106, same phase from the same grid origin
+   * - M9 supply straps
+     - 33 VDD and 34 VSS, y = 1.071 to 168.489 um
+     - 32 VDD and 33 VSS, y = 1.071 to 163.089 um
+   * - bumps over the block
+     - 15 VDD, 16 VSS
+     - 15 VDD, 16 VSS
+   * - ``clk`` insertion delay at SS, min to max
+     - 224.0 to 281.1 ps
+     - 200.4 to 262.2 ps
+   * - hold slack at FF, sign-off
+     - +9.4 ps
+     - +12.3 ps
+   * - hold buffers
+     - 11,083
+     - 5,758
+   * - scan chain order
+     - by location in each stripe
+     - by clock gate in each stripe, same lengths
+   * - own power at the workload
+     - 35.09 mW
+     - 34.98 mW
+   * - block's drop, VDD and VSS
+     - 0.69%, 0.73%
+     - 0.74%, 0.82%
+
+The top level must take the new abstract, pin positions and timing models together, since the models' insertion delays and the pins' places moved with the outline.
+
 
 Hand-off views
 ==============
@@ -52,20 +116,21 @@ The scan shift simulation of ``make check-scan`` reads its chains from the scan 
 
 The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, so a model as written can give the setup of an input whose worst path uses that arc too small.
 ``make handoff`` raises such a table by its shortfall plus a margin of 0.2 ps, so the margin is in the model and the chip adds nothing at that input.
-In release 1.3 no table needs it: ``m_axi_arready`` and ``m_axi_rlast``, whose paths pass that arc, are within 0.005 ps of the block at zero slew at every corner and at most 0.80 ps above it over their tables.
+In releases 1.3 and 1.4 no table needs it: ``m_axi_arready`` and ``m_axi_rlast``, whose paths pass that arc, are within 0.005 ps of the block at zero slew at every corner and, in release 1.4, at most 0.08 ps above it over their tables.
 Release 1.2 raised the TT setup at ``m_axi_rlast`` by 1.23 ps, and release 1.1 the setup at ``m_axi_arready`` (+1.05 to +7.38 ps).
 
-The writer also times slow the paths whose cells take side inputs from flops behind a clock gate.
-In release 1.3 these are the read address paths of the control port, whose read multiplexer selects among the reference base byte lanes, each behind its own gate.
-The models give the setup at ``s_axil_araddr[0]`` to ``[6]`` 1.02 to 22.22 ps above the block (SS ``s_axil_araddr[2]``, rising: 422.34 ps in the model, 400.12 ps in the block), which is on the safe side and fails the 1 ps bound of ``make check-views``.
-The hold arcs agree within 0.003 ps, and with those byte lanes built on hold multiplexers the same setup arcs agree within 0.09 ps.
+The writer also times the inputs of a gate that carry one signal as switching together, which the block's own timing does not.
+With ``scan_en`` held low, the control port's read multiplexer takes side inputs from the reference base, picture size and stride registers, which load from one data net, and the writer counts them so.
+The models give the setup at ``s_axil_araddr[2]`` to ``[5]`` 6.98 to 17.47 ps above the block (SS ``s_axil_araddr[2]``, rising: 441.21 ps in the model, 423.74 ps in the block), which is on the safe side and fails the 1 ps bound of ``make check-views``; in release 1.3 the arcs at ``[0]`` to ``[6]`` read up to 22.22 ps above.
+The hold arcs agree within 0.01 ps.
+The writer's rule can be turned off, but the models then read up to 20.5 ps below the block at other ports, so it is left on, and ``make check-address-arcs`` holds these arcs to the safe side.
 A chip that needs the margin may time these inputs from the block's netlist and parasitics instead.
 Every other arc of the three models is within 1 ps of the block.
 
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built in the sixth whole sign-off run (commit 7c12178), whose layout flow, RTL and constraints the release carries, unless a run is named.
+The figures in this document come from the hand-off views built in the seventh whole sign-off run (commit dde35d2), whose layout flow, RTL and constraints release 1.4 carries, unless a run is named.
 
 Clocks
 ======
@@ -106,22 +171,23 @@ The values below are for a rising edge with a 20 ps transition at the port, and 
      - ``cfg_clk`` min (ps)
      - ``cfg_clk`` max (ps)
    * - SS
-     - 224.0
-     - 281.1
-     - 114.7
-     - 137.3
+     - 200.4
+     - 262.2
+     - 111.3
+     - 134.5
    * - TT
-     - 166.8
-     - 205.3
-     - 85.5
-     - 100.1
+     - 151.8
+     - 195.7
+     - 82.8
+     - 99.1
    * - FF
-     - 131.9
-     - 166.2
-     - 68.4
-     - 79.1
+     - 122.2
+     - 157.6
+     - 66.2
+     - 79.2
 
-Note that ``cfg_clk`` reaches the block's registers 87 to 166 ps before ``clk`` at SS, about 50 ps later than in release 1.2 because each control register byte lane now has a clock gate with a tree of its own.
+Release 1.3 gave 224.0 to 281.1 ps for ``clk`` and 114.7 to 137.3 ps for ``cfg_clk`` at SS; the smaller die shortens the ``clk`` tree by about 20 ps.
+Note that ``cfg_clk`` reaches the block's registers 66 to 151 ps before ``clk`` at SS, about 50 ps later than in release 1.2 because each control register byte lane has had a clock gate with a tree of its own since release 1.3.
 That difference is timed inside the block.
 The chip must not balance the two ports against each other by these figures, because the 30 ps bound applies at the ports.
 
@@ -244,36 +310,42 @@ West and east pins are on M4 and M6, north and south pins on M5, and the stretch
 
 The top level owns every third M7 track over the block for its own routes, and every other track and layer over the block belongs to the block.
 M7 is vertical, with tracks at x = 0.016 + 0.064 n um, and the reserved tracks are those with n a multiple of 3 (x = 0.016 + 0.192 k um), free over the whole die height.
-The abstract of the hand-off views blocks the other 2,288 M7 tracks and leaves the 1,144 reserved tracks open.
+The abstract of the hand-off views blocks the other 2,212 M7 tracks and leaves the 1,106 reserved tracks open (2,288 and 1,144 on the wider die of release 1.3).
 
 Power
 =====
 
-The chip should budget the block's own power at the workload, 35.09 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.10 mW (sixth whole sign-off run, commit 7c12178).
-The sign-off figure of the same check, 55.09 mW, is not a draw.
+The chip should budget the block's own power at the workload, 34.98 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.09 mW (seventh whole sign-off run, commit dde35d2).
+On the 34,856 um2 die of release 1.4 that is 1.00 mW per 1,000 um2 of die (0.94 in release 1.3), and the sign-off figure 1.58 mW per 1,000 um2 (1.48).
+The sign-off figure of the same check, 54.98 mW, is not a draw.
 It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
+     - Release 1.4 (seventh whole run, commit dde35d2)
      - Release 1.3 (sixth whole run, commit 7c12178)
      - Release 1.2 (fifth whole run, commit e95fc46)
      - Release 1.1 (release run)
    * - own power at the workload, TT
+     - 34.98 mW
      - 35.09 mW
      - 48.20 mW
      - 80.07 mW
    * - of it in the macros
      - 17.98 mW
+     - 17.98 mW
      - 17.99 mW
      - 50.00 mW
    * - sign-off figure, not a draw
+     - 54.98 mW
      - 55.09 mW
      - 68.20 mW
      - 84.87 mW
    * - of it added by the limits
+     - 20.0 mW
      - 20.0 mW
      - 20.0 mW
      - 4.8 mW
@@ -290,7 +362,7 @@ The macro share rests on the typical-only SRAM views and is an estimate.
 Supply
 ======
 
-The block's supply pins are its M9 straps, 2.2 um wide and running from y = 1.071 to 168.489 um.
+The block's supply pins are its M9 straps, 2.2 um wide and running from y = 1.071 to 163.089 um.
 
 .. list-table::
    :header-rows: 1
@@ -301,50 +373,55 @@ The block's supply pins are its M9 straps, 2.2 um wide and running from y = 1.07
      - Pitch
      - Centres
    * - VDD
+     - 32
+     - 6.528 um
+     - x = 5.488 to 207.856 um
+   * - VSS
      - 33
      - 6.528 um
-     - x = 5.488 to 214.384 um
-   * - VSS
-     - 34
-     - 6.528 um
-     - x = 2.224 to 217.648 um
+     - x = 2.224 to 211.120 um
 
 The chip must feed the straps as the IR analysis assumes.
 Each rail has one bump every 50 um, on a grid centred on the die, with the VSS grid half a pitch (25 um) off in both directions.
 Each bump has a 16 um square pad over the block's M9 straps, and every M9 strap of its net under the pad is fed.
-This puts VDD bumps at x = 9.836 + 50 i um (i = 0 to 4) and y = 34.780 + 50 j um (j = 0 to 2), and VSS bumps at x = 34.836 + 50 i um (i = 0 to 3) and y = 9.780 + 50 j um (j = 0 to 3), with each pad covering three straps of its net.
+This puts VDD bumps at x = 6.164 + 50 i um (i = 0 to 4) and y = 32.080 + 50 j um (j = 0 to 2), and VSS bumps at x = 31.164 + 50 i um (i = 0 to 3) and y = 7.080 + 50 j um (j = 0 to 3), with each pad covering two or three straps of its net (release 1.3, on its larger die: x = 9.836 and 34.836, y = 34.780 and 9.780 for the first bumps).
 The IR figures take each 256x64 macro at 4 mW or more and each 1R1W macro at 3 mW or more.
 
 The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
 The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
-In release 1.3 the sign-off's drop check takes each 256x64 macro at 4.10 to 4.11 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
+In release 1.4 the sign-off's drop check takes each 256x64 macro at 4.10 to 4.12 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 24 19 19 19 19
 
    * - Figure
+     - Release 1.4 (seventh whole sign-off run, commit dde35d2)
      - Release 1.3 (sixth whole sign-off run, commit 7c12178)
      - Release 1.2 (fifth whole sign-off run, commit e95fc46)
      - Release 1.1 (fourth whole sign-off run, commit c9b9420)
    * - block's drop, VDD
+     - 0.74% (5.17 mV) at the transpose bank TP2
      - 0.69% (4.86 mV) at the transpose bank TP2
      - 0.71% (4.99 mV) at the transpose bank TP2
      - 1.22% (8.51 mV) at the transpose bank TP2
    * - block's drop, VSS
+     - 0.82% (5.75 mV) at the cache bank RC3
      - 0.73% (5.09 mV) at the coefficient queue bank CQ0
      - 0.79% (5.53 mV) at the coefficient queue bank CQ0
      - 1.28% (8.96 mV) at the coefficient queue bank CQ0
    * - left for the bumps and the chip above M9, of 2%
+     - 1.26% (8.8 mV) on VDD, 1.18% (8.2 mV) on VSS
      - 1.31% (9.1 mV) on VDD, 1.27% (8.9 mV) on VSS
      - 1.29% (9.0 mV) on VDD, 1.21% (8.5 mV) on VSS
      - 0.78% (5.5 mV) on VDD, 0.72% (5.0 mV) on VSS
    * - sign-off power figure in the drop check
+     - 54.98 mW
      - 55.09 mW
      - 68.20 mW
      - 84.87 mW
 
-The block's drop is under half its 1.6% design target, and the chip has 1.27% of the supply (8.9 mV) for its own share on the worse rail, where 0.4% was planned.
+The block's drop is under half its 1.6% design target, and the chip has 1.18% of the supply (8.2 mV) for its own share on the worse rail in release 1.4, where 0.4% was planned.
 
 Hold margin
 ===========
@@ -358,21 +435,23 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
    :widths: 16 28 28 28
 
    * - Corner
-     - Sign-off hold slack, ``func`` (sixth whole sign-off run, commit 7c12178)
+     - Sign-off hold slack, ``func`` (seventh whole sign-off run, commit dde35d2)
      - Flow's timing of the hand-off views
      - Left for timing inside the chip
    * - SS
-     - +25.2 ps
-     - +24.5 ps
-     - +18.5 ps
+     - +29.4 ps
+     - +29.4 ps
+     - +23.4 ps
    * - TT
-     - +18.1 ps
-     - +18.5 ps
-     - +12.1 ps
+     - +18.9 ps
+     - +19.5 ps
+     - +12.9 ps
    * - FF
-     - +9.4 ps
-     - +8.7 ps
-     - +2.7 ps
+     - +12.3 ps
+     - +12.5 ps
+     - +6.3 ps
+
+In release 1.3 the chip was left +18.5, +12.1 and +2.7 ps; the worst hold paths at TT and FF are now scan shift paths inside the inverse quantizer, which are timed in ``func`` as well.
 
 The FF figure is an estimate, because it rests on the typical-only SRAM views.
 
@@ -430,6 +509,7 @@ The lengths below are traced from the hand-off netlist.
      - inverted
 
 The chains hold 22,615 scan flops.
+From release 1.4 the flops of each chain are ordered by clock gate, so the order of the cells inside a chain differs from release 1.3 while every chain keeps its flops' count, clock and ends on the south edge; the hand-off scan description gives the new order.
 Data is inverted at every flop, because the scan flop has only an inverted output, so a chain of odd length inverts.
 The four clearing stages of the reset synchronizers have an asynchronous clear and stay off the chains, and no chain ends on a synchronizer stage.
 Clock gates are transparent while ``scan_en`` is high, the 18 gates at the SRAM clock pins included.
@@ -437,7 +517,7 @@ In shift every macro clock pin therefore runs at the 100 MHz shift clock, and ea
 The macros are on no chain and their contents are lost in shift, as in release 1.1, so no SRAM content survives a scan load.
 In capture, with ``scan_en`` low, the gates follow the macros' enables.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
-Shift mode met setup at the outputs by +3.42 ns, hold by +11.7 ps and removal by +16.5 ps in the fifth whole sign-off run (commit e95fc46).
+Shift mode met setup at the outputs by +3.35 ns, hold by +12.3 ps and removal by +32.7 ps in the seventh whole sign-off run (commit dde35d2).
 
 Memories
 ========

@@ -624,8 +624,37 @@ The die grew from 215.568 by 166.320 um when the read queue was deepened from 48
 The width is a whole number of 0.216 um steps (four placement sites) and the height of 1.08 um steps (four rows).
 
 RTL freeze is declared at commit cc78038, and it fixes this outline: die 219.672 by 169.560 um, core 217.512 by 167.400 um (36,411.5 um2), 54.0% utilization at the floorplan.
-Later changes to the layout keep the outline.
-The SRAM clock gates of release 1.2 are the one change to the RTL after the freeze, made for power (section Power); they move the clock tree, so the layout was rebuilt from synthesis with the outline, floorplan, power grid and constraints unchanged.
+Releases 1.0 to 1.3 keep it.
+The SRAM clock gates of release 1.2 and the register clock gates of release 1.3 are the changes to the RTL after the freeze, made for power (section Power); the layout was rebuilt from synthesis each time with the outline, floorplan, power grid and constraints unchanged.
+
+The register clock gates of release 1.3 removed the hold multiplexers of the gated groups, so its cells after scan take 13,783.4 um2 at the floorplan against 15,046.0 um2 in release 1.2, and the frozen outline was filled to 50.5%.
+Release 1.4 keeps the RTL of release 1.3 and sizes its own outline by the same rule.
+The cells and the 4,588.0 um2 of macros take 18,371.4 um2, so 54.0% needs a core of 34,021 um2, 210.3 by 161.8 um at 1.3:1.
+With the 1.08 um margins and the same steps the die is 212.328 by 164.160 um (1.293:1), 6.4% less area than the frozen outline, and the floorplan reads 54.0%.
+The locked limits hold the die to at most 34,950 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - RTL freeze, releases 1.0 to 1.3
+     - Release 1.4
+   * - die
+     - 219.672 x 169.560 um (37,247.6 um2)
+     - 212.328 x 164.160 um (34,855.8 um2)
+   * - core
+     - 217.512 x 167.400 um (36,411.5 um2)
+     - 210.168 x 162.000 um (34,047.2 um2)
+   * - cells after scan, at the floorplan
+     - 15,057 um2 (freeze), 13,783.4 um2 (release 1.3)
+     - 13,783.4 um2
+   * - utilization at the floorplan
+     - 54.0% (freeze), 50.5% (release 1.3)
+     - 54.0%
+   * - utilization placed, with taps
+     - 52.2% (release 1.3)
+     - 55.7%
 
 Macro placement
 ---------------
@@ -682,6 +711,9 @@ Pins
 Each interface is placed in the stretch of its edge nearest its unit.
 West and east pins are on M4 and M6, north and south pins on M5, and no pin is placed within 2 um of a corner.
 Stretches are given as shares of the edge, measured from the south end of a west or east edge and from the west end of a north or south edge.
+A stretch that would reach a macro standing on its edge ends at that macro's halo, which is found from the macro's position, so no pin stands over a macro that the router would have to cross.
+The floorplan stops if a stretch reaches such a macro or its halo, and the layout check holds every placed pin to the same rule.
+The command and coefficient pins are the one exception: they stand beside the coefficient queue on the west edge, whose obstructions end at M4, and their routes cross its 8.4 um width above M4.
 
 .. list-table::
    :header-rows: 1
@@ -710,12 +742,12 @@ Stretches are given as shares of the edge, measured from the south end of a west
    * - north
      - ``m_axi_*``
      - 175
-     - 0.02 to 0.50
+     - 0.02 to RC0's halo (4.2 to 102.4 um)
      - M5
    * - south
      - ``s_axil_*``, ``irq``
      - 107
-     - 0.04 to 0.40
+     - 0.04 to TP0's halo (8.5 to 80.7 um)
      - M5
    * - south
      - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
@@ -725,10 +757,11 @@ Stretches are given as shares of the edge, measured from the south end of a west
    * - south
      - ``scan_*``
      - 34
-     - 0.60 to 0.96
+     - TP2's halo to 0.96 (131.6 to 203.8 um)
      - M5
 
-The busiest stretch, the fetch port's 175 pins in 107 um, has over 2,200 M5 tracks at the 48 nm pitch, and the others have a similar margin.
+Up to release 1.3 the fetch stretch was 0.02 to 0.50 of the north edge, the control port stretch ended at 0.40 and the scan stretch started at 0.60 of the south edge; the last two reached the halos of TP0 and TP2 on that outline too.
+The busiest stretch, the fetch port's 175 pins in 98.2 um (0.56 um a pin), has about 2,000 M5 tracks at the 48 nm pitch, and the others have a similar margin.
 
 Routing layers
 --------------
@@ -806,7 +839,9 @@ Adding the full 4 mW and 3 mW to the gated views would overstate the drop by the
 In release 1.1 the ungated views drew 2.835 to 2.854 mW (256x64) and 5.51 to 5.53 mW (1R1W), and the limits added 1.2 mW to each 256x64 macro alone.
 
 The same run's drop check read 0.71% (4.99 mV) on VDD at the transpose bank TP2 and 0.79% (5.53 mV) on VSS at the coefficient queue bank CQ0, at a sign-off figure of 68.20 mW.
-The block's own drop therefore meets the 1.6% design target and leaves 1.21% of the supply (8.5 mV) on the worse rail for the bumps and the chip's metal above M9, where 0.4% was planned.
+On the smaller die of release 1.4 the grid keeps its layers and pitches and so has fewer straps, the feed grid gives 15 VDD and 16 VSS bumps as before, and each pad covers two or three straps of its net.
+The seventh whole sign-off run (commit dde35d2) read 0.74% (5.17 mV) on VDD at TP2 and 0.82% (5.75 mV) on VSS at the cache bank RC3, at a sign-off figure of 54.98 mW.
+The block's own drop therefore meets the 1.6% design target and leaves 1.18% of the supply (8.2 mV) on the worse rail for the bumps and the chip's metal above M9, where 0.4% was planned.
 Release 1.1, with the wider M6 straps and ungated macro clocks, read 1.22% (8.51 mV) on VDD at the transpose bank TP2 and 1.28% (8.96 mV) on VSS at the coefficient queue bank CQ0, at a sign-off figure of 84.87 mW (fourth whole sign-off run).
 
 The flow's own drop estimate (``make ir``) takes each instance's power from a sign-off run's power table, the same feed points as pin squares as wide as an M9 strap, and the resistances that the sign-off check uses.
@@ -958,10 +993,14 @@ Modes and scan
 
 The block is full scan, with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chain 15 holds the control domain's flops alone, chains 0 to 14 the core domain's, and no chain mixes clocks.
-Every flop is swapped for its scan twin after the floorplan (ASAP7's SDFH has the same single inverted output as DFFHQN, so every net keeps its polarity), and the chains are stitched by location after the first global placement.
+Every flop is swapped for its scan twin after the floorplan (ASAP7's SDFH has the same single inverted output as DFFHQN, so every net keeps its polarity), and the chains are stitched after the first global placement.
 Each flop's domain is traced from its clock pin through the clock gates back to ``clk`` or ``cfg_clk``.
-The core flops are cut into 15 vertical stripes of equal flop count, one chain each, numbered from west to east.
-A chain climbs the west half of its stripe and comes down the east half, so both of its ends lie near the scan pins on the south edge, and the control chain is laid out the same way.
+The core flops are cut into 15 vertical stripes of equal flop count, one chain each, numbered from west to east, so the core chains hold 1,477 or 1,478 flops and the control chain its own 455.
+Inside a stripe the flops are grouped by the driver of their clock pin at stitching time, a register clock gate or the clock port, so that neighbours on a chain hang below the same branch of the tree and their shift paths need no hold buffer.
+The free flops of a stripe are split into location clusters of 20 flops, about one leaf buffer's load, and each cluster is a group.
+A chain climbs the west half of its stripe and comes down the east half: groups go to a half by their centres and are taken by their lowest flops, and each group is walked from the flop nearest the end of the chain so far to the nearest one left, the last group backwards from its lowest flop.
+Both ends of every chain therefore lie low in its stripe, within 58.5 um (the transpose stack's reach from the south edge) of the chain's lowest flop, and the control chain is laid out the same way.
+Up to release 1.3 the flops of a stripe were taken by location alone, and 11,083 hold buffers were routed, 6,472 of them on scan shift paths; release 1.4 routes 5,758, 1,273 of them on shift paths, for 54.0 mm of scan links against 49.6 mm (run record "Outline and scan order (release 1.4)").
 Because SDFH has only the inverted output, data is inverted at every flop along a chain.
 Each scan output is driven by a buffer from the last flop of its chain.
 The four clearing stages of the reset synchronizers have an asynchronous clear, which no scan flop offers, so they stay off the chains, and in scan mode each synchronizer is bypassed from its reset port.
@@ -1101,49 +1140,60 @@ A workload that kept every enable high in every cycle would bring the macros bac
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Group (mW)
+     - Release 1.4
      - Release 1.3
      - Release 1.2
      - Release 1.1
    * - macros, own
      - 17.98
+     - 17.98
      - 18.0
      - 50.0
    * - flops
+     - 7.09
      - 7.10
      - 16.9
      - 16.9
    * - clock gates
+     - 0.39
      - 0.40
      - 0.24
      - 0.12
    * - clock buffers
+     - 4.02
      - 4.01
      - 7.08
      - 7.02
    * - hold buffers
+     - 0.33
      - 0.42
      - 0.37
      - 0.30
    * - other standard cells
+     - 5.17
      - 5.18
      - 5.61
      - 5.72
    * - own power
+     - 34.98
      - 35.09
      - 48.2
      - 80.07
    * - added by the limits
      - 20.0
      - 20.0
+     - 20.0
      - 4.8
    * - sign-off figure
+     - 54.98
      - 55.09
      - 68.2
      - 84.87
 
+The release 1.4 column comes from ``make power-groups`` on the seventh whole sign-off run (commit dde35d2), where the 5,758 hold buffers of the new scan order draw 0.09 mW less than release 1.3's 11,083.
 The release 1.3 column comes from ``make power-groups`` on the sixth whole sign-off run (commit 7c12178), the release 1.2 column from the same script on the fifth (commit e95fc46), and the release 1.1 column from the release run of 1.1 (run record "Power by group and unit").
 The clock gates group holds the 18 SRAM clock gates from release 1.2 on, and the 635 register gates of release 1.3 (292 until release 1.2).
 
@@ -1224,7 +1274,7 @@ The cells go mostly to the 256 tags in flops (about 18,000 cells with their gate
 If six lanes still fall short of 50,000 cells, the planned size is corrected, with neither padding nor a cut in function.
 The outline is sized from the same measured cell area.
 
-The figures below come from the RTL runs and from the fifth whole sign-off run (``make signoff`` on a clean checkout of commit e95fc46, release 1.2 with the gated SRAM clocks), unless a row names another run.
+The figures below come from the RTL runs and from the seventh whole sign-off run (``make signoff`` on a clean checkout of commit dde35d2, release 1.4), unless a row names another run.
 A figure marked as an estimate rests on the typical-only SRAM views.
 
 .. list-table::
@@ -1242,7 +1292,7 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 88,842 and 80,816 at the trial synthesis, 85,580 at the freeze (read queue of 80), 85,392 in release 1.2, 71,187 in release 1.3 (71,091 logic cells counted by the sign-off)
    * - Placed cells, after scan and repair
      - about 50,000 planned, corrected to about 91,000
-     - 76,358 placed and 88,962 routed at the sixth whole sign-off run, release 1.3 (with the clock tree, repair buffers and macros); 91,097 and 101,155 in release 1.2
+     - 76,057 placed and 83,108 routed in release 1.4 (with the clock tree, repair buffers and macros); 76,358 and 88,962 in release 1.3, 91,097 and 101,155 in release 1.2
    * - Residual path cells, synthesized alone (estimate)
      -
      - 17,211, of which 4,807 flops
@@ -1251,13 +1301,13 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 55,800, of which 16,640 flops
    * - Standard-cell area, synthesized and placed
      -
-     - 12,748 um2 and 14,767 um2 at the trial, 16,488 um2 routed in release 1.2, 15,447 um2 in release 1.3
+     - 12,748 um2 and 14,767 um2 at the trial, 16,488 um2 routed in release 1.2, 15,447 um2 in release 1.3, 15,018 um2 in release 1.4
    * - Die outline, as set in the flow
-     - about 1.3:1
-     - 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze
+     - about 1.3:1, at most 34,950 um2 from release 1.4
+     - 212.328 x 164.160 um (1.293:1, 34,855.8 um2), core 210.168 x 162.000 um, in release 1.4; 219.672 x 169.560 um (1.296:1), core 217.512 x 167.400 um, fixed at RTL freeze for releases 1.0 to 1.3
    * - Starting utilization
      - 54%
-     - 54.0% at the floorplan at the freeze; in release 1.3, with the hold multiplexers gone, 50.5% at the floorplan and 52.2% placed (55.6% placed in release 1.2)
+     - 54.0% at the floorplan and 55.7% placed in release 1.4; 54.0% at the freeze; in release 1.3, with the hold multiplexers gone, 50.5% at the floorplan and 52.2% placed (55.6% placed in release 1.2)
    * - Cycles per macroblock times LANES (RTL, ``workload`` run)
      - at most 768
      - 147 x 3 = 441 (151 x 4 = 604 at four lanes)
@@ -1269,28 +1319,28 @@ A figure marked as an estimate rests on the typical-only SRAM views.
      - 3 (RTL, ``latency`` run of the cache unit testbench), alone and behind a miss
    * - Worst setup slack at SS, placed
      - no worse than -50 ps
-     - +20.7 ps in release 1.3 (+13.7 ps at the freeze), TNS 0
+     - +21.4 ps in release 1.4, +20.7 ps in release 1.3 (+13.7 ps at the freeze), TNS 0
    * - Worst setup and hold slack after routing, flow's own extraction
      - at least 0
-     - setup +23.8 ps at SS, hold +24.5 ps at SS and +10.9 ps at FF in release 1.3 (+29.3, +26.4 and +11.0 ps at the freeze)
-   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), sixth whole run
+     - setup +29.8 ps at SS, hold +29.4 ps at SS and +12.5 ps at FF in release 1.4; +23.8, +24.5 and +10.9 ps in release 1.3 (+29.3, +26.4 and +11.0 ps at the freeze)
+   * - Worst setup and hold slack, sign-off, func (SS, TT, FF), seventh whole run
      - at least 0
-     - setup +28.4, +154.5 and +210.5 ps, hold +25.2, +18.1 and +9.4 ps (estimate), TNS 0
-   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), sixth whole run
+     - setup +34.0, +147.9 and +202.8 ps, hold +29.4, +18.9 and +12.3 ps (estimate), TNS 0; release 1.3: +28.4, +154.5, +210.5 and +25.2, +18.1, +9.4 ps
+   * - Worst setup and hold slack, sign-off, shift (SS, TT, FF), seventh whole run
      - at least 0
-     - setup at the outputs +3.48, +3.64 and +3.72 ns, hold +25.2, +18.1 and +9.4 ps, removal +40.6, +20.3 and +11.2 ps
+     - setup at the outputs +3.35, +3.54 and +3.65 ns, hold +29.4, +18.9 and +12.3 ps, removal +79.8, +50.1 and +32.7 ps
    * - SLVT share of cells
      - at most 35%
-     - 4.27% of the routed netlist (4.31% in release 1.2)
-   * - Own power at the workload, TT, sixth whole run
+     - 3.77% of the routed netlist (4.27% in release 1.3, 4.31% in release 1.2)
+   * - Own power at the workload, TT, seventh whole run
      - at most 42 mW (52 mW until release 1.2)
-     - 35.09 mW, 17.98 mW of it in the macros (48.20 mW in release 1.2, 80.07 mW in release 1.1)
-   * - Sign-off power figure, own power plus the limits' macro power, sixth whole run
+     - 34.98 mW, 17.98 mW of it in the macros (35.09 mW in release 1.3, 48.20 mW in release 1.2, 80.07 mW in release 1.1)
+   * - Sign-off power figure, own power plus the limits' macro power, seventh whole run
      -
-     - 55.09 mW, with 20.0 mW added (68.20 mW in release 1.2, 84.87 mW in release 1.1 with 4.8 mW added)
-   * - Static IR drop, each rail, sixth whole run
+     - 54.98 mW, with 20.0 mW added (55.09 mW in release 1.3, 68.20 mW in release 1.2, 84.87 mW in release 1.1 with 4.8 mW added)
+   * - Static IR drop, each rail, seventh whole run
      - 1.6% designed, 2% limit
-     - VDD 0.69% (4.86 mV), VSS 0.73% (5.09 mV)
+     - VDD 0.74% (5.17 mV), VSS 0.82% (5.75 mV); release 1.3: 0.69% and 0.73%
    * - Static IR drop, each rail, release 1.1, sign-off's power and drop checks at the specification's macro power
      - 1.6% designed, 2% limit
      - VDD 1.22% (8.51 mV), VSS 1.28% (8.96 mV) at a sign-off figure of 84.87 mW with the wider M6 straps, and 1.69% and 1.77% with the M6 straps at 0.288 um
@@ -1436,7 +1486,7 @@ The project's own scripts cover what the sign-off command does not measure.
    * - no withdrawn or unlisted macro shape in any netlist
      - ``scripts/check_macros.py`` (``make check-macros``)
      - CI
-   * - floorplan and scan targets of the placed design and the settings (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
+   * - floorplan and scan targets of the placed design and the settings (utilization, keep-outs, pin sides and no pin over a macro on its edge, macro orientation, chains of equal length ending low in their stripes, routing layers)
      - ``scripts/check_layout.tcl`` (``make check-layout``)
      - CI
    * - IR feed points match the die and its M9 straps
@@ -1487,8 +1537,11 @@ The project's own scripts cover what the sign-off command does not measure.
    * - hand-off timing models against the routed block at each corner (within 1 ps both ways, and a guarded arc between the block and the block plus its margin and 1 ps), abstract pins, tracks and supply pins, GDS top cell and macros
      - ``flow/check_timing_model.tcl``, ``scripts/check_timing_model.py``, ``flow/check_abstract.tcl``, ``scripts/check_gds.py`` (``make check-views``)
      - outside CI, with the hand-off
+   * - the models' setup arcs at ``s_axil_araddr`` never below the block by more than 1 ps, where the model writer's joint-input rule puts them above it
+     - ``scripts/check_safe_side.py`` (``make check-address-arcs``)
+     - outside CI, with the hand-off
 
-``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power, view, macro clock, bank enable, register and gate pulse checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
+``make own-checks`` runs the scan, four-state, SLVT, latency, reset, macro, utilization, macro power, view, address arc, macro clock, bank enable, register and gate pulse checks on the last netlist, layout, sign-off run and hand-off views, and fails if any of them fails or cannot run.
 ``make signoff`` runs them after the sign-off command, so that the hand-off views are judged in the same run as the block.
 Until an own check passes it stands in ``signoff/pending`` under its own name (a key without a colon), with its figure and cause, and ``make own-checks`` also fails where a failing check has no row or a passing one still has one.
 Each of them was seen to fail on a broken copy of its input, as the run records "Own checks on bad inputs", "Hand-off views against the routed block", "Timing models: guard-band at m_axi_arready" and "IR drop: where it is made, the estimate and the M6 grid" list.

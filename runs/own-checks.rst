@@ -269,3 +269,35 @@ Weaknesses: a load condition taken from a stage valid moves with that valid, so 
 to the functional runs; the gate pulse check stops at the first faulty gate of a run; scan is never raised in
 either bench; and the register test leaves the core idle, so the error status, interrupt and macroblock count are
 seen only at zero there and are covered by the main bench's ``errors`` and ``sequence`` runs.
+
+Pin stretches, chains and the models' address arcs (release 1.4)
+----------------------------------------------------------------
+
+The floorplan now stops when a pin stretch reaches a macro on its edge or the macro's halo. In a scratch copy
+of the settings with the fetch stretch at the old 0.02 to 0.50 of the north edge, the new outline's floorplan
+stopped::
+
+   Error: floorplan.tcl, 212 floorplan: the top stretch 4.247-106.164 of m_axi_* reaches rc0
+   (u_mc.u_refcache.g_bank\[0\].u_bank.u_macro) or its halo at 104.408-121.128
+
+The same check in the layout check holds every placed pin to it, and found no pin over a macro on the layout of
+release 1.4 (the coefficient queue, which the west pins cross above M4, is named in the settings).
+
+The layout check now also holds the 15 core chains within one flop of each other and both ends of every chain
+within the south macro stack's reach (58.5 um) of the chain's lowest flop. In a scratch copy of the stitch in
+which chain 0 takes three flops of chain 1 and chain 2 is rotated to end at mid height, it failed::
+
+   FAIL chain 2 has its first flop 144.2 um above its lowest flop, past 58.5 um
+   FAIL chain 2 has its last flop 143.1 um above its lowest flop, past 58.5 um
+   FAIL core chains hold 1474 to 1480 flops, more than one apart
+
+``make check-address-arcs`` holds every setup arc of the timing models at ``s_axil_araddr`` to the safe side of
+the block, where ``make check-views`` fails on those arcs for the model writer's joint-input rule (Tools, section Notes).
+Given the comparison of models written with that rule turned off, and given a missing report, it failed::
+
+   check_safe_side: FAIL, 15 of 72 setup arcs at s_axil_araddr read below the block by more than 1.0 ps, first
+   -11.95 ps (ss s_axil_araddr[0] cfg_clk rise)
+   check_safe_side: FAIL, [Errno 2] No such file or directory: '/nonexist'
+
+Weakness: the stand-in bounds those arcs from below only, so it passes however pessimistic the writer is there,
+and the top level then reads up to 17.5 ps less setup margin at those inputs than the block has.

@@ -388,3 +388,93 @@ standard-cell area without macros, taps and fill.
      - 88,962
      - 15,447
      - Releases
+   * - outline of release 1.4 with the chains of release 1.3 (location order), scratch run at four threads
+     - global route
+     - +41.0
+     - 0
+     - +10.1
+     - 0
+     -
+     - 85,564
+     - 15,167
+     - Outline and scan order (release 1.4)
+   * - chains by gate, stripes cut by the groups' centres, scratch run at four threads
+     - detailed placement, stopped
+     - -66.7
+     - -91.8
+     -
+     -
+     -
+     - 76,341
+     - 14,218
+     - Outline and scan order (release 1.4)
+   * - chains by gate in location stripes, groups by centre, flops by height, scratch run at four threads
+     - global route
+     - +20.7
+     - 0
+     - +10.7
+     - 0
+     -
+     - 82,481
+     - 14,938
+     - Outline and scan order (release 1.4)
+   * - the same, stitched again after the tree by leaf buffer, scratch run at four threads
+     - global route
+     - +27.4
+     - 0
+     - +11.1
+     - 0
+     -
+     - 82,404
+     - 14,934
+     - Outline and scan order (release 1.4)
+   * - chains by gate, groups by their lowest flops, flops by height (make build/mbr/final.gds)
+     - GDS
+     - +29.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 81,661 at global route
+     - 14,877 at global route
+     - Outline and scan order (release 1.4)
+   * - chains by gate, groups by their lowest flops, nearest flop first, dda549a (make build/mbr/final.gds, make gate-timing, make macro-clocks)
+     - GDS
+     - +29.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 83,108
+     - 15,018
+     - Outline and scan order (release 1.4)
+   * - sign-off groups slack, clocks, electrical, placement, grid, routing, power, ir and goals on that build (signoff run --only)
+     - sign-off, SIGNOFF FAIL on ir (feed points of the old die) and goals (no bench run)
+     - +34.0
+     - 0
+     - +12.3
+     - 0
+     -
+     - 83,108
+     - 15,018
+     - Seventh whole sign-off run
+   * - sign-off ir alone on the same build, with the feed points of the new die (signoff run --only ir)
+     - sign-off ir, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Seventh whole sign-off run
+   * - whole sign-off from a clean checkout of dde35d2 (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS; own checks 13 of 14
+     - +34.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 83,108
+     - 15,018
+     - Seventh whole sign-off run

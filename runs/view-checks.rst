@@ -162,3 +162,32 @@ netlist and parasitics.
 block at zero slew at every corner and at most 0.80 ps above it (SS, ``m_axi_rlast`` falling at slow slews) over
 their tables, so no table is raised and ``VIEW_GUARD_BAND`` is empty. Not done: a short case of the writer's fault
 outside the design, as ``tools/timing-model-case`` holds for release 1.1's.
+
+Release 1.4
+-----------
+
+``make check-views`` on the layout of release 1.4 (the working build of commit dde35d2, rebuilt the same in the
+seventh whole sign-off run) passed the abstract, now held to the pin stretches as the floorplan resolved them
+against the macros, and the GDS, and failed the timing models on 24 arcs, all of them setup at
+``s_axil_araddr[2]`` to ``[5]``::
+
+   check_timing_model: FAIL, ss/tt/ff, 24 faults, first: ss setup s_axil_araddr[2] cfg_clk fall: model 412.07, design 398.07, off by +14.00
+
+The models read 6.98 (FF) to 17.47 ps (SS ``s_axil_araddr[2]`` rising: model 441.21 ps, block 423.74 ps) above
+the block, on the safe side, and the hold arcs agree within 0.01 ps. A scratch study on release 1.3's routed
+database found the cause in the model writer's joint-input rule, which times the inputs of a gate that carry one
+signal as switching together, while the analysis times them one by one. With ``scan_en`` held, the read
+multiplexer's AO332 gates take side inputs from the reference base, picture size and stride registers, which
+load from one data net, and only the writer counts them as one signal. The error was 0.45 ps with the byte lanes
+alone and 22.2 ps with all three groups, and stayed with the gates', derates' and parasitics' effects removed,
+while the block's figure of 400.12 ps never moved. The rule turned off in the writer's session
+(``set_joint_inputs 0``, a command of the layout tool alone) brought every ``s_axil_araddr`` arc of release 1.4
+within 0.2 ps, but put 99 other arcs below the block, on the unsafe side, down to -20.50 ps (SS hold at
+``coef_valid``), so the writer keeps its rule. A case of 111 cells cut down from that path, now in
+``tools/timing-model-case``, reads 10.4 to 10.7 ps high on setup (and 11.1 to 15.1 ps high on hold, where the
+block agrees) with the rule and within 0.3 ps without it. A first case of 29 cells, without the decode shared
+with an output port, showed nothing with ``scan_en`` held. The row in ``signoff/pending`` keeps its ``tool:`` reason with these
+figures, and ``make check-address-arcs`` holds those arcs to the safe side in its place.
+
+``make guard-band-figures`` finds ``m_axi_arready`` and ``m_axi_rlast`` within 0.005 ps of the block at zero slew
+at every corner and at most 0.08 ps above it over their tables, so no table is raised.
