@@ -46,7 +46,8 @@ SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
 drop-picture:
 	$(PYTHON) scripts/drop_picture.py --run $(SIGNOFF_RUN) --def $(OUT)/final.def --lefs $(KIT)/lef.list \
-	    --limits signoff/$(DESIGN).limits.toml --out doc/ir_drop.png
+	    --limits signoff/$(DESIGN).limits.toml --name "the sign-off run of $(DESIGN) at $$(git describe --always --dirty)" \
+	    --out doc/ir_drop.png
 
 # hand-off views
 # Each corner's timing model is written in a session of its own, from the functional SDC without

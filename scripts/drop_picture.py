@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--lefs", required=True, help="file listing the LEF files, technology first")
     parser.add_argument("--supply", type=float, default=0.7, help="supply voltage of the IR corner")
     parser.add_argument("--limits", help="limits file that holds ir_drop_pct")
+    parser.add_argument("--name", help="the run as the caption names it (default: its folder)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -248,7 +249,7 @@ def main():
         others = ", ".join(f"{rail} {1e3 * rails[rail][2].max():.1f} mV ({100 * rails[rail][2].max() / args.supply:.2f}%)"
                            for rail in sorted(rails) if rail != worst_rail)
         lines = [
-            f"Static IR drop on {worst_rail}, the worse rail, from {run}. A macro shows the drop at its one solver node.",
+            f"Static IR drop on {worst_rail}, the worse rail, from {args.name or run}. A macro shows the drop at its one solver node.",
             f"Worst {1e3 * drops[worst]:.1f} mV ({100 * drops[worst] / args.supply:.2f}% of {args.supply:g} V) at "
             f"{names[worst]} ({points[worst, 0]:.1f}, {points[worst, 1]:.1f}) um." + (f" {others}." if others else ""),
         ]
