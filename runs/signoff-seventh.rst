@@ -139,7 +139,10 @@ The clock skew rose from 26.0 to 39.2 ps and the port registers' spread about th
 28.4 ps, both inside their limits. The latest port register is a fetch buffer data bit (``buffer_data[1][100]``,
 28.3 ps after the mean at SS), and ``make gate-timing`` puts the ungated flops 5.6 ps after the gated ones on
 average, where release 1.3 had them within 0.2 ps. The tree is built from the same settings, so the spread follows
-the new placement, which the smaller die and the new stitch both changed, and it was not traced further.
+the new placement, which the smaller die and the new stitch both changed: the flow's spread between the earliest
+and latest register after the tree was 40.5 ps in release 1.3, 46.8 ps on the new outline with the chains of
+release 1.3 and 50.8 ps with the new chains (record "Outline and scan order (release 1.4)"). It was not traced
+further.
 ``make macro-clocks`` passed on the same layout: each SRAM gate is still reached from its port through buffers
 alone, and the pin farthest from the mean arrival of the flops within 30 um is 23.0 ps from it at SS and 17.0 ps
 at FF, against 25.7 and 13.7 ps in release 1.3.
