@@ -2,6 +2,69 @@
 Chilcotin-MBR release
 =====================
 
+Release 1.4
+===========
+
+Release 1.4 of ``mbr`` is commit ``0bf6665`` (tag ``mbr-1.4``), the commit that carries the seventh whole sign-off run's record.
+It keeps the RTL, lane count, macros, constraints, clock structure and port budgets of release 1.3 in an outline of its own, 212.328 x 164.160 um (34,856 um2, 1.293:1), sized again at 54.0% at the floorplan for the gated netlist, 6.4% less die than the outline fixed at the RTL freeze.
+The scan chains are stitched by clock gate, which brings the hold buffers from 11,083 to 5,758, below release 1.2's 8,984.
+The ports see the same cycles and data as in release 1.3, and the testbench of release 1.3 passes unchanged.
+Release 1.4 is a new footprint for the chip's top level: its die, pin positions, abstract and timing models differ from release 1.3's (integration notes, section "Release 1.4 footprint"), and release 1.3 stays buildable from ``5ec87aa`` for the old slot.
+The sign-off command passes the block with the release bars, and thirteen of the fourteen own checks pass (open items below), so release 1.2 remains the last release with every own check passing.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``0bf6665`` inside the project's tree, with an empty build folder, rebuilt synthesis, layout, GDS and the hand-off views, ran the sign-off with the release bars, and then the project's own checks.
+``make handoff`` and ``make check-views`` ran afterwards in the same checkout.
+The verdict was SIGNOFF PASS: 30 checks passed, among them lock (the testbench of release 1.3 equal to its locked copy), goals (the die, 34,856 um2 against at most 34,950) and record (18 of 18 figures within the bars of ``runs/signoff.csv``), and frozen, antenna, levels and faults had nothing to judge.
+Every figure of the report equalled the seventh whole run's, but the mutant check, which at a release counts the main testbench alone and caught 28 of 30 mutants and 20 of 20 control mutants.
+Thirteen of the fourteen own checks passed, as in the seventh run, among them the utilization check (54.0% at the floorplan, 55.7% placed), and ``check-views`` failed, with its row in ``signoff/pending``.
+``make handoff`` wrote every view, ``make check-views`` gave the same 24 pessimistic arcs at ``s_axil_araddr`` and passed the abstract and GDS, and the abstract and the three timing models were byte-equal to ``views/``.
+CI passed on the release commit in 791 s, with the release run going on beside it.
+The run record "Releases", section "Release 1.4", gives the report's lines.
+
+The figures of the block come from the seventh whole sign-off run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``dde35d2`` with an empty build folder, which the release run matched.
+Its verdict was SIGNOFF PASS: 29 checks passed, among them lock and the die goal (34,856 um2 against at most 34,950), and frozen, antenna, levels, faults and record had nothing to judge.
+Setup slack in ``func`` was +34.0, +147.9 and +202.8 ps and hold slack +29.4, +18.9 and +12.3 ps at SS, TT and FF, DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and 29 of 30 mutants and 20 of 20 control mutants were caught.
+The run record "Seventh whole sign-off run" gives the figures against release 1.3, and the record "Outline and scan order (release 1.4)" the outline's derivation and the judgement at placement and global route.
+
+Power is given as two figures.
+The block's own power at the workload is 34.98 mW, 17.98 mW of it in the macros and 7.09 mW in the flops, and the chip budgets this figure.
+The sign-off figure, 54.98 mW, adds the 20.0 mW that the locked limits put on the macros so that the drop check takes each macro at the specification's power, and no workload draws it.
+The drop was 0.74% (5.17 mV, at the transpose macro TP2) on VDD and 0.82% (5.75 mV, at the cache bank RC3) on VSS against 2%.
+
+Hand-off views
+--------------
+
+The views are those of release 1.3, written from the layout of release 1.4: the abstract gives the new outline and pin positions, and the 50 um bump grid over the block has 15 VDD and 16 VSS bumps, as before.
+No timing model carries a guard-band, since no table passes the arc that the model writer leaves out.
+The setup at ``s_axil_araddr[2]`` to ``[5]`` reads 6.98 to 17.47 ps above the block in the models, on the safe side, and ``make check-address-arcs`` holds those arcs to that side; the integration notes give the chip the choice of timing these inputs from the block's netlist and parasitics.
+Every other arc is within 1 ps of the block.
+The hand-off scan description gives the new order of the flops in each chain; the chains keep their counts, clocks and ends on the south edge.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - ``check-views``
+     - The timing models give 24 setup arcs at ``s_axil_araddr[2]`` to ``[5]`` 6.98 to 17.47 ps above the block. The layout tool's model writer times the inputs of a gate that carry one signal as switching together, which the analysis does not; with ``scan_en`` held, the read multiplexer's side inputs from the reference base, picture size and stride registers, loaded from one data net, count as such. Turning that rule off in the writer puts 99 other arcs up to 20.5 ps below the block, so it is not used. A 111-cell case in ``tools/`` shows the same pessimism, ``make check-address-arcs`` stands in, and the row in ``signoff/pending`` starts with ``tool:``.
+   * - clock skew
+     - The clock skew rose from 26.0 to 39.2 ps and the port registers' spread about their mean arrival from 14.8 to 28.4 ps (limit 50 ps), with the ungated flops 5.6 ps after the gated ones on average. It follows the new placement and was not traced further.
+   * - scan links
+     - The scan links are 54.0 mm against 49.6 mm in release 1.3, and 1,273 hold buffers remain on shift paths.
+   * - port-fed groups
+     - Unchanged from release 1.3: the groups whose load starts at an input port keep their hold multiplexers (804 flops, about 0.8 mW), and the control registers' byte lanes are gated although their write handshake includes ``s_axil_bready``.
+   * - second testbenches
+     - The gate pulse, SRAM clock, bank enable and register checks run as second testbenches and as own checks, and a release run does not count a second testbench; by the main testbench alone the mutant that holds the cache's ``head_chroma`` at 0 survives.
+   * - unchanged from release 1.3
+     - The equivalent mutant ``&lane_idle``, the flow's drop estimate against the sign-off at the register-file macros, the size above the planned 50,000 cells, the two-state simulator's queue fault, the repeated butterfly, 1R1W gate and register group gate code, the reset testbench outside the sign-off bench, DRC on 75 of 374 windows, LVS by metal trace, and capture mode not simulated.
+
 Release 1.3
 ===========
 

@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 0bf6665 (tag ``mbr-1.4``), the commit that carries the seventh whole sign-off run's record.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of it inside the project's tree with an empty
+build folder, then ``make handoff`` and ``make check-views`` in the same checkout. The sign-off took 3,028 s at
+four jobs, with CI running beside it for the first 13 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        45 of 45 items passed, 1379 s
+   PASS  power        4 of 4 items passed, 1605 s
+   PASS  ir           2 of 2 items passed, 1947 s
+   PASS  drc          3 of 3 items passed, 2910 s
+   PASS  mutants      2 of 2 items passed, 3028 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mbr: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: check-utilization passed
+   own-checks: check-views FAILED, listed in signoff/pending
+   own-checks: check-address-arcs passed
+   own-checks: check-gate-pulses passed
+   own-checks: 13 passed, 1 failed, 0 pending rows out of place
+
+The verdict is SIGNOFF PASS with the release bars. The lock check held the testbench of release 1.3 equal to its
+locked copy, and the goals check the die, 34,856 um2 against at most 34,950. Every figure of the report equalled
+the seventh whole run's but the simulator's time and the mutant figure: setup +34.0 ps and hold +12.3 ps, 54.98
+mW, 0.82214% of drop on VSS (5.755 mV), clock skew 39.2 ps, port skew 28.4 ps, clock slew 42.0 ps, 83,108 placed
+cells, 71,091 logic cells counted by the check, 509.7 mm of wire and 871,208 vias, 63,792 stock DRC markers. The
+block's own power at the workload is the power figure less the 20.0 mW that the limits add, 34.98 mW. A release
+run counts no second testbench, so the mutant check caught 28 of 30 (93.3%, at least 85% needed) and 20 of 20:
+besides ``&lane_idle`` it left the mutant that holds the cache's ``head_chroma`` at 0, which only the bank enable
+check of the second testbench catches (29 of 30 in the seventh run).
+
+Thirteen of the fourteen own checks passed, as in the seventh run, among them the utilization check, scan shift
+through the 16 chains of the hand-off scan description, the gate pulse check (12 of 12 runs), the register test,
+the SRAM clock and bank enable checks and the address arc check (72 setup arcs at ``s_axil_araddr`` from +0.03 to
++17.47 ps against the block, none below it by more than 1.0 ps). ``check-views`` failed, with its row in
+``signoff/pending``, so the target exits with an error although the sign-off passed.
+
+``make handoff`` wrote every view that the release note names, and ``make check-views``, run again after it,
+gave the seventh run's result::
+
+   check_timing_model: FAIL, ss/tt/ff, 24 faults, first: ss setup s_axil_araddr[2] cfg_clk fall: model 412.07,
+   design 398.07, off by +14.00
+   check_abstract: PASS, 583 signal pins on their edges and layers, 1106 of 3318 M7 tracks free for the top
+   level, VDD on M9, VSS on M9
+   check_gds: PASS, top mbr, 11 macros as in the netlist (4 fakeram_256x64, 3 fakeregfile_128x64,
+   4 fakeregfile_64x64), no withdrawn shape
+
+The abstract and the three timing models were byte-equal to the committed ``views/``.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 0bf6665 passed its 8 steps in 791 s, while the release
+run went on beside it.
+
+Not checked: DRC on the 299 windows that the deck did not draw; device-level LVS.
+
 Release 1.3
 -----------
 

@@ -478,3 +478,13 @@ standard-cell area without macros, taps and fill.
      - 83,108
      - 15,018
      - Seventh whole sign-off run
+   * - release run from a clean checkout of 0bf6665, mbr-1.4 (make signoff SIGNOFF_FLAGS=--release, make handoff, make check-views)
+     - sign-off, SIGNOFF PASS with the release bars; own checks 13 of 14
+     - +34.0
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 83,108
+     - 15,018
+     - Releases
