@@ -220,6 +220,67 @@ if {$gate_stage ne "place_detail"} {
         puts $handle [format "%s port registers: %d, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
             $name $count $mean $least $most $spread]
     }
+
+    # the latest leaves: the buffers or gates whose registers arrive latest on average, each with
+    # its path from the clock port (cell, fanout, arrival at its input), so that a late branch
+    # shows which stage makes it late
+    proc stage_chain {inst} {
+        set stages {}
+        while {$inst ne ""} {
+            set input ""
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+                if {[$iterm isOutputSignal]} {
+                    set output $iterm
+                } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                    set input $iterm
+                }
+            }
+            if {$input eq "" || $output eq ""} break
+            set arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
+            lassign [$inst getLocation] x y
+            lappend stages [format "%s %s, fanout %d, input at %.1f ps, at (%.1f, %.1f)" [$inst getName] \
+                [[$inst getMaster] getName] [expr {[llength [[$output getNet] getITerms]] - 1}] $arrival \
+                [microns $x] [microns $y]]
+            set next ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
+            }
+            set inst $next
+        }
+        return $stages
+    }
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set by_leaf [dict create]
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+            }
+            if {$driver eq ""} continue
+            dict lappend by_leaf $driver $arrival
+        }
+        set leaves {}
+        dict for {driver arrivals} $by_leaf {
+            lappend leaves [list $driver {*}[summary $arrivals]]
+        }
+        foreach leaf [lrange [lsort -real -decreasing -index 2 $leaves] 0 2] {
+            lassign $leaf driver count mean least most
+            set inst [[block] findInst $driver]
+            puts $handle [format "%s latest leaf %s: %d registers, arrival mean %.1f ps, %.1f to %.1f ps; path from the port:" \
+                $name $driver $count $mean $least $most]
+            foreach stage [stage_chain $inst] { puts $handle "    $stage" }
+        }
+    }
 }
 
 # hold buffers, split by what they end on: a scan flop's SI pin or anything else
