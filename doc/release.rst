@@ -55,7 +55,7 @@ Open items
    * - ``check-views``
      - The timing models give 24 setup arcs at ``s_axil_araddr[2]`` to ``[5]`` 6.98 to 17.47 ps above the block. The layout tool's model writer times the inputs of a gate that carry one signal as switching together, which the analysis does not; with ``scan_en`` held, the read multiplexer's side inputs from the reference base, picture size and stride registers, loaded from one data net, count as such. Turning that rule off in the writer puts 99 other arcs up to 20.5 ps below the block, so it is not used. A 111-cell case in ``tools/`` shows the same pessimism, ``make check-address-arcs`` stands in, and the row in ``signoff/pending`` starts with ``tool:``.
    * - clock skew
-     - The clock skew rose from 26.0 to 39.2 ps and the port registers' spread about their mean arrival from 14.8 to 28.4 ps (limit 50 ps), with the ungated flops 5.6 ps after the gated ones on average. It follows the new placement and was not traced further.
+     - The clock skew rose from 26.0 to 39.2 ps and the port registers' spread about their mean arrival from 14.8 to 28.4 ps (limit 50 ps), with the ungated flops 5.6 ps after the gated ones on average. Traced after the release run: the latest registers are the fetch buffer's data flops, a port-fed group on the free tree, whose branch in the smaller die ends in four leaves of the smallest buffer driving 26 or 27 flops each below a smallest trunk buffer, 27 ps after the mean (run record "Seventh whole sign-off run"). Sizing that branch up after the tree is not done.
    * - scan links
      - The scan links are 54.0 mm against 49.6 mm in release 1.3, and 1,273 hold buffers remain on shift paths.
    * - port-fed groups

@@ -141,8 +141,33 @@ The clock skew rose from 26.0 to 39.2 ps and the port registers' spread about th
 average, where release 1.3 had them within 0.2 ps. The tree is built from the same settings, so the spread follows
 the new placement, which the smaller die and the new stitch both changed: the flow's spread between the earliest
 and latest register after the tree was 40.5 ps in release 1.3, 46.8 ps on the new outline with the chains of
-release 1.3 and 50.8 ps with the new chains (record "Outline and scan order (release 1.4)"). It was not traced
-further.
+release 1.3 and 50.8 ps with the new chains (record "Outline and scan order (release 1.4)").
+
+The late branch was traced after the release run with ``make gate-timing GATE_STAGES=final GATE_CORNERS=ss``,
+which now lists each clock's three latest leaves with their path from the port, on the routed database of the
+release run of 0bf6665 and on a rebuild of 5ec87aa's layout to the routed database (the same figures as the sixth
+run: insertion 293.6 ps, port registers' spread 11.3 ps). On the smaller die the tree builder reaches most
+registers one buffer sooner: the gated registers' mean arrival fell by 22.4 ps (293.6 to 271.2 ps) and the
+ungated ones' by 16.6 ps (293.4 to 276.8 ps). The latest registers are now the fetch buffer's data flops, a
+port-fed group on hold multiplexers and so on the free tree, below the cache row in the north centre::
+
+   clk latest leaf clkbuf_leaf_155_clk: 26 registers, arrival mean 298.7 ps, 296.8 to 299.9 ps; path from the port:
+       clkbuf_leaf_155_clk BUFx4_ASAP7_75t_L, fanout 26, input at 245.8 ps, at (133.8, 143.4)
+       clkbuf_6_7__f_clk BUFx12f_ASAP7_75t_L, fanout 6, input at 212.6 ps, at (138.0, 136.9)
+       clkbuf_5_1_0_clk BUFx4_ASAP7_75t_L, fanout 2, input at 162.1 ps, at (138.1, 138.2)
+       clkbuf_leaf_4_clk BUFx12f_ASAP7_75t_L, fanout 5, input at 129.7 ps, at (136.1, 133.9)
+       clkbuf_3_3__f_clk BUFx12f_ASAP7_75t_L, fanout 5, input at 83.0 ps, at (91.2, 114.5)
+       clkbuf_0_clk BUFx16f_ASAP7_75t_L, fanout 7, input at 28.1 ps, at (91.7, 68.3)
+
+Four such leaves (``clkbuf_leaf_153_clk`` to ``_156``), each the smallest buffer of the tree's list driving 26 or
+27 flops, take 53 ps from their input to their flops, and their trunk passes a smallest buffer that drives two
+large ones (``clkbuf_5_1_0_clk``, 50.5 ps to the next input). They arrive 298.4 to 298.7 ps on average, 27 ps
+after the mean, where release 1.3 clocked the same 512 flops one level deeper at 297.1 ps on average, 3.5 ps after
+its mean, and its latest leaves (305.4 to 305.8 ps, 12.2 ps after the mean) lay on three different branches. So
+the rise in skew and port spread comes from the tree builder's buffer choice on the free branch over the fetch
+buffer, not from the scan order. Sizing that branch's trunk buffer and leaves up after the tree would bring those
+flops towards the mean; it is not done in release 1.4, whose figures stand as recorded.
+
 ``make macro-clocks`` passed on the same layout: each SRAM gate is still reached from its port through buffers
 alone, and the pin farthest from the mean arrival of the flops within 30 um is 23.0 ps from it at SS and 17.0 ps
 at FF, against 25.7 and 13.7 ps in release 1.3.
