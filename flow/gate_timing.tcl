@@ -1,5 +1,32 @@
 source flow/load.tcl
 
+# a copy of a parasitics file without the named nets
+proc spef_without {in out names} {
+    set dropped [dict create]
+    foreach name $names { dict set dropped $name 1 }
+    set source [open $in]
+    set sink [open $out w]
+    set section ""
+    set skipped {}
+    set skipping 0
+    while {[gets $source line] >= 0} {
+        if {[string match {\*NAME_MAP*} $line]} { set section map }
+        if {$section eq "map" && [regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+            if {[dict exists $dropped [string map {\\ {}} $name]]} { dict set skipped $id 1 }
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> id]} {
+            set section nets
+            set skipping [dict exists $skipped $id]
+        }
+        if {!$skipping} { puts $sink $line }
+        if {$skipping && $line eq "*END"} { set skipping 0 }
+    }
+    close $source
+    close $sink
+    if {[dict size $skipped] != [llength $names]} {
+        error "spef_without: found [dict size $skipped] of [llength $names] nets in $in"
+    }
+}
+
 # One corner is loaded in each session, as for the timing models.
 set clock_corner $::env(CLOCK_CORNER)
 set corners [list $clock_corner [string toupper $clock_corner]]
@@ -13,12 +40,21 @@ if {$gate_stage eq "place_detail"} {
     set_propagated_clock [all_clocks]
     read_guides $stage_dir/global_route.guide
     estimate_parasitics -global_routing
+    # On an ECO's global routes every net but the rerouted ones keeps its extracted wires, from the
+    # start layout's run of this report.
+    if {[file exists $stage_dir/eco_nets.txt]} {
+        set start_spef build/$design/gate_timing_$clock_corner.spef
+        if {![file exists $start_spef]} { error "gate_timing: no $start_spef; run it on the start layout first" }
+        set kept $stage_dir/gate_timing_kept_$clock_corner.spef
+        spef_without $start_spef $kept [read_list $stage_dir/eco_nets.txt]
+        read_spef $kept
+        file delete $kept
+    }
 } elseif {$gate_stage eq "final"} {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $stage_dir/gate_timing_$clock_corner.spef
     read_spef $stage_dir/gate_timing_$clock_corner.spef
-    file delete $stage_dir/gate_timing_$clock_corner.spef
 } else {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -281,6 +317,13 @@ if {$gate_stage ne "place_detail"} {
             foreach stage [stage_chain $inst] { puts $handle "    $stage" }
         }
     }
+}
+
+# leaf table and the fetch buffer's paths
+if {$gate_stage ne "place_detail"} {
+    source flow/clock_leaves.tcl
+    report_clock_leaves $handle $clock_corner
+    report_fetch_paths $handle $clock_corner
 }
 
 # hold buffers, split by what they end on: a scan flop's SI pin or anything else

@@ -1,6 +1,9 @@
 source flow/settings.tcl
 
+# Stages read and write the flow's build folder; a stage that works on another layout (an ECO, or
+# the views and checks of one) names its folder in STAGE_DIR.
 set stage_dir build/$design
+if {[info exists ::env(STAGE_DIR)] && $::env(STAGE_DIR) ne ""} { set stage_dir $::env(STAGE_DIR) }
 
 proc read_list {path} {
     set handle [open $path]
