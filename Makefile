@@ -8,11 +8,18 @@ OUT := $(BUILD)/$(DESIGN)
 KIT := $(BUILD)/kit
 LOGS := $(OUT)/logs
 
+# The layout that the sign-off, the hand-off views and the own checks judge: an ECO on the flow's
+# routed layout, in a build folder of its own, or with ECO empty the flow's layout itself.
+ECO ?= eco1
+LAYOUT_NAME := $(DESIGN)$(if $(ECO),_$(ECO))
+LAYOUT := $(BUILD)/$(LAYOUT_NAME)
+LAYOUT_LOGS := $(LAYOUT)/logs
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include mk/backend.mk mk/checks.mk
-include mk/views.mk mk/power.mk
+include mk/views.mk mk/power.mk mk/eco.mk
 
 RTL_LIST := rtl/files.f
 RTL := $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
@@ -139,6 +146,8 @@ ci:
 ci-design:
 	$(PYTHON) scripts/design_json.py --check
 	$(SIGNOFF) validate signoff/$(DESIGN).toml
+	$(SIGNOFF) validate signoff/$(DESIGN)_eco1.toml
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock --out $(BUILD)/signoff-lock-eco1
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci -j $(THREADS)
@@ -157,4 +166,4 @@ ci-equiv: equiv
 ci-early: early
 
 clean:
-	rm -rf $(OUT) $(KIT)
+	rm -rf $(OUT) $(KIT) $(BUILD)/$(DESIGN)_eco*

@@ -2,14 +2,15 @@
         check-macro-power check-registers check-gate-pulses
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
-    check-views check-address-arcs check-macro-clocks check-bank-enables check-registers check-gate-pulses
+    check-views check-address-arcs check-macro-clocks check-bank-enables check-registers check-gate-pulses \
+    $(if $(ECO),check-footprint check-clock-leaves check-eco-timing)
 CHECK_TIMEOUT := timeout 900
-CHECKS := $(OUT)/checks
+CHECKS := $(LAYOUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
 
 # the last netlist the flow has written
-GATE_NETLIST = $(firstword $(wildcard $(OUT)/final.v) $(OUT)/place_detail.v)
+GATE_NETLIST = $(firstword $(wildcard $(LAYOUT)/final.v) $(OUT)/place_detail.v)
 
 # every check runs, and the last line counts them
 # A check that fails must stand in signoff/pending under its own name, with its figure and cause,
@@ -50,27 +51,27 @@ $(CHECKS)/cells.v: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/emp
 
 # scan shift through every chain of the hand-off netlist, in the order and polarity of its scan description
 check-scan: $(SCAN_VIEWS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/cells.v tb/mbr_scan_tb.sv scripts/scan_bench.py
-	@mkdir -p $(CHECKS) $(LOGS)
+	@mkdir -p $(CHECKS) $(LAYOUT_LOGS)
 	$(PYTHON) scripts/scan_bench.py --stil $(HANDOFF)/$(DESIGN)_scan.stil --def $(HANDOFF)/$(DESIGN)_scan.def \
 	    --out $(CHECKS)/scan_chains.sv
 	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/scan_chains.sv tb/mbr_scan_tb.sv \
 	    > $(CHECKS)/scan.f
-	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags)) > $(LOGS)/check_scan.log 2>&1 || true
-	@grep -E '^(scan|SCAN)' $(LOGS)/check_scan.log | tail -n 20
-	@tail -n 1 $(LOGS)/check_scan.log | grep -q '^SCAN PASS$$'
+	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags)) > $(LAYOUT_LOGS)/check_scan.log 2>&1 || true
+	@grep -E '^(scan|SCAN)' $(LAYOUT_LOGS)/check_scan.log | tail -n 20
+	@tail -n 1 $(LAYOUT_LOGS)/check_scan.log | grep -q '^SCAN PASS$$'
 
 # control outputs known after each reset, on the RTL and on the netlist, from X
 check-xprop: $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LAYOUT_LOGS)
 	@printf '%s\n' $(RTL) $(MACRO_MODELS) $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_rtl.f
 	@printf '%s\n' $(MACRO_MODELS) $(CHECKS)/cells.v $(GATE_NETLIST) tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_gates.f
 	@for view in rtl gates; do \
 	    $(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/xcheck_$$view.f,mbr_xcheck_tb,$(sim_gate_flags)) \
-	        > $(LOGS)/check_xprop_$$view.log 2>&1; \
-	    echo "check-xprop $$view: $$(grep -E '^XCHECK' $(LOGS)/check_xprop_$$view.log | tail -n 21)"; \
+	        > $(LAYOUT_LOGS)/check_xprop_$$view.log 2>&1; \
+	    echo "check-xprop $$view: $$(grep -E '^XCHECK' $(LAYOUT_LOGS)/check_xprop_$$view.log | tail -n 21)"; \
 	done
-	@tail -n 1 $(LOGS)/check_xprop_rtl.log | grep -q '^XCHECK PASS$$'
-	@tail -n 1 $(LOGS)/check_xprop_gates.log | grep -q '^XCHECK PASS$$'
+	@tail -n 1 $(LAYOUT_LOGS)/check_xprop_rtl.log | grep -q '^XCHECK PASS$$'
+	@tail -n 1 $(LAYOUT_LOGS)/check_xprop_gates.log | grep -q '^XCHECK PASS$$'
 
 # SLVT share of the last netlist
 check-vt:
@@ -123,7 +124,7 @@ check-registers: tb/mbr_register_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 # withdrawn shapes in every netlist the flow has written
 check-netlists:
 	@test -f $(NETLIST) || { echo "check-netlists: no synthesized netlist $(NETLIST)"; exit 1; }
-	$(PYTHON) scripts/check_macros.py --kit $(KIT) $(NETLIST) $(wildcard $(OUT)/*.v)
+	$(PYTHON) scripts/check_macros.py --kit $(KIT) $(NETLIST) $(wildcard $(OUT)/*.v $(LAYOUT)/*.v)
 
 # starting utilization from the floorplan, then the placed layout against the plan
 check-utilization:

@@ -2,13 +2,13 @@
 # POWER_LIMITS names the limits file that the run was signed off with, if it is not the current one.
 .PHONY: power-groups gate-table
 
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(LAYOUT_NAME)
 POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
-POWER_CSV ?= $(OUT)/power_groups.csv
+POWER_CSV ?= $(LAYOUT)/power_groups.csv
 
 # the flops' clocking is traced in the netlist of the run's layout
-POWER_NETLIST ?= $(OUT)/final.v
-CLOCKING_CSV ?= $(OUT)/power_clocking.csv
+POWER_NETLIST ?= $(LAYOUT)/final.v
+CLOCKING_CSV ?= $(LAYOUT)/power_clocking.csv
 
 power-groups: $(KIT)/macros.txt
 	@mkdir -p $(dir $(POWER_CSV)) $(dir $(CLOCKING_CSV))

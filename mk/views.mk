@@ -1,7 +1,7 @@
 # hand-off views checked as the top level reads them, and their copies in views/
-.PHONY: views check-views check-timing-model check-address-arcs check-abstract check-gds
+.PHONY: views check-views check-timing-model check-address-arcs check-abstract check-footprint check-gds
 
-VIEW_CHECKS ?= $(OUT)/checks/views
+VIEW_CHECKS ?= $(LAYOUT)/checks/views
 VIEW_COPIES := $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
@@ -27,16 +27,16 @@ signoff: $(VIEW_COPIES)
 check-views: $(VIEW_COPIES) $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
         $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) $(HANDOFF)/views.sdc
 	@failed=0; \
-	for check in check-timing-model check-abstract check-gds; do \
+	for check in check-timing-model check-abstract check-footprint check-gds; do \
 	    $(MAKE) --no-print-directory -s $$check || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 
 # figures of the block's own timing, one corner a session
-$(VIEW_CHECKS)/timing_%.txt: $(OUT)/final.odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/views.sdc flow/check_timing_model.tcl
+$(VIEW_CHECKS)/timing_%.txt: $(LAYOUT)/final.odb $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/views.sdc flow/check_timing_model.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(VIEW_CHECKS)/timing_$*.log
-	@VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc VIEW_FIGURES=$@.tmp \
+	@STAGE_DIR=$(LAYOUT) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc VIEW_FIGURES=$@.tmp \
 	    $(call pnr_run,flow/check_timing_model.tcl,$(VIEW_CHECKS)/timing_$*.log) > /dev/null \
 	    || (echo "check_timing_model: FAIL, the $* timing run stopped (see $(VIEW_CHECKS)/timing_$*.log)"; exit 1)
 	@mv $@.tmp $@
@@ -56,13 +56,18 @@ check-address-arcs:
 	@$(PYTHON) scripts/check_safe_side.py --report $(VIEW_CHECKS)/timing_model.csv --port s_axil_araddr --kind setup \
 	    --tolerance $(VIEW_TOLERANCE_PS)
 
-check-abstract: $(HANDOFF)/$(DESIGN).lef $(OUT)/final.odb flow/check_abstract.tcl
+check-abstract: $(HANDOFF)/$(DESIGN).lef $(LAYOUT)/final.odb flow/check_abstract.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@rm -f $(VIEW_CHECKS)/abstract.log
-	@VIEW_LEF=$< $(call pnr_run,flow/check_abstract.tcl,$(VIEW_CHECKS)/abstract.log) > /dev/null || true
+	@STAGE_DIR=$(LAYOUT) VIEW_LEF=$< $(call pnr_run,flow/check_abstract.tcl,$(VIEW_CHECKS)/abstract.log) > /dev/null || true
 	@grep -h '^check_abstract:' $(VIEW_CHECKS)/abstract.log 2> /dev/null \
 	    || echo "check_abstract: FAIL, no result in $(VIEW_CHECKS)/abstract.log"
 	@grep -q '^check_abstract: PASS' $(VIEW_CHECKS)/abstract.log
+
+# The abstract's outline, pins and their order, supply pins and free M7 tracks, held to release 1.4's.
+# The reference is no prerequisite, so that a missing one gives the script's own failure.
+check-footprint: $(HANDOFF)/$(DESIGN).lef
+	@$(PYTHON) scripts/abstract_footprint.py check $< views/$(DESIGN)_footprint.txt
 
 check-gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v
 	@$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $< --netlist $(HANDOFF)/$(DESIGN).v --kit $(KIT) --top $(DESIGN)
@@ -77,7 +82,7 @@ $(VIEW_CHECKS)/guard_%.txt: $(HANDOFF)/unguarded/$(DESIGN)_%.lib $(HANDOFF)/$(DE
 	@rm -f $@
 	@slews="$$($(PYTHON) scripts/guard_band.py points --lib $(HANDOFF)/unguarded/$(DESIGN)_$*.lib \
 	    --port $(firstword $(GUARD_PORTS)))" || { echo "$$slews"; exit 1; }; \
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc GUARD_CLOCK_PORT=clk GUARD_PORTS="$(GUARD_PORTS)" \
+	STAGE_DIR=$(LAYOUT) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_SDC=$(HANDOFF)/views.sdc GUARD_CLOCK_PORT=clk GUARD_PORTS="$(GUARD_PORTS)" \
 	    GUARD_CLOCK_SLEWS="$$(echo "$$slews" | awk '$$1 == "related_pin_transition" { $$1 = ""; print }')" \
 	    GUARD_DATA_SLEWS="$$(echo "$$slews" | awk '$$1 == "constrained_pin_transition" { $$1 = ""; print }')" \
 	    GUARD_FIGURES=$@.tmp $(call pnr_run,flow/guard_band.tcl,$(VIEW_CHECKS)/guard_$*.log) > /dev/null \
