@@ -76,7 +76,9 @@ check_placement -verbose
 # incremental global route of the nets whose pins changed
 global_route -start_incremental
 foreach net $nets { odb::dbWire_destroy [$net getWire] }
+# Without -allow_congestion an overflow stops the stage here.
 global_route -end_incremental
+report_figure overflow 0
 report_figure eco_nets_rerouted [llength $nets]
 puts "eco: nets rerouted: [join [lmap net $nets { $net getName }] { }]"
 

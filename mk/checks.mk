@@ -3,7 +3,7 @@
 
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
     check-views check-address-arcs check-macro-clocks check-bank-enables check-registers check-gate-pulses \
-    $(if $(ECO),check-footprint check-clock-leaves check-eco-timing)
+    $(if $(ECO),check-footprint check-scan-description check-clock-leaves check-eco-timing)
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(LAYOUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
