@@ -8,6 +8,7 @@ Findings DR21 to DR25 come from a second reading of the plan, made once the RTL 
 Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM clock pins, a change made after the RTL freeze.
 Findings DR31 to DR33 concern the register clock gates of release 1.3, the second change after the freeze.
 Findings DR34 to DR38 concern the outline and scan order of release 1.4, which keeps the RTL of release 1.3.
+Findings DR39 to DR43 concern the clock-tree ECO on release 1.4's routed layout, the candidate release 1.5.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
@@ -235,3 +236,31 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - The M5 and M6 mesh keeps its pitch and offset from the west core edge while the macros move by different amounts, so a pair of straps could miss a narrow macro's supply pins.
      - No change. Every macro has its own M5 grid at 2.16 um pitch over its whole width, which the core's M6 straps cross along the macro's height, so any position picks up both nets.
      - CI's unconnected-supply check on the placed layout, sign-off ``grid``, and sign-off ``ir`` at every macro in the whole run.
+   * - DR39
+     - high
+     - The first estimate sized the trunk ``clkbuf_5_1_0_clk``, which drives ``clkbuf_6_7__f_clk`` (six leaves) and the twin buffer of the prediction buffer's SRAM gates.
+       The twin would gain as much as the late leaves and land 13 ps or more early (BUFx8: from -14.3 to -27.3 ps), off the hold of every path that the macro launches, and could not be slowed back.
+     - Only leaf buffers that drive registers alone are resized, and no buffer that drives another buffer.
+       Every leaf of the fetch groups and each clock's three latest and earliest leaves are listed before and after.
+     - ``make eco-timing`` (leaf table on the start layout, the ECO's global routes and the routed ECO, SS, TT and FF, one corner a session); ``make check-clock-leaves`` on the sign-off's arrivals; sign-off ``clocks`` and ``slack`` at SS and FF. The leaf band is missed below ``clkbuf_6_7__f_clk`` (+8.2 to +10.2 ps), listed in ``signoff/pending``.
+   * - DR40
+     - medium
+     - The abstract's obstructions were drawn from the routing on M1 to M6 (2,823 rectangles on M4 alone) and from the cell implants, so any reroute inside the block changed them, and their gaps invited top-level routes on layers that the integration notes give to the block.
+     - The abstract blocks M1 to M6 over the whole die with an opening at each signal pin out to the die edge, blocks the block's own M7 tracks, and leaves the implants out.
+       Its outline, pins, pin order, supply pins and free M7 tracks are held to release 1.4's by script.
+     - ``make check-footprint`` against ``views/mbr_footprint.txt`` (written from release 1.4's abstract), seen failing on a pin moved by one M5 track; ``make check-abstract``; sign-off ``rebuilt`` on the new abstract.
+   * - DR41
+     - medium
+     - Clocking the fetch flops earlier takes the same from setup on every path into them. ``m_axi_rlast`` to ``buffer_data`` was the block's worst SS path in release 1.2, and brought to the mean it would land below the floor of 34.0 less 5 ps.
+     - Late leaves are aimed at 0 to 5 ps after the mean, not earlier, and the paths into and out of the moved flops are timed at every corner before and after. The 2 ps bar applies off those paths, the sign-off's 0 on them.
+     - Path table in the run record "Clock-tree ECO (release 1.5)" (start, global route, routed, SS, TT and FF); ``make check-eco-timing`` on every endpoint of both sign-off runs, seen failing on a 3 ps cut off the paths. Worst on the paths +12.0 ps setup (``m_axi_rvalid`` to ``low_half[86]``), +11.3 ps hold at FF.
+   * - DR42
+     - low
+     - ``logic`` alone lets added buffers, inverter pairs and cloned gates pass, and without ``clock_tree`` a sink moved to another leaf or a buffer added on a clock net would pass unseen.
+     - The frozen check keeps ``clock_tree`` with the resized leaves under ``except``, and goals bound ``cells_resized`` (22, the table's count), ``cells_added`` (0) and ``cells_removed`` (0).
+     - Sign-off ``frozen`` and ``goals`` of ``mbr_eco1``.
+   * - DR43
+     - low
+     - The four latest leaves hold 105 flops, and the fetch groups 640 on 27 leaves, 19 of which arrived more than 5 ps after the mean, so a target resting on the four alone would have been met on a sixth of the groups.
+     - Every leaf of both groups is listed with its arrival before sizing, and any leaf more than 15 ps from the mean is treated as well.
+     - The leaf table in the run record "Clock-tree ECO (release 1.5)"; ``make check-clock-leaves``.

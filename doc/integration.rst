@@ -12,6 +12,32 @@ Release 1.4 keeps the RTL of release 1.3 in a smaller outline, sized again at 54
 The sign-off command passes the block: the seventh whole sign-off run (commit dde35d2) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and thirteen of the fourteen own checks passed, the view check failing on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
 
+Clock-tree ECO layout
+=====================
+
+A clock-tree ECO on release 1.4's routed layout, the candidate release 1.5, resizes 22 clock leaf buffers and keeps every other cell, the outline, the pins and the scan chains.
+It lowers the clock skew at SS from 39.2 to 23.4 ps and the port registers' spread about their mean from 28.4 to 11.8 ps, but it misses its own target for the fetch buffer's leaves (run record "Clock-tree ECO (release 1.5)"), so it is not released and release 1.4 stays in its slot.
+The hand-off views in ``views/`` are those of the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.4
+   * - outline, pins, pin order, supply pins, free M7 tracks
+     - equal, held by ``make check-footprint`` against release 1.4's abstract
+   * - abstract obstructions
+     - M1 to M6 blocked over the whole die, with an opening from each signal pin to the die edge, where release 1.4 blocked its routing shapes and cell implants; M7 to M9 as before
+   * - scan description (DEF and STIL)
+     - equal but for the line that names the source netlist, held by ``make check-scan-description``
+   * - timing models, parasitics, GDS, netlist
+     - new; at SS the setup arcs of ``m_axi_rdata``, ``m_axi_rlast`` and ``m_axi_rvalid`` grow by up to 23.9 ps and their hold arcs shrink by up to 27.2 ps, because the fetch flops are clocked up to 17.5 ps earlier, and the clock's longest insertion is 7.8 to 10.9 ps shorter; every other arc is within 0.5 ps
+   * - constraints
+     - equal
+
+Because the obstructions now follow the footprint and not the routing, a later ECO inside the block leaves the abstract unchanged.
+
 Release 1.4 footprint
 =====================
 
@@ -93,7 +119,7 @@ Hand-off views
        The SRAM cells are empty, because the kit's macro views have no layout, so the chip's merge must supply them.
    * - abstract
      - ``mbr.lef``
-     - outline, signal pins on M4, M5 and M6, supply pins on M9, and obstructions that leave the top level's M7 tracks open
+     - outline, signal pins on M4, M5 and M6, supply pins on M9, and obstructions that block M1 to M6 over the die except an opening at each signal pin and leave the top level's M7 tracks open (release 1.4's abstract blocked the routing shapes and implants instead)
    * - timing models
      - ``mbr_ss.lib``, ``mbr_tt.lib``, ``mbr_ff.lib``
      - one Liberty model a corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), written under the functional constraints without their ``set_driving_cell`` lines, so that no arc contains the port driver
@@ -311,6 +337,7 @@ West and east pins are on M4 and M6, north and south pins on M5, and the stretch
 The top level owns every third M7 track over the block for its own routes, and every other track and layer over the block belongs to the block.
 M7 is vertical, with tracks at x = 0.016 + 0.064 n um, and the reserved tracks are those with n a multiple of 3 (x = 0.016 + 0.192 k um), free over the whole die height.
 The abstract of the hand-off views blocks the other 2,212 M7 tracks and leaves the 1,106 reserved tracks open (2,288 and 1,144 on the wider die of release 1.3).
+From the ECO layout on, it also blocks M1 to M6 over the whole die, with an opening from each signal pin to the die edge on the pin's layer.
 
 Power
 =====

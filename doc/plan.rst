@@ -872,6 +872,22 @@ The clock tree step stops if a gate takes its clock from anything but a clock po
 The same target gives the rising arrival of each macro pin against the mean of the ``clk`` flops within 30 um, at SS and FF with extracted parasitics.
 On the routed layout of release 1.2 (commit d7bffb7) the pins arrive 22.7 ps before to 13.4 ps after those flops at SS, and 12.9 ps before to 13.0 ps after at FF (run record "Clock tree and the SRAM clock pins").
 
+The tree builder of release 1.4 met its target of 40 ps skew with a late branch over the fetch buffer's data flops, which keep their hold multiplexers and so hang on the free tree.
+Five leaves (``clkbuf_leaf_152_clk`` to ``_156``, four of them BUFx4 with 26 or 27 flops) below ``clkbuf_6_7__f_clk`` and the BUFx4 trunk ``clkbuf_5_1_0_clk`` arrived 20.4 to 27.4 ps after the ``clk`` mean at SS, and 14 more leaves of the fetch groups 5.2 to 14.6 ps after it.
+The clock-tree ECO of the candidate release 1.5 changes only late leaf buffers on the routed layout of release 1.4, by these rules:
+
+* A leaf of the fetch groups (``buffer_data`` and ``low_half`` of ``u_mc.u_fetch``) more than 5 ps after the mean, or any leaf more than 15 ps from it, is resized, aimed at 0 to 5 ps after the mean.
+* A buffer that drives another buffer is never resized, because it moves every leaf below it.
+  ``clkbuf_5_1_0_clk`` also drives the prediction buffer's SRAM gates, which would land 13 ps or more early.
+* Sizes are computed from the sign-off's parasitics of the start layout, each leaf against the other candidates on its parent net, and the faster threshold flavour is taken at a leaf where the tree's own falls short.
+* A resized buffer keeps its origin where it fits and otherwise takes the nearest free site. No other cell moves, and only the nets on the resized cells' pins are routed again.
+
+With 22 leaves resized the skew falls to 23.4 ps and the port registers' spread to 11.8 ps at SS, but the five leaves below ``clkbuf_6_7__f_clk`` stay 8.2 to 10.2 ps after the mean, because every larger leaf loads their shared parent net (run record "Clock-tree ECO (release 1.5)").
+
+A new full build would avoid the branch at the tree step instead.
+It would bound the skew at 20 ps (``cts_max_skew``) and keep BUFx4 off every leaf of more than about 20 flops and off every trunk stage that drives a larger buffer.
+These settings are not applied, because release 1.4's database must rebuild unchanged and the top level holds its footprint.
+
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the control domain.
 Each reset port clears the two clearing stages of its domain's ``mbr_reset_sync`` at once, and they release at the second clock edge at which the port is seen high.
 Two aligning stages, ordinary flops, follow them, and the domain's reset comes from the second, so it asserts two edges after the port falls and ends four edges after the port rises, both on clock edges.

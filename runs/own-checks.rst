@@ -301,3 +301,47 @@ Given the comparison of models written with that rule turned off, and given a mi
 
 Weakness: the stand-in bounds those arcs from below only, so it passes however pessimistic the writer is there,
 and the top level then reads up to 17.5 ps less setup margin at those inputs than the block has.
+
+Clock-tree ECO
+--------------
+
+The ECO stage reads its table before it changes anything. With ``clkbuf_leaf_153_clk`` given as BUFx8 in a
+copy of the table, and with ``clkbuf_leaf_155_clk`` renamed to ``clkbuf_leaf_955_clk`` in another, it stopped
+and wrote no database::
+
+   Error: eco_clock.tcl, 34 eco: clkbuf_leaf_153_clk is BUFx4_ASAP7_75t_L in the start layout, not BUFx8_ASAP7_75t_L
+   Error: eco_clock.tcl, 34 eco: clkbuf_leaf_955_clk is not in the start layout
+
+``make check-footprint`` holds the abstract's outline, pins, pin order, supply pins and free M7 tracks to
+``views/mbr_footprint.txt``, written from release 1.4's abstract. Given a copy of the new abstract with
+``cfg_clk`` moved by one M5 track, it failed, and moved past its neighbour the pin also broke the south edge's
+order::
+
+     pin cfg_clk: expected INPUT SIGNAL M5 95.616 0 95.64 0.084, found INPUT SIGNAL M5 95.664 0 95.688 0.084
+   abstract_footprint: FAIL, 1 difference
+
+``make check-scan-description`` compares the ECO's scan DEF and STIL with the start layout's. With two flops of
+``low_half`` swapped in the ECO's DEF it failed::
+
+   check-scan-description: def differs from the start layout's
+   check-scan-description: stil equal to the start layout's
+
+``make check-clock-leaves`` takes the sign-off's own arrivals at SS. On release 1.4's run it failed with 19 of
+the 27 fetch leaves outside -5 to +5 ps (``clkbuf_leaf_155_clk`` at +27.37 ps), and on a copy of that run with
+the arrivals of those 19 leaves' registers set to the mean of the others it passed. It also failed on a missing,
+empty or cut-short timing file, a sink that is not in the netlist, a group with no registers, a row of the wrong
+width, and a mean that does not match the sign-off's reference row.
+
+``make check-eco-timing`` compares every endpoint's worst slack in the ECO's sign-off run with the start
+layout's. Run on release 1.4 against itself it passed; on a copy with one endpoint off the moved flops' paths
+(``u_recon.g_buffer[0].g_column[2].column_value[112]``, setup at SS) 3 ps lower it failed::
+
+   eco_slack: FAIL, off the moved flops' paths, endpoints more than 2 ps below the start: 1, worst ... in func/SS
+   max setup at -3.000 ps
+
+The same cut on a moved flop (``buffer_data[0][101]``) was excluded and passed, and a cut of exactly 2 ps passed.
+It also failed on a missing mode or corner, a cut-short file, an unreadable slack, 40 dropped endpoints, an
+empty or unknown table and an old cell that disagrees with the start run.
+
+Weakness: the slack comparison sees each endpoint's worst path only, so a path off the moved flops that ends at
+an endpoint whose worst path starts at a moved flop is not compared.
