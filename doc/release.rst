@@ -2,6 +2,22 @@
 Chilcotin-MBR release
 =====================
 
+Candidate release 1.5, not released
+===================================
+
+A clock-tree ECO on the routed layout of release 1.4 was built to lower the clock skew and the port registers' spread without moving the footprint that the chip's top level holds.
+It resizes 22 leaf buffers of the clock tree over the fetch buffer's data flops and keeps every other cell, the outline, the pins, the scan chains and the constraints.
+Its whole sign-off, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``1eb4780`` with an empty build folder, ended in SIGNOFF PASS of ``mbr_eco1`` with 30 checks passed, among them lock, frozen against release 1.4's routed layout and goals.
+The clock skew at SS fell from 39.2 to 23.4 ps and the port registers' spread from 28.4 to 11.8 ps, with 22 cells resized, 15 of them moved to the nearest free site, and none added or removed.
+Setup slack in ``func`` was +12.0, +139.4 and +202.9 ps and hold slack +29.4, +18.9 and +11.3 ps at SS, TT and FF, the worst setup and hold on paths of the moved flops, and no path off them fell more than 2 ps below release 1.4.
+The block's own power rose by 0.02 mW to 35.00 mW and the VSS drop by 0.0003 points to 0.82%, with the larger leaves, and DRC, LVS, coverage, mutants, the rate and the hit latency equal release 1.4's.
+The abstract now blocks M1 to M6 over the whole die with an opening at each pin, and its outline, pins, pin order, supply pins and free M7 tracks equal release 1.4's.
+
+It is not released.
+Five leaves below ``clkbuf_6_7__f_clk`` stay 8.2 to 10.2 ps after the mean and ``clkbuf_leaf_166_clk`` 5.3 ps, against the target of -5 to +5 ps, after three sizing attempts, because that buffer is fed late by a trunk buffer that the plan keeps unchanged and every larger leaf loads its net (run record "Clock-tree ECO (release 1.5)").
+Sixteen of the eighteen own checks passed, ``check-clock-leaves`` failing on that miss and ``check-views`` on the model writer's arcs at ``s_axil_araddr``, both listed in ``signoff/pending``.
+Release 1.4 stays the latest release and the one for the chip's slot, and ``make signoff ECO=`` rebuilds and signs off its own layout under its own configuration.
+
 Release 1.4
 ===========
 

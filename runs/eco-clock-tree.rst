@@ -209,7 +209,79 @@ route and the routed layout agree within 2.1 ps on every figure, so detailed rou
 Signed off
 ----------
 
-(Sign-off figures of the record run are given in the section below once the run has ended.)
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit ``1eb4780`` inside the project's tree with
+an empty build folder. It rebuilt release 1.4's routed layout, the ECO and the hand-off views, ran the whole
+sign-off of ``mbr_eco1`` at four jobs in 3,146 s, and then the own checks.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  frozen       8 of 8 items passed, 396 s
+           note: placement: frozen.except allows 15 changes
+           note: clock_tree: frozen.except allows 22 changes
+   PASS  slack        45 of 45 items passed, 1135 s
+   PASS  clocks       16 of 16 items passed, 2334 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS mbr_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   goals cells_resized 22 (at most 22), cells_removed 0 (at most 0), cells_added 0 (at most 0)
+   goals clock_skew_ns 0.023373 (at most 0.03), port_skew_ns 0.011777 (at most 0.02)
+   port_skew/func/SS/clk 0.011777 ns, u_mc.u_fetch.buffer_data[0][243]$_DFFE_PP_/CLK at 0.2576, mean 0.2458
+   clock_leaves: FAIL, 6 of 27 group leaves outside -5 .. +5 ps, worst clkbuf_leaf_153_clk at +10.18 ps
+
+The frozen check found no change in ports, pins, pin order, outline, logic, placement or clock tree beyond the 22
+leaves named under ``except``, and counted 22 cells resized, 15 moved, none added or removed and 28 nets
+rerouted. ``[[rebuilt]]`` held the committed abstract and timing models equal to the ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.4 (release run, 0bf6665)
+     - ECO (1eb4780)
+   * - clock skew, port registers' spread, SS
+     - 39.2, 28.4 ps
+     - 23.4, 11.8 ps
+   * - fetch leaves from the mean, SS
+     - -1.2 to +27.4 ps, 19 of 27 above +5
+     - -0.9 to +10.2 ps, 6 of 27 above +5
+   * - clock insertion (mean), slew at TT
+     - 246.1 ps, 42.0 ps
+     - 245.8 ps, 42.0 ps
+   * - setup slack, func, SS / TT / FF
+     - +34.0 / +147.9 / +202.8 ps
+     - +12.0 / +139.4 / +202.9 ps
+   * - hold slack, func, SS / TT / FF
+     - +29.4 / +18.9 / +12.3 ps
+     - +29.4 / +18.9 / +11.3 ps
+   * - shift setup, hold, removal at SS / FF
+     - +3.35 ns, +12.3 ps, +79.8 / +32.7 ps
+     - +3.35 ns, +11.3 ps, +79.3 / +32.7 ps
+   * - power at the workload, own / sign-off figure
+     - 34.98 / 54.98 mW (clock 4.41 mW)
+     - 35.00 / 55.00 mW (clock 4.43 mW)
+   * - drop VDD, VSS
+     - 0.7386%, 0.8221%
+     - 0.7386%, 0.8224%
+   * - cell area, routed wire, vias
+     - 15,018.3 um2, 509.69 mm, 871,208
+     - 15,018.8 um2, 509.71 mm, 871,264
+   * - DRC, LVS, coverage, mutants
+     - 0 beyond stock, clean, 100/100%, 29 of 30 and 20 of 20 (seventh run)
+     - the same
+   * - SLVT share (own check)
+     - 3.77%
+     - 3.79%
+
+The worst setup at SS and TT and the worst hold at FF now lie on the moved flops' paths: ``m_axi_rvalid`` to
+``low_half[86]`` (+12.0 ps, release 1.4 +35.3 ps) and the scan link from ``buffer_data[1][109]`` to
+``low_half[109]`` (+11.3 ps at FF). Off those paths ``make check-eco-timing`` found no endpoint more than 2 ps
+below release 1.4, and the block's worst hold off them stays +12.3 ps at FF (``u_iq.iq_data[12]``).
+
+Own checks: 16 of 18 passed. ``check-clock-leaves`` failed on the leaf target and ``check-views`` on the same 24
+setup arcs at ``s_axil_araddr[2]`` to ``[5]`` as release 1.4 (6.98 to 17.47 ps above the block, the model
+writer's joint-input rule), both listed in ``signoff/pending``. The abstract, footprint, scan description, scan
+shift, GDS, address arcs and every testbench check passed.
 
 Not run
 -------

@@ -488,3 +488,53 @@ standard-cell area without macros, taps and fill.
      - 83,108
      - 15,018
      - Releases
+   * - release 1.4 rebuilt from a clean checkout (make build/mbr/final.gds); final.def byte-equal to the release run's
+     - GDS
+     - +29.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 83,108
+     - 15,018
+     - Clock-tree ECO (release 1.5)
+   * - leaf sizes on release 1.4's arrivals, tree flavour only and with SLVT (make eco-sizes ECO_FLAVOURS=L, make eco-sizes)
+     - sizes computed, fetch leaves at best +15.3 and +10.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock-tree ECO (release 1.5)
+   * - ECO of 22 leaves on release 1.4's routed layout, 1eb4780 (make build/mbr_eco1/final.gds, make eco-timing)
+     - GDS
+     - +10.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 83,108
+     - 15,019
+     - Clock-tree ECO (release 1.5)
+   * - sign-off frozen, slack and clocks on that ECO (signoff run --only)
+     - sign-off, SIGNOFF PARTIAL, 3 passed
+     - +12.0
+     - 0
+     - +11.3
+     -
+     -
+     -
+     -
+     - Clock-tree ECO (release 1.5)
+   * - whole sign-off of the ECO from a clean checkout of 1eb4780 (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS of mbr_eco1; own checks 16 of 18
+     - +12.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 83,108
+     - 15,019
+     - Clock-tree ECO (release 1.5)
