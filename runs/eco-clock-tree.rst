@@ -6,7 +6,7 @@ Release 1.4 signed off with a clock skew of 39.2 ps and a spread of the port reg
 which ``make`` rebuilds byte for byte from a clean checkout (``final.def`` equal to the one of release 1.4's
 release run), and keeps its outline, pins, scan chains and every other cell. It is the stage script
 ``flow/eco_clock.tcl`` with the table ``flow/eco1_cells.tsv``, run by ``make`` into ``build/mbr_eco1`` and signed
-off under ``signoff/mbr_eco1.toml``. There is no RTL or testbench change, so no patch belongs to it.
+off under ``signoff/mbr_eco1.toml``. There is no RTL or testbench change, so ``eco/`` holds no patch for it.
 
 The clock targets of the sign-off are met: skew 23.4 ps (at most 30) and port spread 11.8 ps (at most 20), with
 setup and hold positive in both modes at every corner and no path off the moved flops more than 2 ps below
@@ -287,4 +287,7 @@ Not run
 -------
 
 The top level has not read the new abstract or timing models. The SLVT leaves were not checked against the
-kit's variation data, which the kit does not provide. Attempt 2 has no script in the project.
+kit's variation data, which the kit does not provide. Attempt 2 has no script in the project. Release 1.4's own
+configuration ran only its ``slack`` group on the rebuilt layout this time (``make start-timing``, the reference
+of ``make check-eco-timing``), and its whole run is the release run of 1.4. No release run was made, since the leaf
+target is missed.
