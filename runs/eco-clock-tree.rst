@@ -26,13 +26,13 @@ The fetch buffer's data flops (``buffer_data``, 512, and ``low_half``, 128) load
 their hold multiplexers, so they hang on the free tree. They sit on 27 leaves. Before the change 19 of them
 arrived more than 5 ps after the mean at SS, from +5.2 to +27.4 ps.
 
-The four latest leaves and ``clkbuf_leaf_152_clk`` hang with ``clkbuf_leaf_151_clk`` (five flops of the cache's
-rotate register) on ``clkbuf_6_7__f_clk``, a BUFx12f. That buffer is driven by the trunk ``clkbuf_5_1_0_clk``, a
+The four latest leaves and ``clkbuf_leaf_152_clk`` hang with ``clkbuf_leaf_151_clk`` (four flops of the cache's
+rotate register and one of a lane) on ``clkbuf_6_7__f_clk``, a BUFx12f. That buffer is driven by the trunk ``clkbuf_5_1_0_clk``, a
 BUFx4 whose only other load is the twin buffer of the prediction buffer's SRAM clock gates. On the ECO's layout
 the trunk's input sees the clock 97.0 ps before the mean, ``clkbuf_6_7__f_clk``'s input 50.4 ps before, and
 the leaves' inputs 16.6 ps before, so the leaf stage has 21.6 ps to reach the band's upper edge and a BUFx6f or
-BUFx12f leaf with 26 flops takes about 27 ps. The other 14 late leaves hang on four other parents, are late by
-their own BUFx4 stage, and reach the band.
+BUFx12f leaf with 26 flops takes about 27 ps. The other 14 late leaves hang on four other parents and are late
+by their own BUFx4 stage, and all but ``clkbuf_leaf_166_clk`` (+5.3 ps) reach the band.
 
 Sizing
 ------
