@@ -9,15 +9,17 @@ Port behaviour, registers and formats are given in the interface description.
 
 Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, and release 1.3 a clock gate on each register group that loads on an enable, which change nothing at the ports and lower the block's power (sections Power, Supply and Scan).
 Release 1.4 keeps the RTL of release 1.3 in a smaller outline, sized again at 54% for the gated netlist, with the scan chains stitched by clock gate (section Release 1.4 footprint).
-The sign-off command passes the block: the seventh whole sign-off run (commit dde35d2) ended in SIGNOFF PASS, with the macros at the specification's power in the drop check, and thirteen of the fourteen own checks passed, the view check failing on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
+Release 1.5 is a clock-tree ECO on release 1.4's routed layout that resizes 22 clock leaf buffers and takes release 1.4's slot unchanged (section Release 1.5 in release 1.4's slot).
+The sign-off command passes the block: the release run of release 1.5 (commit 719faac) ended in SIGNOFF PASS with the release bars, lock, frozen and goals, with the macros at the specification's power in the drop check, and sixteen of the eighteen own checks passed, the leaf check failing on the fetch buffer's leaves and the view check on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
 
-Clock-tree ECO layout
-=====================
+Release 1.5 in release 1.4's slot
+=================================
 
-A clock-tree ECO on release 1.4's routed layout, the candidate release 1.5, resizes 22 clock leaf buffers and keeps every other cell, the outline, the pins and the scan chains.
-It lowers the clock skew at SS from 39.2 to 23.4 ps and the port registers' spread about their mean from 28.4 to 11.8 ps, but it misses its own target for the fetch buffer's leaves (run record "Clock-tree ECO (release 1.5)"), so it is not released and release 1.4 stays in its slot.
-The hand-off views in ``views/`` are those of the ECO's layout.
+Release 1.5 is a clock-tree ECO on release 1.4's routed layout: it resizes 22 clock leaf buffers, 13 of them to SLVT, and keeps every other cell, the outline, the pins and the scan chains.
+It lowers the clock skew at SS from 39.2 to 23.4 ps and the port registers' spread about their mean from 28.4 to 11.8 ps.
+It takes release 1.4's slot unchanged, and the top level reads its new abstract, timing models, GDS, SPEF and netlist in place of release 1.4's; nothing else at the top changes.
+Its own target for the fetch buffer's leaves is missed, six of 27 leaves at +5.3 to +10.2 ps against -5 to +5 ps (run record "Clock-tree ECO (release 1.5)"), which the port registers' spread of 11.8 ps already contains.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +38,8 @@ The hand-off views in ``views/`` are those of the ECO's layout.
    * - constraints
      - equal
 
+The fetch inputs' arcs move because their registers are now clocked earlier: against release 1.4's models a top has up to 27.2 ps more hold margin and up to 23.9 ps less setup margin at ``m_axi_rdata``, ``m_axi_rlast`` and ``m_axi_rvalid``. A top that keeps to those ports' budget of 550 ps still meets them, since the block is signed off against it (setup +12.0 ps at SS on ``m_axi_rvalid`` to ``low_half[86]``).
+The new obstructions leave the top level no gap on M1 to M6 over the block; section Routing over the block gives what that means.
 Because the obstructions now follow the footprint and not the routing, a later ECO inside the block leaves the abstract unchanged.
 
 Release 1.4 footprint
@@ -104,7 +108,7 @@ The top level must take the new abstract, pin positions and timing models togeth
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the routed database into ``build/mbr/handoff/``.
+``make handoff`` writes the views from the routed database into ``build/mbr_eco1/handoff/`` (``build/mbr/handoff/`` for release 1.4's layout with ``ECO=``).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +146,7 @@ The scan shift simulation of ``make check-scan`` reads its chains from the scan 
 
 The layout tool's model writer leaves out every path through the arc from ``CON`` to ``SN`` inside a full adder, so a model as written can give the setup of an input whose worst path uses that arc too small.
 ``make handoff`` raises such a table by its shortfall plus a margin of 0.2 ps, so the margin is in the model and the chip adds nothing at that input.
-In releases 1.3 and 1.4 no table needs it: ``m_axi_arready`` and ``m_axi_rlast``, whose paths pass that arc, are within 0.005 ps of the block at zero slew at every corner and, in release 1.4, at most 0.08 ps above it over their tables.
+In releases 1.3 to 1.5 no table needs it: ``m_axi_arready`` and ``m_axi_rlast``, whose paths pass that arc, are within 0.005 ps of the block at zero slew at every corner in releases 1.3 and 1.4 and, in release 1.5 (``make guard-band-figures`` in the release run's checkout), no more than 0.004 ps below it at zero slew and at most 0.054 ps below it over their tables (SS, ``m_axi_rlast`` falling), against a margin of 0.2 ps.
 Release 1.2 raised the TT setup at ``m_axi_rlast`` by 1.23 ps, and release 1.1 the setup at ``m_axi_arready`` (+1.05 to +7.38 ps).
 
 The writer also times the inputs of a gate that carry one signal as switching together, which the block's own timing does not.
@@ -156,7 +160,7 @@ Every other arc of the three models is within 1 ps of the block.
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built in the seventh whole sign-off run (commit dde35d2), whose layout flow, RTL and constraints release 1.4 carries, unless a run is named.
+The figures in this document come from the hand-off views built in the release run of release 1.5 (commit 719faac), unless a run is named.
 
 Clocks
 ======
@@ -185,7 +189,7 @@ A chip that cannot hold the bound must time the block again with its own figure.
 
 The port budgets count from the mean arrival of each clock at the block's registers, so the chip balances the registers at the far end of each interface against the insertion delay of that interface's clock port.
 The timing models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
-The values below are for a rising edge with a 20 ps transition at the port, and the models tabulate transitions from 0 to about 300 ps.
+The values below are those of release 1.5's models for a rising edge with a 20 ps transition at the port (``scripts/insertion_delays.py`` reads them from the models), and the models tabulate transitions from 0 to about 300 ps.
 
 .. list-table::
    :header-rows: 1
@@ -198,22 +202,23 @@ The values below are for a rising edge with a 20 ps transition at the port, and 
      - ``cfg_clk`` max (ps)
    * - SS
      - 200.4
-     - 262.2
+     - 254.4
      - 111.3
      - 134.5
    * - TT
      - 151.8
-     - 195.7
+     - 191.6
      - 82.8
      - 99.1
    * - FF
      - 122.2
-     - 157.6
+     - 155.8
      - 66.2
      - 79.2
 
-Release 1.3 gave 224.0 to 281.1 ps for ``clk`` and 114.7 to 137.3 ps for ``cfg_clk`` at SS; the smaller die shortens the ``clk`` tree by about 20 ps.
-Note that ``cfg_clk`` reaches the block's registers 66 to 151 ps before ``clk`` at SS, about 50 ps later than in release 1.2 because each control register byte lane has had a clock gate with a tree of its own since release 1.3.
+Release 1.4 gave the same figures but the longest ``clk`` insertion, 262.2, 195.7 and 157.6 ps at SS, TT and FF, which the resized leaves of release 1.5 shorten by 7.8, 4.1 and 1.8 ps.
+Release 1.3 gave 224.0 to 281.1 ps for ``clk`` and 114.7 to 137.3 ps for ``cfg_clk`` at SS; the smaller die of release 1.4 shortens the ``clk`` tree by about 20 ps.
+Note that ``cfg_clk`` reaches the block's registers 66 to 143 ps before ``clk`` at SS (66 to 151 ps in release 1.4), about 50 ps later than in release 1.2 because each control register byte lane has had a clock gate with a tree of its own since release 1.3.
 That difference is timed inside the block.
 The chip must not balance the two ports against each other by these figures, because the 30 ps bound applies at the ports.
 
@@ -337,26 +342,34 @@ West and east pins are on M4 and M6, north and south pins on M5, and the stretch
 The top level owns every third M7 track over the block for its own routes, and every other track and layer over the block belongs to the block.
 M7 is vertical, with tracks at x = 0.016 + 0.064 n um, and the reserved tracks are those with n a multiple of 3 (x = 0.016 + 0.192 k um), free over the whole die height.
 The abstract of the hand-off views blocks the other 2,212 M7 tracks and leaves the 1,106 reserved tracks open (2,288 and 1,144 on the wider die of release 1.3).
-From the ECO layout on, it also blocks M1 to M6 over the whole die, with an opening from each signal pin to the die edge on the pin's layer.
+From release 1.5 on, the abstract also blocks M1 to M6 over the whole die, with an opening from each signal pin to the die edge on the pin's layer, and M8 and M9 keep the power grid's shapes as obstructions.
+For the top level's router this means:
+
+* over the block it may use only the 1,106 reserved M7 tracks, with no via down into the block; release 1.4's abstract blocked only the block's routing shapes and cell implants, so a router could find apparent gaps on M2 to M6 that the block's own wiring needs for a later change, and those are now closed;
+* each signal pin is reached from outside the die along its own layer, so pin access is unchanged and the top routes to the pins as it did for release 1.4;
+* a later ECO inside the block, which may rewire any layer up to M7 except the reserved tracks, leaves the abstract unchanged, so the top need not be routed again for it.
+
 
 Power
 =====
 
-The chip should budget the block's own power at the workload, 34.98 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.09 mW (seventh whole sign-off run, commit dde35d2).
-On the 34,856 um2 die of release 1.4 that is 1.00 mW per 1,000 um2 of die (0.94 in release 1.3), and the sign-off figure 1.58 mW per 1,000 um2 (1.48).
-The sign-off figure of the same check, 54.98 mW, is not a draw.
+The chip should budget the block's own power at the workload, 35.00 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.09 mW (release run of release 1.5, commit 719faac; 0.02 mW more than release 1.4, from the larger clock leaves).
+On the 34,856 um2 die of releases 1.4 and 1.5 that is 1.00 mW per 1,000 um2 of die (0.94 in release 1.3), and the sign-off figure 1.58 mW per 1,000 um2 (1.48).
+The sign-off figure of the same check, 55.00 mW, is not a draw.
 It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 15 15 15 15
 
    * - Figure
+     - Release 1.5 (release run, commit 719faac)
      - Release 1.4 (seventh whole run, commit dde35d2)
      - Release 1.3 (sixth whole run, commit 7c12178)
      - Release 1.2 (fifth whole run, commit e95fc46)
      - Release 1.1 (release run)
    * - own power at the workload, TT
+     - 35.00 mW
      - 34.98 mW
      - 35.09 mW
      - 48.20 mW
@@ -364,14 +377,17 @@ It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to e
    * - of it in the macros
      - 17.98 mW
      - 17.98 mW
+     - 17.98 mW
      - 17.99 mW
      - 50.00 mW
    * - sign-off figure, not a draw
+     - 55.00 mW
      - 54.98 mW
      - 55.09 mW
      - 68.20 mW
      - 84.87 mW
    * - of it added by the limits
+     - 20.0 mW
      - 20.0 mW
      - 20.0 mW
      - 20.0 mW
@@ -416,39 +432,44 @@ The IR figures take each 256x64 macro at 4 mW or more and each 1R1W macro at 3 m
 
 The limit is 2% of the supply on each rail, judged at the 0.7 V typical supply, and it is shared with the chip because the drops of the block and of the chip above M9 add.
 The block's own drop from the pads was designed to 1.6% (11.2 mV), which would leave 0.4% (2.8 mV) for the bumps and the chip's metal above M9.
-In release 1.4 the sign-off's drop check takes each 256x64 macro at 4.10 to 4.12 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
+In releases 1.4 and 1.5 the sign-off's drop check takes each 256x64 macro at 4.10 to 4.12 mW and each 1R1W macro at 3.08 to 3.09 mW, that is its view's own power at the workload plus the 2.9 mW or 1.2 mW of the locked limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Figure
+     - Release 1.5 (release run, commit 719faac)
      - Release 1.4 (seventh whole sign-off run, commit dde35d2)
      - Release 1.3 (sixth whole sign-off run, commit 7c12178)
      - Release 1.2 (fifth whole sign-off run, commit e95fc46)
      - Release 1.1 (fourth whole sign-off run, commit c9b9420)
    * - block's drop, VDD
      - 0.74% (5.17 mV) at the transpose bank TP2
+     - 0.74% (5.17 mV) at the transpose bank TP2
      - 0.69% (4.86 mV) at the transpose bank TP2
      - 0.71% (4.99 mV) at the transpose bank TP2
      - 1.22% (8.51 mV) at the transpose bank TP2
    * - block's drop, VSS
+     - 0.82% (5.76 mV) at the cache bank RC3
      - 0.82% (5.75 mV) at the cache bank RC3
      - 0.73% (5.09 mV) at the coefficient queue bank CQ0
      - 0.79% (5.53 mV) at the coefficient queue bank CQ0
      - 1.28% (8.96 mV) at the coefficient queue bank CQ0
    * - left for the bumps and the chip above M9, of 2%
      - 1.26% (8.8 mV) on VDD, 1.18% (8.2 mV) on VSS
+     - 1.26% (8.8 mV) on VDD, 1.18% (8.2 mV) on VSS
      - 1.31% (9.1 mV) on VDD, 1.27% (8.9 mV) on VSS
      - 1.29% (9.0 mV) on VDD, 1.21% (8.5 mV) on VSS
      - 0.78% (5.5 mV) on VDD, 0.72% (5.0 mV) on VSS
    * - sign-off power figure in the drop check
+     - 55.00 mW
      - 54.98 mW
      - 55.09 mW
      - 68.20 mW
      - 84.87 mW
 
-The block's drop is under half its 1.6% design target, and the chip has 1.18% of the supply (8.2 mV) for its own share on the worse rail in release 1.4, where 0.4% was planned.
+The block's drop is under half its 1.6% design target, and the chip has 1.18% of the supply (8.2 mV) for its own share on the worse rail in release 1.5, as in release 1.4, where 0.4% was planned.
 
 Hold margin
 ===========
@@ -462,7 +483,7 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
    :widths: 16 28 28 28
 
    * - Corner
-     - Sign-off hold slack, ``func`` (seventh whole sign-off run, commit dde35d2)
+     - Sign-off hold slack, ``func`` (release run of release 1.5, commit 719faac)
      - Flow's timing of the hand-off views
      - Left for timing inside the chip
    * - SS
@@ -474,11 +495,18 @@ The top must therefore rely on no more than the sign-off slack less 6 ps, the la
      - +19.5 ps
      - +12.9 ps
    * - FF
-     - +12.3 ps
-     - +12.5 ps
-     - +6.3 ps
+     - +11.3 ps
+     - +9.5 ps
+     - +5.3 ps
 
-In release 1.3 the chip was left +18.5, +12.1 and +2.7 ps; the worst hold paths at TT and FF are now scan shift paths inside the inverse quantizer, which are timed in ``func`` as well.
+Release 1.4 left the chip +23.4, +12.9 and +6.3 ps, and release 1.3 +18.5, +12.1 and +2.7 ps.
+The worst hold at FF is now a scan link between two fetch flops (``buffer_data[1][109]`` to ``low_half[109]``), whose leaf the ECO moved earlier; the worst at TT is a scan shift path inside the inverse quantizer, timed in ``func`` as well.
+
+The flow's timing of the views reads +9.5 ps at FF on ``coef_data[19]`` into the coefficient queue's macro CQ0, which the sign-off times above +11.3 ps.
+That session reads the constraints before the parasitics, so the register whose clock arrival the ``clk`` port budgets count from is chosen before the wires' delays are known; once the parasitics are read it lies 26.9 ps before the sign-off's mean at FF in release 1.5 (116.0 against 142.9 ps) and 9.0 ps before it in release 1.4 (134.1 against 143.1 ps).
+Its ``clk`` input paths therefore read up to 26.9 ps less hold slack and more setup slack than the sign-off gives them, and its output paths the reverse.
+Only that session's port figures are affected: the timing models' arcs count from the clock pin and carry no port budget, and ``make check-views`` holds them to the block's own timing in the same way.
+The chip should take the sign-off figures.
 
 The FF figure is an estimate, because it rests on the typical-only SRAM views.
 
@@ -544,7 +572,7 @@ In shift every macro clock pin therefore runs at the 100 MHz shift clock, and ea
 The macros are on no chain and their contents are lost in shift, as in release 1.1, so no SRAM content survives a scan load.
 In capture, with ``scan_en`` low, the gates follow the macros' enables.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
-Shift mode met setup at the outputs by +3.35 ns, hold by +12.3 ps and removal by +32.7 ps in the seventh whole sign-off run (commit dde35d2).
+Shift mode met setup at the outputs by +3.35 ns, hold by +11.3 ps and removal by +32.7 ps in the release run of release 1.5 (commit 719faac; release 1.4: hold +12.3 ps).
 
 Memories
 ========
