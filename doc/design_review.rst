@@ -8,7 +8,7 @@ Findings DR21 to DR25 come from a second reading of the plan, made once the RTL 
 Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM clock pins, a change made after the RTL freeze.
 Findings DR31 to DR33 concern the register clock gates of release 1.3, the second change after the freeze.
 Findings DR34 to DR38 concern the outline and scan order of release 1.4, which keeps the RTL of release 1.3.
-Findings DR39 to DR43 concern the clock-tree ECO on release 1.4's routed layout, the candidate release 1.5.
+Findings DR39 to DR43 concern the clock-tree ECO on release 1.4's routed layout, release 1.5.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 

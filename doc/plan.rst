@@ -874,7 +874,7 @@ On the routed layout of release 1.2 (commit d7bffb7) the pins arrive 22.7 ps bef
 
 The tree builder of release 1.4 met its target of 40 ps skew with a late branch over the fetch buffer's data flops, which keep their hold multiplexers and so hang on the free tree.
 Five leaves (``clkbuf_leaf_152_clk`` to ``_156``, four of them BUFx4 with 26 or 27 flops) below ``clkbuf_6_7__f_clk`` and the BUFx4 trunk ``clkbuf_5_1_0_clk`` arrived 20.4 to 27.4 ps after the ``clk`` mean at SS, and 14 more leaves of the fetch groups 5.2 to 14.6 ps after it.
-The clock-tree ECO of the candidate release 1.5 changes only late leaf buffers on the routed layout of release 1.4, by these rules:
+The clock-tree ECO of release 1.5 changes only late leaf buffers on the routed layout of release 1.4, by these rules:
 
 * A leaf of the fetch groups (``buffer_data`` and ``low_half`` of ``u_mc.u_fetch``) more than 5 ps after the mean, or any leaf more than 15 ps from it, is resized, aimed at 0 to 5 ps after the mean.
 * A buffer that drives another buffer is never resized, because it moves every leaf below it.

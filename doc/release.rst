@@ -2,21 +2,108 @@
 Chilcotin-MBR release
 =====================
 
-Candidate release 1.5, not released
-===================================
+Release 1.5
+===========
 
-A clock-tree ECO on the routed layout of release 1.4 was built to lower the clock skew and the port registers' spread without moving the footprint that the chip's top level holds.
-It resizes 22 leaf buffers of the clock tree over the fetch buffer's data flops and keeps every other cell, the outline, the pins, the scan chains and the constraints.
-Its whole sign-off, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``1eb4780`` with an empty build folder, ended in SIGNOFF PASS of ``mbr_eco1`` with 30 checks passed, among them lock, frozen against release 1.4's routed layout and goals.
-The clock skew at SS fell from 39.2 to 23.4 ps and the port registers' spread from 28.4 to 11.8 ps, with 22 cells resized, 15 of them moved to the nearest free site, and none added or removed.
-Setup slack in ``func`` was +12.0, +139.4 and +202.9 ps and hold slack +29.4, +18.9 and +11.3 ps at SS, TT and FF, the worst setup and hold on paths of the moved flops, and no path off them fell more than 2 ps below release 1.4.
-The block's own power rose by 0.02 mW to 35.00 mW and the VSS drop by 0.0003 points to 0.82%, with the larger leaves, and DRC, LVS, coverage, mutants, the rate and the hit latency equal release 1.4's.
-The abstract now blocks M1 to M6 over the whole die with an opening at each pin, and its outline, pins, pin order, supply pins and free M7 tracks equal release 1.4's.
+Release 1.5 of ``mbr`` is commit ``719faac`` (tag ``mbr-1.5``), the commit that carries the record of the clock-tree ECO's whole sign-off run.
+It is a clock-tree ECO on the routed layout of release 1.4: 22 leaf buffers of the clock tree over the fetch buffer's data flops are resized (table ``flow/eco1_cells.tsv``), 13 of them to SLVT buffers, and every other cell, the outline, the pins, the pin order, the scan chains, the RTL and the constraints are release 1.4's.
+It lowers the clock skew at SS from 39.2 to 23.4 ps and the port registers' spread about their mean from 28.4 to 11.8 ps, which the chip's interface timing sees.
+Release 1.5 takes release 1.4's slot unchanged: outline, pins, pin order, supply pins, free M7 tracks and scan description are equal (integration notes, section "Release 1.5 in release 1.4's slot").
+The sign-off command passes the block with the release bars, lock, frozen and goals, and sixteen of the eighteen own checks pass: the ECO misses its own target for the fetch buffer's leaves, and the view check keeps its ``tool:`` row (open items below).
+So release 1.5 is not fully signed off by the own checks, and release 1.2 remains the last release with every own check passing.
+A target that three well-founded attempts missed stands listed with its best figure and cause, and the hand-off goes on from the best routed database, which this layout is.
 
-It is not released.
-Five leaves below ``clkbuf_6_7__f_clk`` stay 8.2 to 10.2 ps after the mean and ``clkbuf_leaf_166_clk`` 5.3 ps, against the target of -5 to +5 ps, after three sizing attempts, because that buffer is fed late by a trunk buffer that the plan keeps unchanged and every larger leaf loads its net (run record "Clock-tree ECO (release 1.5)").
-Sixteen of the eighteen own checks passed, ``check-clock-leaves`` failing on that miss and ``check-views`` on the model writer's arcs at ``s_axil_araddr``, both listed in ``signoff/pending``.
-Release 1.4 stays the latest release and the one for the chip's slot, and ``make signoff ECO=`` rebuilds and signs off its own layout under its own configuration.
+Changes against release 1.4
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - clock tree
+     - 22 leaf buffers resized: 19 over the fetch buffer's data flops, ``clkbuf_leaf_151_clk`` and the two leaves of the reconstruction job gate; 13 of them SLVT, in a tree that used no SLVT before. 15 of the 22 moved by 0.05 to 2.5 um to the nearest free site, 28 nets rerouted, no cell added or removed.
+   * - abstract
+     - M1 to M6 blocked over the whole die, with an opening from each signal pin to the die edge on the pin's layer, where release 1.4's abstract blocked its routing shapes and the cells' implants; M7 to M9 as before. Outline, pins, pin order, supply pins and free M7 tracks equal release 1.4's (``make check-footprint``).
+   * - timing models and parasitics
+     - new: at SS the setup arcs of ``m_axi_rdata``, ``m_axi_rlast`` and ``m_axi_rvalid`` grow by up to 23.9 ps and their hold arcs shrink by up to 27.2 ps, because the fetch flops are clocked up to 17.5 ps earlier, and the longest ``clk`` insertion at a 20 ps port transition is 7.8 ps shorter at SS (4.1 at TT, 1.8 at FF); every other arc is within 0.5 ps
+   * - GDS and netlist
+     - new, with the resized leaves
+   * - scan description, constraints
+     - equal (the scan description but for the line that names its source netlist)
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``719faac`` inside the project's tree, with an empty build folder, rebuilt synthesis, release 1.4's routed layout (its ``final.def`` byte-equal to release 1.4's release run's), the ECO on it, the GDS and the hand-off views, ran the sign-off of ``mbr_eco1`` with the release bars, and then the project's own checks.
+``make handoff`` and ``make check-views`` ran afterwards in the same checkout.
+The verdict was SIGNOFF PASS: 31 checks passed, among them lock, frozen (no change against release 1.4's routed layout but the 22 leaves; 22 resized, 15 moved, none added or removed, 28 nets rerouted), goals (clock skew 23.4 ps against at most 30, port registers' spread 11.8 ps against at most 20, the die, the rate, slack) and record (18 of 18 figures within the bars of ``runs/signoff.csv``), and antenna, levels and faults had nothing to judge.
+Every figure of the report equalled the record run's but the mutant check, which at a release counts the main testbench alone and caught 28 of 30 mutants and 20 of 20 control mutants, and the simulator's time; the RTL proof left fewer points to its random runs (82 against 484), with the same netlist.
+Sixteen of the eighteen own checks passed, as in the record run, and ``check-clock-leaves`` and ``check-views`` failed, each with its row in ``signoff/pending``.
+``make handoff`` wrote every view, ``make check-views`` gave the same 24 pessimistic arcs at ``s_axil_araddr`` and passed the abstract, footprint and GDS, and the abstract and the three timing models were byte-equal to ``views/``.
+CI passed on the release commit in 619 s, with the release run going on beside it.
+The run record "Releases", section "Release 1.5", gives the report's lines and the comparison.
+
+The figures of the block come from the record run of the ECO, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``1eb4780`` with an empty build folder, which the release run matched (run record "Clock-tree ECO (release 1.5)").
+Setup slack in ``func`` was +12.0, +139.4 and +202.9 ps and hold slack +29.4, +18.9 and +11.3 ps at SS, TT and FF (release 1.4: +34.0, +147.9, +202.8 and +29.4, +18.9, +12.3 ps), the worst setup and hold on paths of the moved flops; off them no endpoint is more than 2 ps below release 1.4 (``make check-eco-timing``).
+Shift mode met setup by +3.35 ns, hold by +11.3 ps and removal by +32.7 ps.
+DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, and the rate was 441 cycles times lanes with a hit latency of 3.
+
+Power is given as two figures.
+The block's own power at the workload is 35.00 mW, 0.02 mW above release 1.4 with the larger leaves, 17.98 mW of it in the macros and 7.09 mW in the flops, and the chip budgets this figure.
+The sign-off figure, 55.00 mW, adds the 20.0 mW that the locked limits put on the macros so that the drop check takes each macro at the specification's power, and no workload draws it.
+The drop was 0.74% (5.17 mV, at the transpose macro TP2) on VDD and 0.82% (5.76 mV, at the cache bank RC3) on VSS against 2%.
+The SLVT share is 3.79% of the routed netlist (release 1.4: 3.77%).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the abstract, a timing model and a SPEF for each of SS, TT and FF, the routed netlist, the functional and shift constraints and the scan description into ``build/mbr_eco1/handoff/``, and ``views/`` holds the abstract and the three timing models of release 1.5.
+No timing model carries a guard-band.
+The setup at ``s_axil_araddr[2]`` to ``[5]`` reads 6.98 to 17.47 ps above the block in the models, on the safe side, as in release 1.4, and ``make check-address-arcs`` holds those arcs to that side.
+Every other arc is within 1 ps of the block.
+The top level reads the new abstract, timing models, GDS, SPEF and netlist together; it keeps release 1.4's slot, pin positions and scan description.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - fetch leaves (``check-clock-leaves``)
+     - The five leaves below ``clkbuf_6_7__f_clk`` land 8.2 to 10.2 ps after the ``clk`` mean at SS and ``clkbuf_leaf_166_clk`` 5.3 ps, against the target of -5 to +5 ps (release 1.4: up to +27.4 ps, 19 of 27 leaves above +5). Their parent is fed late by the trunk buffer ``clkbuf_5_1_0_clk``, a BUFx4 that also clocks the prediction buffer's SRAM gates and which the ECO may not resize, and every larger leaf loads that parent's net. Three sizing attempts (the tree's own flavour, one size for all five, joint sizing with SLVT) reached +15.3, +10.7 and +10.2 ps at best. The row in ``signoff/pending`` gives the figures.
+   * - ``check-views``
+     - The timing models give 24 setup arcs at ``s_axil_araddr[2]`` to ``[5]`` 6.98 to 17.47 ps above the block, from the layout tool's model writer, which times the inputs of a gate that carry one signal as switching together. Tried again on this layout and on the 111-cell case in ``tools/``, with the same result. ``make check-address-arcs`` stands in, and the row in ``signoff/pending`` starts with ``tool:``.
+   * - fetch path setup
+     - The ECO takes the setup of the paths into the fetch flops from +34.0 to +12.0 ps at SS (``m_axi_rvalid`` to ``low_half[86]``, whose leaf moved 13 ps earlier), now the block's worst; the worst hold at FF falls from +12.3 to +11.3 ps, a scan link between two fetch flops. Off the moved flops' paths no endpoint is more than 2 ps below release 1.4 (``make check-eco-timing``, which compares each endpoint's worst path only).
+   * - SLVT leaves
+     - 13 SLVT leaf buffers in an LVT tree: power +0.02 mW, SLVT share +0.02 points.
+   * - scan links
+     - 54.0 mm against 49.6 mm in release 1.3, and 1,273 hold buffers on shift paths, as in release 1.4.
+   * - port-fed groups
+     - The groups whose load starts at an input port keep their hold multiplexers (804 flops, about 0.8 mW), and the control registers' byte lanes are gated although their write handshake includes ``s_axil_bready``.
+   * - second testbenches
+     - The gate pulse, SRAM clock, bank enable and register checks run as second testbenches and as own checks, and a release run does not count a second testbench; by the main testbench alone the mutant that holds the cache's ``head_chroma`` at 0 survives.
+   * - flow's timing of the views
+     - The session that writes the views reads the constraints before the parasitics, so its ``clk`` port budgets count from a register chosen before the wires' delays are known, 26.9 ps before the sign-off's mean at FF; its own worst hold at FF reads +9.5 ps on ``coef_data[19]`` (release 1.4: +12.5 ps, 9.0 ps off). The models and ``make check-views`` do not use the budgets, and the integration notes give the sign-off figures.
+   * - hand-off folder
+     - ``make check-scan-description`` leaves two intermediate files (``mbr_scan.def.body``, ``mbr_scan.stil.body``) beside the views.
+   * - unchanged from release 1.4
+     - The equivalent mutant ``&lane_idle``, the flow's drop estimate against the sign-off at the register-file macros, the size above the planned 50,000 cells, the two-state simulator's queue fault, the repeated butterfly, 1R1W gate and register group gate code, the route and fill code written again in the ECO stage, the reset testbench outside the sign-off bench, DRC on 75 of 374 windows, LVS by metal trace, and capture mode not simulated.
+
+Not checked
+-----------
+
+The top level has not read the new abstract or timing models, and the block was not timed flat inside a chip.
+The SLVT leaves were not checked against variation data, which the kit does not provide.
+Release 1.4's own configuration ran only its ``slack`` group on the rebuilt layout of 1.4 (the reference of ``make check-eco-timing``); its whole run is release 1.4's release run.
+DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
+The shift mode has no timing model, capture has no constraints of its own and was not simulated.
+Timing, power and drop that rest on the SRAM macros are estimates, because their views are typical only, and power was judged at TT under the testbench's workload only.
 
 Release 1.4
 ===========

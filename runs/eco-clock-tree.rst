@@ -12,7 +12,9 @@ The clock targets of the sign-off are met: skew 23.4 ps (at most 30) and port sp
 setup and hold positive in both modes at every corner and no path off the moved flops more than 2 ps below
 release 1.4. The leaf target is missed. Five leaves below ``clkbuf_6_7__f_clk`` stay 8.2 to 10.2 ps after the
 mean and ``clkbuf_leaf_166_clk`` 5.3 ps, against -5 to +5 ps, after the three sizing attempts below. The miss
-stands in ``signoff/pending`` under ``check-clock-leaves``, and release 1.4 stays the latest release.
+stands in ``signoff/pending`` under ``check-clock-leaves``. When this record was written release 1.4 stayed the
+latest release; the layout was then released as 1.5 with the miss listed (run record "Releases", section "Release
+1.5").
 
 Figures at SS are from the sign-off's own arrivals (``scripts/clock_leaves.py`` on ``timing/func/SS/sta.tsv``),
 where each register's arrival lies halfway between its early and late arrival. The flow's figures (``make
@@ -286,8 +288,9 @@ shift, GDS, address arcs and every testbench check passed.
 Not run
 -------
 
-The top level has not read the new abstract or timing models. The SLVT leaves were not checked against the
-kit's variation data, which the kit does not provide. Attempt 2 has no script in the project. Release 1.4's own
-configuration ran only its ``slack`` group on the rebuilt layout this time (``make start-timing``, the reference
-of ``make check-eco-timing``), and its whole run is the release run of 1.4. No release run was made, since the leaf
-target is missed.
+The top level has not read the new abstract or timing models. The SLVT leaves were not checked against the kit's
+variation data, which the kit does not provide. Attempt 2 has no script in the project. Release 1.4's own
+configuration ran only its ``slack`` group on the rebuilt layout this time (``make start-timing``, the reference of
+``make check-eco-timing``), and its whole run is the release run of 1.4. No release run was made for this record,
+since the leaf target is missed; the release run of 719faac followed, with the miss listed (run record "Releases",
+section "Release 1.5").

@@ -538,3 +538,13 @@ standard-cell area without macros, taps and fill.
      - 83,108
      - 15,019
      - Clock-tree ECO (release 1.5)
+   * - release run of release 1.5 from a clean checkout of 719faac (make signoff SIGNOFF_FLAGS=--release, make handoff, make check-views)
+     - sign-off, SIGNOFF PASS of mbr_eco1 with the release bars; own checks 16 of 18
+     - +12.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 83,108
+     - 15,019
+     - Releases
