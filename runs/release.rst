@@ -96,6 +96,8 @@ models and their check do not use the port budgets. The integration notes give t
 CI (``.ci/run`` with an empty HOME) on a clean clone of 719faac passed its 8 steps in 619 s, while the release
 run went on beside it.
 
+The rows of ``signoff/pending`` stay as they were, since the release run gave their figures unchanged.
+
 Also found in this run: the hand-off folder keeps two intermediate files of ``make check-scan-description``
 (``mbr_scan.def.body`` and ``mbr_scan.stil.body``) beside the views.
 
