@@ -223,8 +223,13 @@ The master uses one ID and has no ID ports.
 The burst is INCR with 16-byte beats (ARSIZE 4), and the read data return in order.
 The port has no other AXI4 signals.
 Up to 48 reads can be outstanding.
-The block keeps its rate (768/LANES cycles per macroblock in the sustained workload) with a fetch latency of up to 250 cycles from the AR handshake to the first R beat of the read, data in order.
-A longer latency lowers the rate, since the read queue no longer covers it.
+At LANES = 3 the block keeps its rate of 768/LANES = 256 cycles per macroblock in the sustained workload with a fetch latency of up to 250 cycles.
+This figure assumes a fabric that returns the first R beat of every read 250 cycles after its AR handshake, or as soon after that as the in-order R channel is free.
+The sustained workload is that of the ``workload`` run, whose draw the specification gives in section Verification.
+Its macroblocks are forward and fully coded, half of them 4MV, with every vector within 6 pixels of (3.25, -1.75) at two-dimensional quarter-pel phases and each chroma vector within half a chroma pixel of half a luma vector.
+Wider motion needs more fills and takes longer at this latency, up to 290 cycles per macroblock with independent 4MV and chroma vectors within 18 pixels, while at the ``workload`` run's latency of 60 to 100 cycles every motion measured keeps the rate (specification, section Sizing).
+At LANES = 6 the block does not reach 128 cycles at any latency.
+A latency above 250 cycles lowers the rate, since the read queue no longer covers it.
 ``m_axi_rready`` comes from a flop, and is low in the first cycle after reset and while both line buffers of the fetch master are full.
 
 Control, AXI4-Lite slave (south)

@@ -1275,10 +1275,33 @@ The read queue and fill list depths of 48 were first set by this workload, since
 Fetch latency.
 The data reads leave the queue in order, so every read waits for the fabric's latency L unless enough reads are queued ahead of it.
 A macroblock makes about 64 data reads, so at 256 cycles a macroblock about L/4 reads must be queued, and the two open macroblocks bound the rate at about (L + 200)/2 cycles beyond that.
-With a queue of 48 the sustained workload at LANES = 3 gave 206, 266 and 326 cycles at fixed latencies of 150, 200 and 250 cycles.
-A queue of 80 gives 174, 202, 234 and 271 cycles at 150, 200, 250 and 300 (the same workload, seed 1), so the block supports a fetch latency of up to 250 cycles with 48 reads outstanding.
+The figures below are for the motion of the ``workload`` run (section Verification) at LANES = 3, with a fixed latency at which the first R beat of every read comes L cycles after its AR handshake, or as soon after that as the in-order R channel is free.
+With a queue of 48 this workload gave 206, 266 and 326 cycles at latencies of 150, 200 and 250 cycles.
+A queue of 80 gives 174, 202, 234 and 271 cycles at 150, 200, 250 and 300 (seed 1), so at LANES = 3 the block supports a fetch latency of up to 250 cycles with 48 reads outstanding for this motion.
 The fill list stays at 48, since a queue of 96 with 64 fills gained only 10 cycles at 250.
 The ``workload_far`` run keeps the latency at 250 cycles and checks the rate.
+Six lanes reach 128 cycles at no latency (table above), so the supported latency is given for three lanes only.
+
+Wider motion reads more lines, so it needs more fills and takes longer at the same latency.
+The table gives cycles per macroblock at LANES = 3 and a latency of 250 cycles, with every block at two-dimensional quarter-pel phases and no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Motion
+     - Cycles per macroblock (limit 256)
+   * - the ``workload`` run's: vectors within 6 pixels of (3.25, -1.75), half 4MV, chroma vector half the luma vector within half a chroma pixel
+     - 229 to 237
+   * - the same with vectors within 18 pixels of 0
+     - 250 to 261
+   * - all 4MV, vectors within 18 pixels, chroma vector from the luma vector
+     - 258 to 266
+   * - all 4MV, vectors and chroma vectors independent within 18 pixels
+     - 272 to 290
+
+The last row is motion of the sizing bench's kind (4MV with independent vectors), which needs 42 to 48 fills a macroblock and keeps all 48 reads that can be outstanding in flight.
+At the ``workload`` run's latency of 60 to 100 cycles every row meets 256 cycles.
 
 The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT cells, registers kept as written, clock gating inferred), of which 8,100 are in each lane and 13,200 in the eleven vertical filters of the four lanes that the three-edge hit latency needs for every phase.
 That is above the 50,000 cells planned for the whole block.
@@ -1382,10 +1405,15 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
    * - Run
      - Contents
    * - ``workload``
-     - 192 P macroblocks over a 16 x 12 picture, all blocks coded, half 1MV and half 4MV with independent vectors, both phases non-zero on every vector, fetch latency 60 to 100 cycles, no back-pressure.
+     - 192 forward P macroblocks over a 16 x 12 picture, every block inter and coded, fetch latency drawn from 60 to 100 cycles for each read, no back-pressure.
+       Each macroblock is 4MV with a chance of one half and 1MV otherwise.
+       Every luma vector component is drawn evenly from within 24 quarter pels (6 pixels) of (13, -7) quarter pels, that is (3.25, -1.75) pixels, and drawn again while it falls on a whole pixel, so both phases are non-zero on every vector.
+       The four vectors of a 4MV macroblock are drawn independently.
+       Each chroma component is half a luma component, rounded toward zero, plus -2 to +2 chroma quarter pels (half a chroma pixel), drawn again while whole.
+       That luma vector is the macroblock's own in 1MV, and in 4MV a fifth vector drawn in the same way that no luma block uses.
        Prints ``FIGURE cycles_per_mb`` (measured from macroblock 16 to macroblock 176) and ``FIGURE lanes``, which the sign-off goal multiplies, and gives the activity for power.
    * - ``workload_far``
-     - the ``workload`` run with the fetch latency fixed at 250 cycles, failing when cycles per macroblock times LANES exceeds 768, with no figures printed
+     - the ``workload`` run with the fetch latency fixed at 250 cycles (the first R beat of every read 250 cycles after its AR handshake, or as soon after that as the R channel is free), failing when cycles per macroblock times LANES exceeds 768, with no figures printed
    * - ``random`` (seeds 1 and 2)
      - two streams in one run, from the seed and the next, each after a reset of both domains and each of four pictures of 16 macroblocks of every kind, unknown command kinds included, every quantizer mode, vectors up to 150 pixels, back-pressure on every port in three profiles, reference bases and RND changed between pictures, random error fills
    * - ``transform``
