@@ -107,7 +107,7 @@ The transpose memory starts reading a block only while reconstruction has a free
    :header-rows: 1
    :widths: 70 30
 
-   * - Event, counted from the edge that writes the 16th coefficient beat of a block
+   * - Event, counted from the edge that takes the 16th coefficient beat of a block at the port
      - Cycles
    * - row 7 taken by the inverse quantizer
      - 3
@@ -126,8 +126,11 @@ The transpose memory starts reading a block only while reconstruction has a free
 
 These latencies are measured with no back-pressure.
 In steady state the path is bound by the coefficient port at 96 cycles per macroblock, with no bubble between blocks or macroblocks.
-From a full coefficient queue it delivers one coded block every 10 cycles (60 per macroblock of six coded blocks), because a residual buffer is refilled only after its last row has been issued, and the credit then passes through the transpose read and the three column stages before the first column arrives.
-Blocks without a residual take 8 cycles.
+From a full coefficient queue it delivers one coded 8-bit block every 10 cycles (60 a macroblock), because a residual buffer is refilled only after its last row has been issued, and the credit then passes through the transpose read and the three column stages before the first column arrives.
+A macroblock of six signed intra blocks (``overlap`` set) takes 63 cycles from a full queue, at three and at six lanes.
+The eight beats of a signed block leave as four, a one-cycle gap and four, because the output path keeps at most four beats in flight and a beat takes five cycles from issue to acceptance.
+Both are faster than the coefficient port, which bounds an intra macroblock at 96 cycles.
+An uncoded block takes 8 cycles of reconstruction, so a skipped intra macroblock takes 48.
 Back-pressure on ``pix_ready`` stops the issue of new rows once four beats are in flight.
 
 Prediction path
@@ -1424,7 +1427,7 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
      - luma stride 2048, references 255 x 8 KB and 96 x 8 KB apart, bidirectional macroblocks with equal vectors
    * - ``intra``
      - intra, uncoded and skipped macroblocks, partial coded block patterns, 4MV with one and with three intra luma blocks, then an intra picture with overlap on at quantizer index 9 to 31 with step edges.
-       Eight fully coded intra macroblocks follow with ``pix_ready`` held low until ``coef_ready`` has stayed low for 2,000 cycles, and the coefficient beats taken by then must reach the minimum given under Coefficient stream in the interface document.
+       Eight fully coded intra macroblocks with overlap off follow with ``pix_ready`` held low until ``coef_ready`` has stayed low for 2,000 cycles, and the coefficient beats taken by then must reach the minimum given under Coefficient stream in the interface document.
        Intra blocks whose DC alone gives samples beyond -256..255 follow, in every transform type with overlap on, where at least one such sample must occur, and in an 8x8 block with overlap off, which must give 255 and 0.
        Then DC-only intra blocks sent with their ``cbp`` bits set, with overlap on and off, in an I and a P picture, each macroblock with one uncoded intra block that must give 128 (or 0 as signed samples), followed by ordinary coded macroblocks.
    * - ``edges``
@@ -1493,7 +1496,7 @@ That bank's data is used by no lane, so nothing changes at the ports, and the mu
 The checker ``mbr_bank_enable_check``, added after release 1.2, holds that rule in the second testbench (below) and catches the mutant, so a mutant check on the same draw catches 29 of 30.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.
-The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
+The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when 8-bit macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
 The exact case in which a queued read's second line shares the set of a later miss is reached only now and then by the random run.
 Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.
 Scan is held off in both testbenches.
