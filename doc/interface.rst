@@ -396,7 +396,7 @@ Kind 1 is a header beat followed by 0 to 3 vector beats.
      - the intra blocks of this macroblock are sent as signed samples
    * - [50]
      - ``mv4``
-     - four luma vectors, only with ``dir`` 1 or 2
+     - four luma vectors, ignored unless ``dir`` is 1 or 2
    * - [49:48]
      - ``dir``
      - 0 none, 1 forward, 2 backward, 3 bidirectional
@@ -445,7 +445,7 @@ A vector holds x in its bits [15:0] and y in bits [31:16], signed, in quarter pe
    * - ``dir``, ``mv4``
      - Vector beats
      - Contents
-   * - 0
+   * - 0 (``mv4`` ignored)
      - 0
      -
    * - 1 or 2, ``mv4`` 0
@@ -532,12 +532,14 @@ Registers
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 RD_ERR (sticky, cleared by a write of 1), bit 1 CORE_RESET (the core is in reset), bit 2 BUSY (a macroblock is open)
+     - bit 0 RD_ERR (sticky, cleared by a write of 1), bit 1 CORE_RESET (the core is in reset), bit 2 BUSY (a macroblock is open).
+       CORE_RESET and BUSY are read from the core domain with no synchronizing flop, and give the core's state just before the edge at which the read address is taken.
    * - 0x00C
      - ERR_ADDR
      - RO
      - 0
-     - line address of the first failed fill since RD_ERR was last clear
+     - byte address of the line, as on ``m_axi_araddr``, of the first failed fill since RD_ERR was last clear.
+       A write of 1 to RD_ERR leaves it unchanged, and it is kept until the next failed fill.
    * - 0x010
      - PIC_SIZE
      - RW
@@ -552,7 +554,8 @@ Registers
      - MB_COUNT
      - RO
      - 0
-     - macroblocks output since the core reset, wraps at 2\ :sup:`32`
+     - macroblocks output since the core reset, wraps at 2\ :sup:`32`.
+       A macroblock is counted at the ``clk`` edge after the one that accepts its last pixel beat.
    * - 0x020 + 16s + 4p
      - REF_BASE s, p
      - RW
@@ -568,7 +571,8 @@ A write to a read-only register, or to the read-only bits of STATUS, is ignored 
 
 The slave holds one write and one read in progress at once.
 A write address and its data are taken independently, each into a holding register, and the write is carried out and answered once both are held and no earlier B response is waiting.
-A read is answered in the cycle after its address is taken, and the next read address is taken once the R response has been accepted.
+If an earlier B response is waiting, the new one is raised at the edge that accepts it.
+A read is answered in the cycle after its address is taken, and the next read address can be taken from the cycle after the R transfer.
 
 RD_ERR and ERR_ADDR are kept in the core domain, so they follow the core reset and not the control reset.
 A write of 1 to STATUS.RD_ERR (with ``s_axil_wstrb[0]`` set) needs the core, and while the core is in reset it answers SLVERR and has no effect.
@@ -645,7 +649,7 @@ The table gives the outcome wherever two requests can meet on one address or res
      - They are consecutive lines and always fall in different sets, so a read never waits on itself.
    * - error fill and the reads waiting on it
      - The reads already queued for the line get the data returned, and the set is left invalid from the cycle after the bank write.
-       RD_ERR is set, and ERR_ADDR takes the line address if RD_ERR was clear.
+       RD_ERR is set, and ERR_ADDR takes the line's address if RD_ERR was clear.
        The next lookup of the line fetches it again, and a second error is reported again (ERR_ADDR keeps the first address).
        If another line has claimed the same set since the miss, it loses its valid bit too and is read once more from the fabric.
    * - picture command and fills in flight
@@ -678,9 +682,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - A read returns the value that the register holds just before the edge at which its address is taken.
        A write takes effect at the edge at which its B response is raised, at least one cycle after both its address and its data are taken.
        A read taken in the same cycle as the write's address and data, or earlier, therefore returns the value before the write, and a read taken after the B response is raised returns the new value.
-   * - W1C of RD_ERR and a new error, one cycle
-     - The new error wins.
-       RD_ERR stays set, and ERR_ADDR takes the new line address, since the error counts as the first after the clear.
+   * - W1C of RD_ERR and a new error
+     - An error counts at the edge that takes the last beat of its line, and the W1C at the edge at which its B response is raised.
+       An error counted at the W1C's edge or later leaves RD_ERR set after the write, and ERR_ADDR takes that line's address, since the error counts as the first after the clear.
+       An error counted at an earlier edge is cleared by the W1C.
    * - AXI4-Lite write that needs the core, core in reset
      - SLVERR, no effect.
    * - ``rst_n`` alone, in mid-traffic
