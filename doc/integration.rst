@@ -618,6 +618,6 @@ The following has not been checked, and the chip must cover it where it matters:
 * power at any corner but TT, or under any workload but the testbench's
 * the 30 ps port skew in simulation, which is in the constraints only
 * the block timed flat inside the chip
-* timing models of the shift mode, since the views are written from the functional constraints alone
+* timing models of the shift mode, a hold arc at ``scan_in`` and any arc at ``scan_en`` or ``scan_mode``, since the views are written from the functional constraints alone
 * a capture mode, which has no constraints of its own
 * device-level LVS, and DRC on the 299 windows that the deck did not draw

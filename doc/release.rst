@@ -102,7 +102,8 @@ The top level has not read the new abstract or timing models, and the block was 
 The SLVT leaves were not checked against variation data, which the kit does not provide.
 Release 1.4's own configuration ran only its ``slack`` group on the rebuilt layout of 1.4 (the reference of ``make check-eco-timing``); its whole run is release 1.4's release run.
 DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
-The shift mode has no timing model, capture has no constraints of its own and was not simulated.
+The timing models are written from the functional constraints alone, so they have no hold arc at ``scan_in`` and no arc at ``scan_en`` or ``scan_mode``, and the shift mode has no model.
+Capture has no constraints of its own and was not simulated.
 Timing, power and drop that rest on the SRAM macros are estimates, because their views are typical only, and power was judged at TT under the testbench's workload only.
 
 Release 1.4
