@@ -80,7 +80,7 @@ The rates below are for a macroblock with six coded inter blocks, two-dimensiona
    * - Output port
      - ``mbr_recon``
      - 128-bit beats to the deblocking filter
-     - 24 beats (8 more for each signed intra block)
+     - 24 beats (4 more for each signed intra block)
    * - Control registers
      - ``mbr_csr``
      - AXI4-Lite slave on ``cfg_clk``, picture and reference registers, status, interrupt
