@@ -10,10 +10,19 @@ LOGS := $(OUT)/logs
 
 # The layout that the sign-off, the hand-off views and the own checks judge: an ECO on the flow's
 # routed layout, in a build folder of its own, or with ECO empty the flow's layout itself.
-ECO ?= eco1
+ECO ?= eco2
 LAYOUT_NAME := $(DESIGN)$(if $(ECO),_$(ECO))
 LAYOUT := $(BUILD)/$(LAYOUT_NAME)
 LAYOUT_LOGS := $(LAYOUT)/logs
+
+# An ECO that changes the RTL or the testbench carries the change as a patch, which make applies to a
+# copy of rtl/ and tb/ in the ECO's build folder. The own checks of its layout read the copy.
+ECO_PATCH := $(wildcard eco/$(LAYOUT_NAME).patch)
+SRC := $(if $(ECO_PATCH),$(LAYOUT)/src,.)
+SRC_READY := $(if $(ECO_PATCH),$(SRC)/files.f)
+SRC_RTL = $(addprefix $(SRC)/,$(RTL))
+TB := $(SRC)/tb
+DESIGN_JSON := $(if $(ECO_PATCH),designs/$(LAYOUT_NAME).json,design.json)
 
 .DEFAULT_GOAL := all
 
@@ -24,12 +33,13 @@ include mk/views.mk mk/power.mk mk/eco.mk
 RTL_LIST := rtl/files.f
 RTL := $(shell sed -e 's@//.*@@' -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
 NETLIST := $(OUT)/synth/$(DESIGN).v
+
 FLOW_COMMON := flow/load.tcl flow/settings.tcl constraints/mbr_func.sdc constraints/mbr_layout.sdc
 TIMED = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(LOGS)/time.txt
 
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place picture ir ir-breakdown check-macros check-layout \
         power-sources design-json equiv early signoff-design bench report clean \
-        ci ci-design ci-bench ci-flow ci-macros ci-power ci-layout ci-equiv ci-early
+        ci ci-design ci-bench ci-bench-eco2 ci-patch-tests ci-flow ci-macros ci-power ci-layout ci-equiv ci-early
 
 all: place
 
@@ -110,8 +120,9 @@ check-layout: $(OUT)/place_detail.odb
 power-sources: $(OUT)/pdn.odb
 	$(PYTHON) scripts/power_sources.py --def $(OUT)/pdn.def --config signoff/$(DESIGN).toml --write
 
-design-json:
+design-json: eco2-source
 	$(PYTHON) scripts/design_json.py --write
+	$(PYTHON) scripts/design_json.py --eco eco2 --write
 
 # equivalence of the placed netlist with the RTL
 equiv: $(OUT)/place_detail.odb
@@ -129,7 +140,7 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := design bench flow macros power layout equiv early
+CI_STEPS := design bench bench-eco2 patch-tests flow macros power layout equiv early
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 ci:
@@ -148,9 +159,19 @@ ci-design:
 	$(SIGNOFF) validate signoff/$(DESIGN).toml
 	$(SIGNOFF) validate signoff/$(DESIGN)_eco1.toml
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock --out $(BUILD)/signoff-lock-eco1
+	$(MAKE) --no-print-directory eco2-source
+	$(PYTHON) scripts/design_json.py --eco eco2 --check
+	$(SIGNOFF) validate signoff/$(DESIGN)_eco2.toml
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock --out $(BUILD)/signoff-lock-eco2
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci -j $(THREADS)
+
+ci-bench-eco2: eco2-source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci-eco2 -j $(THREADS)
+
+ci-patch-tests:
+	$(MAKE) --no-print-directory ECO=eco2 check-patch-tests
 
 ci-flow: place
 

@@ -1,9 +1,12 @@
 .PHONY: own-checks scan-description check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization \
         check-macro-power check-registers check-gate-pulses
 
+# The clock-tree ECO's timing check compares its paths with the flow's layout, and a functional ECO's
+# own check shows its new tests failing on the RTL without its patch.
 OWN_CHECKS := check-scan check-xprop check-vt check-latency check-reset check-netlists check-utilization check-macro-power \
     check-views check-address-arcs check-macro-clocks check-bank-enables check-registers check-gate-pulses \
-    $(if $(ECO),check-footprint check-scan-description check-clock-leaves check-eco-timing)
+    $(if $(ECO),check-footprint check-scan-description check-clock-leaves) \
+    $(if $(ECO_PATCH),check-patch-tests,$(if $(ECO),check-eco-timing))
 CHECK_TIMEOUT := timeout 900
 CHECKS := $(LAYOUT)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -50,21 +53,21 @@ $(CHECKS)/cells.v: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/emp
 	mv $@.tmp $@
 
 # scan shift through every chain of the hand-off netlist, in the order and polarity of its scan description
-check-scan: $(SCAN_VIEWS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/cells.v tb/mbr_scan_tb.sv scripts/scan_bench.py
+check-scan: $(SCAN_VIEWS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/cells.v $(TB)/mbr_scan_tb.sv scripts/scan_bench.py
 	@mkdir -p $(CHECKS) $(LAYOUT_LOGS)
 	$(PYTHON) scripts/scan_bench.py --stil $(HANDOFF)/$(DESIGN)_scan.stil --def $(HANDOFF)/$(DESIGN)_scan.def \
 	    --out $(CHECKS)/scan_chains.sv
-	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/scan_chains.sv tb/mbr_scan_tb.sv \
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(HANDOFF)/$(DESIGN).v $(CHECKS)/scan_chains.sv $(TB)/mbr_scan_tb.sv \
 	    > $(CHECKS)/scan.f
 	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/scan.f,mbr_scan_tb,$(sim_gate_flags)) > $(LAYOUT_LOGS)/check_scan.log 2>&1 || true
 	@grep -E '^(scan|SCAN)' $(LAYOUT_LOGS)/check_scan.log | tail -n 20
 	@tail -n 1 $(LAYOUT_LOGS)/check_scan.log | grep -q '^SCAN PASS$$'
 
 # control outputs known after each reset, on the RTL and on the netlist, from X
-check-xprop: $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv
+check-xprop: $(CHECKS)/cells.v $(SRC_READY) $(TB)/mbr_xcheck_tb.sv
 	@mkdir -p $(LAYOUT_LOGS)
-	@printf '%s\n' $(RTL) $(MACRO_MODELS) $(CHECKS)/cells.v tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_rtl.f
-	@printf '%s\n' $(MACRO_MODELS) $(CHECKS)/cells.v $(GATE_NETLIST) tb/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_gates.f
+	@printf '%s\n' $(SRC_RTL) $(MACRO_MODELS) $(CHECKS)/cells.v $(TB)/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_rtl.f
+	@printf '%s\n' $(MACRO_MODELS) $(CHECKS)/cells.v $(GATE_NETLIST) $(TB)/mbr_xcheck_tb.sv > $(CHECKS)/xcheck_gates.f
 	@for view in rtl gates; do \
 	    $(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/xcheck_$$view.f,mbr_xcheck_tb,$(sim_gate_flags)) \
 	        > $(LAYOUT_LOGS)/check_xprop_$$view.log 2>&1; \
@@ -79,10 +82,10 @@ check-vt:
 
 # hit latency and the other runs of the prediction-path bench
 # The Makefile reads the RTL list after this file, so it is expanded late.
-REFCACHE_BENCH = $(filter-out rtl/mbr.sv,$(RTL)) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv \
-    tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv tb/mbr_fetch_slave.sv tb/mbr_refcache_tb.sv
+REFCACHE_BENCH = $(filter-out $(SRC)/rtl/mbr.sv,$(SRC_RTL)) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv \
+    $(TB)/mbr_model_pkg.sv $(TB)/mbr_bench_pkg.sv $(TB)/mbr_fetch_slave.sv $(TB)/mbr_refcache_tb.sv
 
-check-latency: tb/mbr_refcache_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+check-latency: $(SRC_READY) $(TB)/mbr_refcache_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(CHECKS) $(LOGS)
 	@printf '%s\n' $(REFCACHE_BENCH) > $(CHECKS)/refcache.f
 	@for run in latency conflict bank; do \
@@ -95,10 +98,10 @@ check-latency: tb/mbr_refcache_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	    END { exit !(found && !late) }' $(LOGS)/check_latency_latency.log
 
 # reset alignment: each domain's reset changes only at its own clock edges
-RESET_BENCH = $(RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv \
-    tb/mbr_reset_tb.sv
+RESET_BENCH = $(SRC_RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(TB)/mbr_model_pkg.sv $(TB)/mbr_bench_pkg.sv \
+    $(TB)/mbr_reset_tb.sv
 
-check-reset: tb/mbr_reset_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+check-reset: $(SRC_READY) $(TB)/mbr_reset_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(CHECKS) $(LOGS)
 	@printf '%s\n' $(RESET_BENCH) > $(CHECKS)/reset.f
 	$(CHECK_TIMEOUT) $(call sim_run,$(CHECKS)/reset.f,mbr_reset_tb,) > $(LOGS)/check_reset.log 2>&1 || true
@@ -106,11 +109,11 @@ check-reset: tb/mbr_reset_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@tail -n 1 $(LOGS)/check_reset.log | grep -q '^BENCH PASS'
 
 # control registers against their map: byte strobes, read-only fields, reset values and unmapped addresses
-REGISTER_BENCH = $(RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/mbr_model_pkg.sv tb/mbr_bench_pkg.sv \
-    tb/mbr_axil_master.sv tb/mbr_register_tb.sv
+REGISTER_BENCH = $(SRC_RTL) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv $(TB)/mbr_model_pkg.sv $(TB)/mbr_bench_pkg.sv \
+    $(TB)/mbr_axil_master.sv $(TB)/mbr_register_tb.sv
 REGISTER_SEEDS := 1 2
 
-check-registers: tb/mbr_register_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
+check-registers: $(SRC_READY) $(TB)/mbr_register_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(CHECKS) $(LOGS)
 	@printf '%s\n' $(REGISTER_BENCH) > $(CHECKS)/registers.f
 	@rm -f $(LOGS)/check_registers_*.log
@@ -148,22 +151,22 @@ check-macro-power:
 # Every SRAM clock pin pulses in exactly the functional cycles in which its enable is high, in each
 # run of the bench. The check is bound into the macros, which the sign-off's own bench refuses, so it
 # runs here on the RTL, and as an extra bench in the sign-off's coverage and mutant runs.
-check-macro-clocks: tb/mbr_macro_clock_check.sv scripts/macro_clock_bench.py design.json
+check-macro-clocks: $(SRC_READY) $(TB)/mbr_macro_clock_check.sv scripts/macro_clock_bench.py $(DESIGN_JSON)
 	@mkdir -p $(LOGS)
-	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_macro_clock_check.sv \
+	$(PYTHON) scripts/macro_clock_bench.py --design $(DESIGN_JSON) --check $(TB)/mbr_macro_clock_check.sv \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/macro_clocks
 
 # Each read of the reference cache enables at most three banks, and at most two when every enabled bank
 # holds a chroma line, in each run of the bench. The check is bound into the banks for the same reason.
-check-bank-enables: tb/mbr_bank_enable_check.sv scripts/macro_clock_bench.py design.json
+check-bank-enables: $(SRC_READY) $(TB)/mbr_bank_enable_check.sv scripts/macro_clock_bench.py $(DESIGN_JSON)
 	@mkdir -p $(LOGS)
-	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_bank_enable_check.sv \
+	$(PYTHON) scripts/macro_clock_bench.py --design $(DESIGN_JSON) --check $(TB)/mbr_bank_enable_check.sv \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/bank_enables
 
 # Each register clock gate pulses in exactly the functional cycles in which its group loads, in each run
 # of the bench, with the load taken from the stage valids, pointers and handshakes around the group. The
 # check is bound into the units, so it runs the same way.
-check-gate-pulses: tb/mbr_gate_pulse_check.sv scripts/macro_clock_bench.py design.json
+check-gate-pulses: $(SRC_READY) $(TB)/mbr_gate_pulse_check.sv scripts/macro_clock_bench.py $(DESIGN_JSON)
 	@mkdir -p $(LOGS)
-	$(PYTHON) scripts/macro_clock_bench.py --check tb/mbr_gate_pulse_check.sv \
+	$(PYTHON) scripts/macro_clock_bench.py --design $(DESIGN_JSON) --check $(TB)/mbr_gate_pulse_check.sv \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --out $(CHECKS)/gate_pulses

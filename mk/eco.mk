@@ -80,3 +80,56 @@ check-scan-description: $(SCAN_VIEWS)
 	        echo "check-scan-description: $$kind differs from the start layout's"; failed=1; \
 	    fi; \
 	done; test $$failed -eq 0
+
+# Functional ECO 2 on ECO 1's routed layout. The RTL and testbench change is eco/mbr_eco2.patch,
+# applied to a copy in the ECO's folder. flow/eco2_gates.tsv puts its gates into the layout, and
+# flow/eco2_netlist.tsv makes the same change in the synthesized netlist, the reference of the
+# sign-off's equivalence check. A new synthesis of the patched RTL would differ from the layout's
+# netlist where the RTL leaves a value open (u_mc.pb_wr_done reads lane 3 of 3), so it can't serve.
+.PHONY: eco2-source eco2-netlist eco2-global-route
+
+ECO2 := $(BUILD)/$(DESIGN)_eco2
+ECO2_START := $(BUILD)/$(DESIGN)_eco1
+
+eco2-source: $(ECO2)/src/files.f
+
+$(ECO2)/src/files.f: eco/$(DESIGN)_eco2.patch rtl/files.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	patch -d $(@D) -p1 -s --no-backup-if-mismatch < $<
+	sed -e 's@^rtl/@$(@D)/rtl/@' $(@D)/rtl/files.f > $@
+
+eco2-netlist: $(ECO2)/synth/$(DESIGN).v
+
+$(ECO2)/synth/$(DESIGN).v: scripts/eco_netlist.py flow/eco2_netlist.tsv $(OUT)/synth/$(DESIGN).v
+	$(PYTHON) scripts/eco_netlist.py --netlist $(OUT)/synth/$(DESIGN).v --edits flow/eco2_netlist.tsv --out $@
+
+$(ECO2)/final.odb: flow/eco_logic.tcl flow/eco2_gates.tsv $(ECO2_START)/final.odb $(FLOW_COMMON)
+	@mkdir -p $(@D)/logs
+	cp $(ECO2_START)/pin_stretches.txt $(@D)/
+	STAGE_DIR=$(@D) ECO_START=$(ECO2_START) ECO_TABLE=flow/eco2_gates.tsv \
+	    $(call pnr_run,flow/eco_logic.tcl,$(@D)/logs/eco.log) > /dev/null || (tail -n 20 $(@D)/logs/eco.log; exit 1)
+	@grep -E '^(figure|eco: .* ps)' $(@D)/logs/eco.log
+
+# up to the incremental global route, to be judged before detailed routing
+eco2-global-route: flow/eco_logic.tcl flow/eco2_gates.tsv $(ECO2_START)/final.odb $(FLOW_COMMON)
+	@mkdir -p $(ECO2)/logs
+	cp $(ECO2_START)/pin_stretches.txt $(ECO2)/
+	STAGE_DIR=$(ECO2) ECO_START=$(ECO2_START) ECO_TABLE=flow/eco2_gates.tsv ECO_STOP=global_route \
+	    $(call pnr_run,flow/eco_logic.tcl,$(ECO2)/logs/eco_global_route.log) > /dev/null \
+	    || (tail -n 20 $(ECO2)/logs/eco_global_route.log; exit 1)
+	@grep '^figure' $(ECO2)/logs/eco_global_route.log
+
+# The runs that the patch extends fail on the RTL without it, each with the messages of the cases it
+# mends, and pass with it.
+.PHONY: check-patch-tests
+PATCH_EXPECT := "+test=core_reset:m_axi_arvalid is still high 1 ps after rst_n fell" \
+    "+test=core_reset:core hung after the rst_n pulse" \
+    "+test=cfg_reset:expected RD_ERR still set" \
+    "+test=cfg_reset:responses after the cfg_rst_n pulse, for transactions that it dropped"
+
+check-patch-tests: $(ECO2)/src/files.f designs/$(DESIGN)_eco2.json scripts/patch_tests.py
+	$(PYTHON) scripts/patch_tests.py --design designs/$(DESIGN)_eco2.json --base design.json \
+	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --expect $(PATCH_EXPECT) \
+	    --out $(ECO2)/checks/patch_tests

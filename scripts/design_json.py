@@ -10,12 +10,12 @@ TOP = "mbr"
 BENCH_TOP = "mbr_tb"
 
 
-def rtl_files(listing):
+def rtl_files(listing, source):
     words = []
-    for line in (ROOT / listing).read_text().splitlines():
+    for line in (ROOT / source / listing).read_text().splitlines():
         line = re.sub(r"(//|#).*", "", line).strip()
         if line:
-            words.append(line)
+            words.append((source / line).as_posix())
     return words
 
 
@@ -28,10 +28,11 @@ def in_bench(path):
     return not own_bench and not bound
 
 
-def bench_files():
-    found = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("mbr_*.sv") if in_bench(path))
-    first = ["tb/mbr_model_pkg.sv"]
-    last = [f"tb/{BENCH_TOP}.sv"]
+def bench_files(source):
+    tb = ROOT / source / "tb"
+    found = sorted(path.relative_to(ROOT).as_posix() for path in tb.glob("mbr_*.sv") if in_bench(path))
+    first = [(source / "tb/mbr_model_pkg.sv").as_posix()]
+    last = [(source / f"tb/{BENCH_TOP}.sv").as_posix()]
     packages = [name for name in found if name.endswith("_pkg.sv") and name not in first]
     modules = [name for name in found if name not in first + last + packages]
     return first + packages + modules + last
@@ -42,8 +43,8 @@ def bench_files():
 SEEDS = {"random": [1]}
 
 
-def bench_runs():
-    text = (ROOT / f"tb/{BENCH_TOP}.sv").read_text()
+def bench_runs(source):
+    text = (ROOT / source / f"tb/{BENCH_TOP}.sv").read_text()
     tests = re.findall(r'^\s*"(\w+)"\s*:\s*run_\w+', text, re.M)
     if not tests:
         sys.exit("design_json: no tests found in the bench's run selection")
@@ -56,14 +57,14 @@ def bench_runs():
     return runs
 
 
-def design(listing):
+def design(listing, source):
     macros = [
         {"name": name, "model": f"tb/models/{name}.sv"}
         for name in ("fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")
     ]
     return {
         "top": TOP,
-        "files": rtl_files(listing),
+        "files": rtl_files(listing, source),
         "inc": [],
         "clocks": [
             {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -73,13 +74,13 @@ def design(listing):
         "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": False}],
         "bench": {
             "top": BENCH_TOP,
-            "files": bench_files(),
+            "files": bench_files(source),
             "inc": [],
             "data": [],
-            "plusargs": bench_runs(),
+            "plusargs": bench_runs(source),
         },
         "spec": "doc/plan.rst",
-        "model": "tb/mbr_model_pkg.sv",
+        "model": (source / "tb/mbr_model_pkg.sv").as_posix(),
         "macros": macros,
         "platform": "asap7",
         "flow": {
@@ -100,18 +101,27 @@ def design(listing):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl-list", default="rtl/files.f")
+    parser.add_argument("--eco", help="an ECO whose patched copy of rtl/ and tb/ the design names")
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--write", action="store_true")
     mode.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
+    # An ECO's design reads the copy that make applies its patch to, and lives under designs/.
+    source = Path(".")
     path = ROOT / "design.json"
-    text = json.dumps(design(args.rtl_list), indent=2) + "\n"
+    if args.eco:
+        source = Path(f"build/{TOP}_{args.eco}/src")
+        path = ROOT / "designs" / f"{TOP}_{args.eco}.json"
+        if not (ROOT / source / args.rtl_list).is_file():
+            sys.exit(f"design_json: no patched copy in {source}; run make {args.eco}-source")
+    text = json.dumps(design(args.rtl_list, source), indent=2) + "\n"
     if args.write:
+        path.parent.mkdir(exist_ok=True)
         path.write_text(text)
-        print(f"design_json: wrote {path.name}")
+        print(f"design_json: wrote {path.relative_to(ROOT)}")
     elif not path.exists() or path.read_text() != text:
-        sys.exit("design_json: design.json differs from rtl/files.f and the bench; run make design-json")
+        sys.exit(f"design_json: {path.relative_to(ROOT)} differs from the RTL list and the bench; run make design-json")
     else:
         print("design_json: PASS")
 

@@ -20,6 +20,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", required=True, help="the bound clock check")
+    parser.add_argument("--design", default="design.json", help="the design description that names RTL and bench")
     parser.add_argument("--models", nargs="+", required=True, help="macro and clock gate models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -28,7 +29,9 @@ def main():
 
     if shutil.which("verilator") is None:
         fail("no verilator on the path")
-    design = json.loads((ROOT / "design.json").read_text())
+    if not (ROOT / args.design).is_file():
+        fail(f"no design description {args.design}")
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     if args.check in bench["files"]:
         fail(f"{args.check} is already in the bench")
