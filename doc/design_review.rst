@@ -9,6 +9,7 @@ Findings DR26 to DR30 concern the clock gates that release 1.2 adds at the SRAM 
 Findings DR31 to DR33 concern the register clock gates of release 1.3, the second change after the freeze.
 Findings DR34 to DR38 concern the outline and scan order of release 1.4, which keeps the RTL of release 1.3.
 Findings DR39 to DR43 concern the clock-tree ECO on release 1.4's routed layout, release 1.5.
+Finding DR44 concerns the reset entry of every port, mended by a functional ECO on release 1.5's routed layout, release 1.6.
 The specification and the interface description give the plan as fixed.
 In the last column a plain name is a run of the top-level testbench ``mbr_tb``, and the other entries name a run of the cache unit testbench ``mbr_refcache_tb``, a make target or a sign-off check.
 
@@ -264,3 +265,10 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - The four latest leaves hold 105 flops, and the fetch groups 640 on 27 leaves, 19 of which arrived more than 5 ps after the mean, so a target resting on the four alone would have been met on a sixth of the groups.
      - Every leaf of both groups is listed with its arrival before sizing, and any leaf more than 15 ps from the mean is treated as well.
      - The leaf table in the run record "Clock-tree ECO (release 1.5)"; ``make check-clock-leaves``.
+   * - DR44
+     - high
+     - The ports closed only their readies and ``pix_valid`` when a reset port fell, and the logic behind them ran on the raw signals for two more edges.
+       A short ``rst_n`` pulse with a read waiting on ``m_axi_arready`` let a fabric released early take a read that the core then forgot, and its beats hung the core.
+       A ``cfg_rst_n`` fall as a W1C of RD_ERR was offered cleared RD_ERR and raised B and R responses for transfers that the port had refused, and responses already waiting stayed up for a master released early.
+     - ``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` close at the fall from the clearing stages, and every unit sees valid and ready qualified by its domain's open state, so it takes, carries out and answers only what its port transfers.
+     - ``core_reset`` (``rst_n`` pulses of 0.1 ns with a read waiting, the fabric released as the port rises and through two flops), ``cfg_reset`` (the W1C and read offered as ``cfg_rst_n`` falls, the master's valids held two edges, and 0.1 ns pulses with both responses waiting, the master released at once and two edges later), ``mbr_reset_tb`` (``make check-reset``); ``make check-patch-tests`` shows both runs failing on release 1.5's RTL with the messages of these cases.

@@ -228,7 +228,9 @@ Resets
 ``rst_n`` resets the core domain (``clk``) and ``cfg_rst_n`` the control domain (``cfg_clk``).
 Either port may fall at any time and is released through the block's own synchronizer, so the chip needs no synchronizer for them.
 Every flop but the four clearing stages of the synchronizers resets synchronously, so the clock of a domain must run while its reset is applied.
-The domain's reset asserts at the second rising edge after its port falls and ends at the fourth rising edge at which the port is high, and every ready output and ``pix_valid`` drops as soon as the port falls.
+The domain's reset asserts at the second rising edge after its port falls and ends at the fourth rising edge at which the port is high.
+Every ready and valid output drops as soon as the port falls, and from then on no port takes or answers a transfer.
+A far end reset by either port may leave reset at any time after the port rises and must be in reset before the block's reset ends.
 The interface description, section Reset, gives the timing at every port.
 
 .. list-table::

@@ -588,8 +588,10 @@ Both ends of it are clock edges, so neither the flops of the domain nor those of
 Every other flop of the domain is reset synchronously at each edge from the third after the port falls until the reset ends, so a reset pulse needs no minimum width beyond the three edges that carry it.
 In scan mode the synchronizers are bypassed and the reset ports act directly.
 
-Every ready output (``cmd_ready``, ``coef_ready``, ``m_axi_rready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) and ``pix_valid`` is low from the moment its domain's reset port falls, from the clearing stages, and stays low until the edge at which the domain's reset ends.
-The other valid outputs (``m_axi_arvalid``, ``s_axil_bvalid``, ``s_axil_rvalid``) and ``irq`` come from flops, and are low from the third rising edge of the domain's clock after the reset port falls until after the first cycle after the reset ends; in the two cycles before that the logic behind them still runs, but no port accepts a transfer, because every ready is already low.
+Every ready output (``cmd_ready``, ``coef_ready``, ``m_axi_rready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) and every valid output (``pix_valid``, ``m_axi_arvalid``, ``s_axil_bvalid``, ``s_axil_rvalid``) is low from the moment its domain's reset port falls, from the clearing stages, and stays low until the edge at which the domain's reset ends.
+The same stages close the valid and ready inputs of the domain's ports to the logic behind them.
+In the two cycles before the domain's reset asserts that logic still runs, but it takes, carries out, counts and answers only what its ports transferred before the fall.
+``irq`` comes from a flop and is low from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls.
 No port accepts a transfer while the logic behind it is in reset.
 The first cycle after a reset is the cycle that follows the edge at which the domain's reset ends.
 In it ``cmd_ready``, ``coef_ready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are already high, so a transfer offered in that cycle is taken at its closing edge.
@@ -599,6 +601,7 @@ STATUS.CORE_RESET follows the core domain's reset, not the reset port, so it cha
 ``rst_n`` is also the reset of the far end of the command, coefficient, pixel and fetch links, because the streams carry no macroblock marker.
 The chip resets the entropy decoder's output, the deblocking filter's input and the fabric port with it.
 ``cfg_rst_n`` is likewise the reset of the AXI4-Lite master.
+A far end reset by either port may leave reset at any time after the port rises, even as it rises, and must be in reset before the block's reset ends.
 
 .. list-table::
    :header-rows: 1

@@ -895,7 +895,8 @@ These settings are not applied, because release 1.4's database must rebuild unch
 Each reset port clears the two clearing stages of its domain's ``mbr_reset_sync`` at once, and they release at the second clock edge at which the port is seen high.
 Two aligning stages, ordinary flops, follow them, and the domain's reset comes from the second, so it asserts two edges after the port falls and ends four edges after the port rises, both on clock edges.
 All other flops reset synchronously from it, because ASAP7's scan flops have no asynchronous reset, and a flop of the other domain that samples it (STATUS.CORE_RESET in the control registers) sees only a clocked change, so an access can never find the core in reset for one flop and running for another.
-Ready outputs and ``pix_valid`` are gated from the clearing stages as well, so they close at once when the port falls.
+Every ready and valid output of a domain is gated from the clearing stages as well, so it closes at once when the port falls.
+The valid and ready inputs reach the units through the same gate (the domain's open state), so a unit takes, carries out and answers only what its port transfers, also in the two edges before the domain's reset asserts.
 The scan-mode bypass gates the reset port with ``scan_mode`` in a gate of its own, so that with ``scan_mode`` held at 0 the raw reset reaches only the clearing stages.
 Every functional clock gate is open while its domain's synchronized reset is asserted, so gated flops see the reset.
 The SRAM clock gates have no reset term, since the macros hold no state that a reset clears.
@@ -1440,8 +1441,11 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
      - ``rst_n`` for 40 cycles with ``pix_ready`` held low for 300 cycles and fills and streams in flight, W1C answered SLVERR during the reset, a command and a coefficient beat offered from the release and taken at the end of the first cycle after the reset, then 12 macroblocks checked, and a second reset while every ready is high.
        Then ten falls of ``rst_n`` at 0.25 to 1.75 ns before a ``cfg_clk`` edge, up to two ``cfg_clk`` cycles after a W1C of a set RD_ERR is taken.
        The answer must be SLVERR exactly when the core reset had asserted before the edge at which the response is raised, a STATUS read taken at the edge after the fall must show CORE_RESET clear and RD_ERR as the write left it, and STATUS must read CORE_RESET alone during the reset and 0 after it.
+       Then two ``rst_n`` pulses of 0.1 ns, 0.3 ns after a ``clk`` edge, with a read waiting on ``m_axi_arready``, the fabric reset by the port and released as it rises or through two flops of its own: ``m_axi_arvalid`` must be low 1 ps after the fall, no AR may be taken until the core reset ends, and six macroblocks of a new picture must come out checked.
    * - ``cfg_reset``
-     - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read offered from the release and taken at the end of the first ``cfg_clk`` cycle after the reset, the picture completing with its latched parameters, and a second reset while every ready is high
+     - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read offered from the release and taken at the end of the first ``cfg_clk`` cycle after the reset, the picture completing with its latched parameters, and a second reset while every ready is high.
+       Then a W1C of a set RD_ERR and a read offered 0.3 ns after a ``cfg_clk`` edge as ``cfg_rst_n`` falls, the master's valids held for two more edges: nothing may be transferred or answered, and RD_ERR and ERR_ADDR must keep their values.
+       Then two ``cfg_rst_n`` pulses of 0.1 ns with a write and a read response waiting, the master reset by the port and released as it rises or two edges later with BREADY and RREADY high: BVALID and RVALID must be low from the fall and no response may be taken.
 
 Every run also checks the port rules: ``pix_*`` held under back-pressure, AR addresses aligned, ARLEN 1 and AR held until accepted, every fetched line inside the window of an open macroblock, the reset timing at the ports, AXI4-Lite responses held until accepted, MB_COUNT and STATUS at the end of the run, and a watchdog on progress.
 The reset timing is counted in edges of each domain's clock from the fall and the rise of its reset port.
