@@ -133,3 +133,6 @@ check-patch-tests: $(ECO2)/src/files.f designs/$(DESIGN)_eco2.json scripts/patch
 	$(PYTHON) scripts/patch_tests.py --design designs/$(DESIGN)_eco2.json --base design.json \
 	    --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv --expect $(PATCH_EXPECT) \
 	    --out $(ECO2)/checks/patch_tests
+
+# The sign-off of a layout with a patch reads the patched copy and the equivalence reference.
+signoff: $(if $(ECO_PATCH),$(LAYOUT)/src/files.f $(LAYOUT)/synth/$(DESIGN).v)
