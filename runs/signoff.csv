@@ -31,3 +31,19 @@ mbr_eco1,setup_slack_ns,0.012046
 mbr_eco1,synth_cells,71187
 mbr_eco1,timed_endpoints,94358
 mbr_eco1,wire_length_um,509710
+mbr_eco2,bench_cycles_per_mb,147
+mbr_eco2,bench_lanes,3
+mbr_eco2,cell_area_um2,15020.2
+mbr_eco2,core_area_um2,34047.2
+mbr_eco2,die_area_um2,34855.8
+mbr_eco2,excepted_endpoints,56
+mbr_eco2,exceptions,9
+mbr_eco2,hold_slack_ns,0.011333
+mbr_eco2,max_delays_ns,1
+mbr_eco2,mb_cycles_times_lanes,441
+mbr_eco2,period_ns,1
+mbr_eco2,power_mw,55.006
+mbr_eco2,setup_slack_ns,0.012378
+mbr_eco2,synth_cells,71202
+mbr_eco2,timed_endpoints,94358
+mbr_eco2,wire_length_um,510001
