@@ -10,13 +10,46 @@ Port behaviour, registers and formats are given in the interface description.
 Release 1.2 puts a clock gate at each SRAM clock pin, enabled by the macro's own enable, and release 1.3 a clock gate on each register group that loads on an enable, which change nothing at the ports and lower the block's power (sections Power, Supply and Scan).
 Release 1.4 keeps the RTL of release 1.3 in a smaller outline, sized again at 54% for the gated netlist, with the scan chains stitched by clock gate (section Release 1.4 footprint).
 Release 1.5 is a clock-tree ECO on release 1.4's routed layout that resizes 22 clock leaf buffers and takes release 1.4's slot unchanged (section Release 1.5 in release 1.4's slot).
-The sign-off command passes the block: the release run of release 1.5 (commit 719faac) ended in SIGNOFF PASS with the release bars, lock, frozen and goals, with the macros at the specification's power in the drop check, and sixteen of the eighteen own checks passed, the leaf check failing on the fetch buffer's leaves and the view check on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
+The release 1.6 candidate is a functional ECO on release 1.5's routed layout that closes every port's handshake at the fall of its reset port, and takes the same slot unchanged (section Release 1.6 in release 1.5's slot); it is signed off by its record run, and release 1.5 stays the latest release until a release run of it is made.
+The sign-off command passes the block: the record run of the release 1.6 candidate (commit 80d8bad) ended in SIGNOFF PASS with lock, frozen and goals, as the release run of release 1.5 (commit 719faac) did with the release bars, with the macros at the specification's power in the drop check, and sixteen of the eighteen own checks passed, the leaf check failing on the fetch buffer's leaves and the view check on pessimistic setup arcs at ``s_axil_araddr`` (section Hand-off views).
 The release note gives the release, its open items and what was not checked.
+
+Release 1.6 in release 1.5's slot
+=================================
+
+The release 1.6 candidate adds 15 gates to release 1.5's routed layout (table ``flow/eco2_gates.tsv``) and keeps every other cell, the outline, the pins, the scan chains and the clock tree.
+At the ports it changes only the reset entry: ``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` now fall with the readies when their domain's reset port falls, and nothing that a port refuses in the two edges before the domain's reset asserts has any effect (section Resets).
+The top level reads the new timing models, GDS, SPEF and netlist in place of release 1.5's; the abstract is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.5
+   * - outline, pins, pin order, supply pins, free M7 tracks, abstract
+     - equal (``make check-footprint``; the abstract is byte-equal)
+   * - scan description (DEF and STIL)
+     - equal but for the line that names the source netlist, held by ``make check-scan-description``
+   * - timing models at SS
+     - The setup arcs of the gated inputs grow by the gate (``cmd_valid``, ``coef_valid``, ``pix_ready`` 29 to 33 ps, ``m_axi_arready`` 15 to 17 ps, the five AXI4-Lite valid and ready inputs 32 to 37 ps) and their hold arcs shrink by about as much.
+       The clock-to-output arcs of the three valid outputs now include the path from the reset synchronizer's stages: ``m_axi_arvalid`` +111 to +126 ps (506.2 ps rising), ``s_axil_bvalid`` and ``s_axil_rvalid`` +189 to +226 ps (495.0 ps rising).
+       The ready outputs are 11 to 17 ps (core) and 24 to 34 ps (control) later, since their open-state nets carry the new gates, and the model's ``cfg_clk`` minimum period reads 864.5 ps (675.1).
+       Every other arc is within 1 ps. TT and FF move in proportion (FF: inputs 9 to 18 ps, ``m_axi_arvalid`` +60 ps, ``s_axil_bvalid`` +107 ps).
+   * - parasitics, GDS, netlist
+     - new, with the gates
+   * - clock insertion
+     - within 0.1 ps of release 1.5's
+   * - constraints
+     - equal
+
+The block is signed off against the same port budgets, so a top level that keeps to them still meets them; a top that took the margin of release 1.5's models at these ports must time them again with the new models.
 
 Release 1.5 in release 1.4's slot
 =================================
 
 Release 1.5 is a clock-tree ECO on release 1.4's routed layout: it resizes 22 clock leaf buffers, 13 of them to SLVT, and keeps every other cell, the outline, the pins and the scan chains.
+The release 1.6 candidate keeps all of this.
 It lowers the clock skew at SS from 39.2 to 23.4 ps and the port registers' spread about their mean from 28.4 to 11.8 ps.
 It takes release 1.4's slot unchanged, and the top level reads its new abstract, timing models, GDS, SPEF and netlist in place of release 1.4's; nothing else at the top changes.
 Its own target for the fetch buffer's leaves is missed, six of 27 leaves at +5.3 to +10.2 ps against -5 to +5 ps (run record "Clock-tree ECO (release 1.5)"), which the port registers' spread of 11.8 ps already contains.
@@ -108,7 +141,7 @@ The top level must take the new abstract, pin positions and timing models togeth
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the routed database into ``build/mbr_eco1/handoff/`` (``build/mbr/handoff/`` for release 1.4's layout with ``ECO=``).
+``make handoff`` writes the views from the routed database into ``build/mbr_eco2/handoff/`` (``build/mbr_eco1/handoff/`` and ``build/mbr/handoff/`` for the layouts of releases 1.5 and 1.4 with ``ECO=eco1`` and ``ECO=``).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +193,7 @@ Every other arc of the three models is within 1 ps of the block.
 The SRAM views of the kit are typical only.
 The constraints derate the macros' cell delays by a further 10% (0.90 early, 1.10 late) on top of the 5% on every cell and wire, and every figure that rests on macro timing at SS or FF is an estimate.
 This covers the sign-off slack at SS and FF, the arcs of the SS and FF models that pass through a macro, and the macro share of the workload power and of the IR drop.
-The figures in this document come from the hand-off views built in the release run of release 1.5 (commit 719faac), unless a run is named.
+The figures in this document come from the hand-off views built in the record run of the release 1.6 candidate (commit 80d8bad), unless a run is named; where a section gives release 1.5's run, the candidate's run gave the same figure within 0.8 ps, 0.01 mW and 0.001 points of drop.
 
 Clocks
 ======
@@ -362,7 +395,7 @@ For the top level's router this means:
 Power
 =====
 
-The chip should budget the block's own power at the workload, 35.00 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.09 mW (release run of release 1.5, commit 719faac; 0.02 mW more than release 1.4, from the larger clock leaves).
+The chip should budget the block's own power at the workload, 35.01 mW at TT, of which the eleven macros draw 17.98 mW and the flops 7.09 mW (record run of the release 1.6 candidate, commit 80d8bad; release 1.5 drew 35.00 mW, 0.02 mW more than release 1.4, from the larger clock leaves).
 On the 34,856 um2 die of releases 1.4 and 1.5 that is 1.00 mW per 1,000 um2 of die (0.94 in release 1.3), and the sign-off figure 1.58 mW per 1,000 um2 (1.48).
 The sign-off figure of the same check, 55.00 mW, is not a draw.
 It holds a further 20.0 mW that the locked limits add to the macros (2.9 mW to each 256x64 and 1.2 mW to each 1R1W macro) so that the drop check takes each at the specification's power, and no workload draws them.
@@ -581,7 +614,7 @@ In shift every macro clock pin therefore runs at the 100 MHz shift clock, and ea
 The macros are on no chain and their contents are lost in shift, as in release 1.1, so no SRAM content survives a scan load.
 In capture, with ``scan_en`` low, the gates follow the macros' enables.
 Each ``scan_out`` is buffered from the last flop of its chain, so in the netlist it follows that flop in ``func`` as well.
-Shift mode met setup at the outputs by +3.35 ns, hold by +11.3 ps and removal by +32.7 ps in the release run of release 1.5 (commit 719faac; release 1.4: hold +12.3 ps).
+Shift mode met setup at the outputs by +3.34 ns, hold by +11.3 ps and removal by +32.7 ps in the record run of the release 1.6 candidate (commit 80d8bad; release 1.5: +3.35 ns and the same hold and removal; release 1.4: hold +12.3 ps).
 
 Memories
 ========

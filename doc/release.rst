@@ -2,6 +2,98 @@
 Chilcotin-MBR release
 =====================
 
+Release 1.6 candidate
+=====================
+
+The release 1.6 candidate of ``mbr`` is commit ``80d8bad``, signed off by its record run; no release run has been made of it, so release 1.5 stays the latest release.
+It mends the reset entry of every port: ``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` close at the fall of their domain's reset port, as the readies and ``pix_valid`` already did, and every unit sees valid and ready qualified by the domain's open state, so a transfer that the port refuses is never taken, carried out, counted or answered (interface description, section Reset).
+In release 1.5 a ``rst_n`` pulse shorter than a cycle with a read waiting let a fabric released early take a read that the core forgot, which hung the core, a control reset as a W1C of RD_ERR was offered cleared RD_ERR, and B and R responses stayed up for two edges after ``cfg_rst_n`` fell.
+The mend and its tests are ``eco/mbr_eco2.patch``, applied by ``make`` to a copy of ``rtl/`` and ``tb/``, and 15 gates put it into release 1.5's routed layout (table ``flow/eco2_gates.tsv``); every other cell, the outline, the pins, the pin order, the scan chains and the clock tree are release 1.5's, and the abstract is byte-equal.
+It takes release 1.5's slot unchanged (integration notes, section "Release 1.6 in release 1.5's slot").
+The sign-off command passes the block with lock, frozen and goals, and sixteen of the eighteen own checks pass: the fetch leaves and the view check fail for release 1.5's reasons (open items below).
+So the candidate is not fully signed off by the own checks, and release 1.2 remains the last release with every own check passing.
+
+Changes against release 1.5
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - behaviour at the ports
+     - Only at the fall of a reset port: the three flopped valid outputs close at once, and nothing offered after the fall has any effect. Every other cycle is as in release 1.5, and release 1.5's testbench runs pass unchanged on the patched RTL.
+   * - RTL and testbench
+     - ``rtl/mbr.sv`` gates every port's valid and ready with the domain's open state (``eco/mbr_eco2.patch``); the ``core_reset`` and ``cfg_reset`` runs add the three cases, and ``mbr_reset_tb`` adds control pulses with both responses waiting.
+   * - layout
+     - 15 gates added (11 AND2, 2 NOR2, an inverter and a buffer; one SLVT, one LVT), 33 nets rerouted, no cell removed, resized or moved.
+   * - timing models and parasitics
+     - new: the gated inputs' setup arcs grow by 15 to 37 ps at SS, the clock-to-output of ``m_axi_arvalid`` by up to 126 ps and of ``s_axil_bvalid`` and ``s_axil_rvalid`` by up to 226 ps, the readies' by 11 to 34 ps; every other arc within 1 ps
+   * - GDS and netlist
+     - new, with the gates
+   * - abstract, scan description, constraints
+     - equal (the scan description but for the line that names its source netlist)
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``80d8bad`` inside the project's tree, with an empty build folder, rebuilt synthesis, release 1.4's routed layout, release 1.5's ECO on it, this ECO, the patched copy, the equivalence reference, the GDS and the hand-off views, ran the whole sign-off of ``mbr_eco2`` at four jobs in 5,981 s (with CI beside it for its first 40 minutes), and then the project's own checks.
+The verdict was SIGNOFF PASS: 30 checks passed, among them lock, frozen (no change of ports, pins, pin order, outline, placement or clock tree against release 1.5's routed layout; 15 cells added, none removed, resized or moved, 34 nets changed), equiv (6 of 6 against release 1.4's synthesized netlist with the same change), rtl (7 of 7 against the patched RTL, 480 of 69,405 points on random runs) and goals, and antenna, levels, faults and record had nothing to judge; the run wrote the ECO's rows of ``runs/signoff.csv``.
+Setup slack in ``func`` was +12.4, +139.1 and +203.7 ps and hold slack +29.4, +18.9 and +11.3 ps at SS, TT and FF (release 1.5: +12.0, +139.4, +202.9 and the same hold).
+The new output path from the core's reset synchronizer to ``m_axi_arvalid`` has +96.4 ps at SS.
+Shift mode met setup by +3.34 ns, hold by +11.3 ps and removal by +32.7 ps.
+DRC found nothing beyond the stock blocks' markers on the 75 windows drawn, LVS was clean, coverage was 100% of lines and branches, 29 of 30 mutants (one more proved equivalent) and 20 of 20 control mutants were caught, and the rate was 441 cycles times lanes with a hit latency of 3.
+Sixteen of the eighteen own checks passed, among them ``make check-patch-tests``, and ``check-clock-leaves`` and ``check-views`` failed as in release 1.5, each with its row in ``signoff/pending``.
+The run record "Functional ECO: reset entry (release 1.6)" gives the report's lines and the comparison with release 1.5.
+
+Power is given as two figures.
+The block's own power at the workload is 35.01 mW, 17.98 mW of it in the macros and 7.09 mW in the flops, and the chip budgets this figure.
+The sign-off figure, 55.01 mW, adds the 20.0 mW that the locked limits put on the macros so that the drop check takes each macro at the specification's power, and no workload draws it.
+The drop was 0.74% (5.17 mV, at the transpose macro TP2) on VDD and 0.82% (5.76 mV, at the cache bank RC3) on VSS against 2%, as in release 1.5.
+The SLVT share is 3.79% of the routed netlist.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the abstract, a timing model and a SPEF for each of SS, TT and FF, the routed netlist, the functional and shift constraints and the scan description into ``build/mbr_eco2/handoff/``, and ``views/`` holds the abstract and the three timing models of the release 1.6 candidate, byte-equal to those of its record run.
+No timing model carries a guard-band.
+The setup at ``s_axil_araddr[2]`` to ``[5]`` reads 6.98 to 17.47 ps above the block in the models, on the safe side, as in release 1.5, and ``make check-address-arcs`` holds those arcs to that side.
+Every other arc is within 1 ps of the block.
+The top level reads the new timing models, GDS, SPEF and netlist together; it keeps release 1.5's slot, abstract, pin positions and scan description.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - fetch leaves (``check-clock-leaves``)
+     - As in release 1.5: the five leaves below ``clkbuf_6_7__f_clk`` land 8.2 to 10.2 ps after the ``clk`` mean at SS and ``clkbuf_leaf_166_clk`` 5.3 ps, against -5 to +5 ps, after three sizing attempts. The row in ``signoff/pending`` gives the figures.
+   * - ``check-views``
+     - As in release 1.5: 24 setup arcs at ``s_axil_araddr[2]`` to ``[5]`` 6.98 to 17.47 ps above the block, from the layout tool's model writer. Tried again on this layout, with the same result. ``make check-address-arcs`` stands in, and the row in ``signoff/pending`` starts with ``tool:``.
+   * - mended RTL and its equivalence reference
+     - The mended RTL is ``rtl/`` with ``eco/mbr_eco2.patch`` applied. The sign-off's equivalence reference is release 1.4's synthesized netlist with the same change made by ``scripts/eco_netlist.py``, because a new synthesis fills an RTL don't-care (``u_mc.pb_wr_done``) differently; the proof against the patched RTL leaves 83 points to random runs, and the project's own equivalence run ended undecided and is not kept.
+   * - reach of the new tests
+     - One seed and one fall offset; no fill in flight at the ``rst_n`` pulses; the testbench's older port rules and the bound bank enable check do not see a pulse between edges; the master model ends its reset at a clock edge as well, round a simulator fault (``tools/``).
+   * - ECO timing comparison
+     - ``make check-eco-timing`` belongs to release 1.5's clock-tree ECO and was not carried over to this one, whose gates change port paths; the sign-off's timing and the flow's per-gate paths (run record "Functional ECO: reset entry (release 1.6)") stand for it.
+   * - unchanged from release 1.5
+     - The fetch path's setup of +12 ps at SS and the hold of +11.3 ps at FF on the moved flops' paths, 13 SLVT leaves, the views session's port reference, the hand-off folder's intermediate files, the scan links, the port-fed groups, the second testbenches not counted at a release, the equivalent mutant ``&lane_idle``, the flow's drop estimate, the size above 50,000 cells, the two-state simulator's queue fault, the repeated code, the route and fill code written again in each ECO stage, the reset testbench outside the sign-off bench, DRC on 75 of 374 windows, LVS by metal trace, and capture mode not simulated.
+
+Not checked
+-----------
+
+The top level has not read the new timing models, and the block was not timed flat inside a chip.
+The new tests ran for one seed, and the far ends' reset timing was tried only at the release edges given in the run record.
+DRC ran on 75 of the die's 374 windows, and LVS traced metal and vias to the cells' pins, since the kit has no device-level deck.
+The timing models are written from the functional constraints alone, so they have no hold arc at ``scan_in`` and no arc at ``scan_en`` or ``scan_mode``, and the shift mode has no model.
+Capture has no constraints of its own and was not simulated.
+Timing, power and drop that rest on the SRAM macros are estimates, because their views are typical only, and power was judged at TT under the testbench's workload only.
+
 Release 1.5
 ===========
 

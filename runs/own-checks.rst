@@ -345,3 +345,24 @@ empty or unknown table and an old cell that disagrees with the start run.
 
 Weakness: the slack comparison sees each endpoint's worst path only, so a path off the moved flops that ends at
 an endpoint whose worst path starts at a moved flop is not compared.
+
+Functional ECO (release 1.6)
+----------------------------
+
+``make check-patch-tests`` builds the patched testbench with the patched RTL and with the RTL it is held against,
+and needs each changed run to pass on the first and to fail on the second with the expected messages. Given the
+patched design as the base as well, it failed::
+
+     test=core_reset          patched RTL pass, RTL without the patch passes
+     test=cfg_reset           patched RTL pass, RTL without the patch passes
+   patch_tests: FAIL, 2 of 2 runs
+
+The ECO stage (``flow/eco_logic.tcl``) stopped before any change on a table whose ``eco2_pix_ready_gate`` row
+named ``_099920_/B`` for ``_099921_/B``::
+
+   Error: eco_logic.tcl, 62 eco: _099920_ has no pin B
+
+``scripts/eco_netlist.py``, which makes the same change in the synthesized netlist, stopped and wrote nothing on a
+table that gave ``_114704_/A1`` on ``m_axi_rvalid``::
+
+   eco_netlist: FAIL, _114704_/A1 is on m_axi_arvalid, not m_axi_rvalid

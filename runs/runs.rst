@@ -548,3 +548,23 @@ standard-cell area without macros, taps and fill.
      - 83,108
      - 15,019
      - Releases
+   * - functional ECO 2 on release 1.5's routed layout (``make build/mbr_eco2/final.odb``, 80d8bad)
+     - ECO, routed
+     - +11.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 83,123
+     - 15,020
+     - Functional ECO: reset entry (release 1.6)
+   * - whole sign-off of ECO 2 from a clean checkout of 80d8bad (make signoff SIGNOFF_FLAGS=--record)
+     - sign-off, SIGNOFF PASS of mbr_eco2; own checks 16 of 18
+     - +12.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 83,123
+     - 15,020
+     - Functional ECO: reset entry (release 1.6)
