@@ -38,7 +38,7 @@ Changes against release 1.5
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``80d8bad`` inside the project's tree, with an empty build folder, rebuilt synthesis, release 1.4's routed layout, release 1.5's ECO on it, this ECO, the patched copy, the equivalence reference, the GDS and the hand-off views, ran the whole sign-off of ``mbr_eco2`` at four jobs in 5,981 s (with CI beside it for its first 40 minutes), and then the project's own checks.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``80d8bad`` inside the project's tree, with an empty build folder, rebuilt synthesis, release 1.4's routed layout, release 1.5's ECO on it, this ECO, the patched copy, the equivalence reference, the GDS and the hand-off views, ran the whole sign-off of ``mbr_eco2`` at four jobs in 5,981 s (with CI beside it for its first 35 minutes), and then the project's own checks.
 The verdict was SIGNOFF PASS: 30 checks passed, among them lock, frozen (no change of ports, pins, pin order, outline, placement or clock tree against release 1.5's routed layout; 15 cells added, none removed, resized or moved, 34 nets changed), equiv (6 of 6 against release 1.4's synthesized netlist with the same change), rtl (7 of 7 against the patched RTL, 480 of 69,405 points on random runs) and goals, and antenna, levels, faults and record had nothing to judge; the run wrote the ECO's rows of ``runs/signoff.csv``.
 Setup slack in ``func`` was +12.4, +139.1 and +203.7 ps and hold slack +29.4, +18.9 and +11.3 ps at SS, TT and FF (release 1.5: +12.0, +139.4, +202.9 and the same hold).
 The new output path from the core's reset synchronizer to ``m_axi_arvalid`` has +96.4 ps at SS.

@@ -154,8 +154,8 @@ Signed off
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit ``80d8bad`` inside the project's tree with
 an empty build folder. It rebuilt release 1.4's routed layout (``final.def`` byte-equal to its release run's),
 release 1.5's ECO, this ECO, the patched copy, the equivalence reference and the hand-off views, ran the whole
-sign-off of ``mbr_eco2`` at four jobs in 5,981 s, with CI beside it for its first 40 minutes, and then the own
-checks. An earlier attempt on ``41d5499`` stopped in the sign-off, because ``make signoff`` did not yet build the
+sign-off of ``mbr_eco2`` at four jobs in 5,981 s, with CI beside it for its first 35 minutes, and then the own
+checks, with CI beside them again; the target took 8,097 s in all. An earlier attempt on ``41d5499`` stopped in the sign-off, because ``make signoff`` did not yet build the
 patched copy and the reference in a clean build; ``80d8bad`` adds them as prerequisites.
 
 .. code-block:: text
