@@ -167,8 +167,10 @@ ci-design:
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci -j $(THREADS)
 
+# The patched design's coverage and mutants run in the whole sign-off only: the reset runs' pulse rounds
+# make its mutant step several times longer than the rest of CI.
 ci-bench-eco2: eco2-source
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci-eco2 -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco2 -j $(THREADS)
 
 ci-patch-tests:
 	$(MAKE) --no-print-directory ECO=eco2 check-patch-tests
