@@ -38,7 +38,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl constraints/mbr_func.sdc constrai
 TIMED = /usr/bin/time -f "$(1): %e s, %M kB" -a -o $(LOGS)/time.txt
 
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place picture ir ir-breakdown check-macros check-layout \
-        power-sources design-json equiv early signoff-design bench report clean \
+        power-sources design-json equiv early signoff-design bench report sizing clean \
         ci ci-design ci-bench ci-bench-eco2 ci-patch-tests ci-flow ci-macros ci-power ci-layout ci-equiv ci-early
 
 all: place
@@ -107,6 +107,19 @@ ir-breakdown:
 report: $(OUT)/place_detail.odb
 	$(call pnr_run,flow/report.tcl,$(LOGS)/report.log) > /dev/null
 	@grep -A3 -E '^(figure|group)' $(LOGS)/report.log || true
+
+# cycles per macroblock at fixed fetch latencies, over many draws of each motion of the Sizing table in the
+# specification; runs/sizing.csv keeps every draw
+SIZING_DRAWS := 162
+# the latency that the interface states, and the top of the workload run's
+SIZING_LATENCIES := 250 100
+# the steady stream of the workload run, and a short one measured to its last macroblock
+SIZING_STREAMS := 192,12,16 64,8,1
+
+sizing: $(SRC_READY) scripts/sizing.py scripts/patch_tests.py $(DESIGN_JSON)
+	$(PYTHON) scripts/sizing.py --design $(DESIGN_JSON) --models $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv \
+	    --draws $(SIZING_DRAWS) --latencies $(SIZING_LATENCIES) --streams $(SIZING_STREAMS) --out $(BUILD)/sizing --csv runs/sizing.csv \
+	    --threads $(THREADS) --jobs $(THREADS)
 
 # own checks
 check-macros: $(NETLIST)

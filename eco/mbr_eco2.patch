@@ -425,7 +425,7 @@ index 9395d27..a949b72 100644
      if (error_count == 0) begin
        $display("BENCH PASS");
 diff --git a/tb/mbr_tb.sv b/tb/mbr_tb.sv
-index eb22e09..f22bb3e 100644
+index f7e1e57..36feb32 100644
 --- a/tb/mbr_tb.sv
 +++ b/tb/mbr_tb.sv
 @@ -16,9 +16,11 @@ module mbr_tb;
@@ -514,7 +514,7 @@ index eb22e09..f22bb3e 100644
    // frames and pictures
  
    int width_mb;
-@@ -1670,6 +1739,9 @@ module mbr_tb;
+@@ -1816,6 +1885,9 @@ module mbr_tb;
        end
      end
      check_status_idle();
@@ -524,7 +524,7 @@ index eb22e09..f22bb3e 100644
    endtask
  
    realtime response_raised = 0.0;
-@@ -1837,6 +1909,231 @@ module mbr_tb;
+@@ -1983,6 +2055,231 @@ module mbr_tb;
      cfg_rst_n = 1'b1;
      check_register(REG_CTRL, 32'h0);
      check_register(REG_MB_COUNT, 32'(mb_done));

@@ -625,6 +625,152 @@ module mbr_tb;
     check_status_idle();
   endtask
 
+  // rate at a long fetch latency for the motions of the specification's Sizing table
+  // Each seed is one draw: the three planes at new 32-byte aligned bases, strides of the padded width plus 0 to 3
+  // lines of 32 bytes, and new vectors. Every block is inter and coded at two-dimensional quarter-pel phases, with
+  // no back-pressure and the first R beat of every read the given latency after its AR handshake. The motions:
+  //   workload         the workload run's draw
+  //   wide             the same with every vector within 18 pixels of 0
+  //   wide_4mv         every macroblock 4MV with vectors within 18 pixels of 0, the chroma vector from the four luma
+  //                    vectors by the 4MV rule (median of four, halved with 3/4 rounded up), drawn again while whole
+  //   wide_4mv_free    every macroblock 4MV with vectors within 18 pixels of 0, the chroma vector half a fifth vector
+  //                    drawn in the same way, within half a chroma pixel
+  //   wide_4mv_chroma  every macroblock 4MV with vectors within 18 pixels of 0, the chroma vector drawn in the same
+  //                    way within 18 chroma pixels of 0, apart from the luma vectors
+  // The stream is 192 macroblocks over a 16 x 12 picture unless +macroblocks and +height give another, row by row.
+  // Prints SIZING with cycles and line fetches per macroblock from macroblock 16 to the macroblock +tail (default
+  // 16) before the end of the stream, and the most reads outstanding at once.
+  function automatic int unsigned add_buffer_placed(input mbr_random rng);
+    int unsigned bases [3];
+    int unsigned next;
+    int stride;
+    int height;
+    next = 32'h0010_0000 + 32'(32 * rng.range(0, 4095));
+    for (int p = 0; p < 3; p++) begin
+      stride = (p == 0) ? luma_stride : chroma_stride;
+      height = (p == 0) ? 16 * height_mb : 8 * height_mb;
+      bases[p] = next + 32'(PAD * stride + 32);
+      define_plane(bases[p], stride, (p == 0) ? 16 * width_mb : 8 * width_mb, height);
+      next = ((bases[p] + 32'((height + PAD) * stride + 64)) & ~32'd31) + 32'(32 * rng.range(0, 4095));
+    end
+    buffer_base.push_back(bases);
+    return next;
+  endfunction
+
+  function automatic int median4(input int a, input int b, input int c, input int d);
+    int values [4] = '{a, b, c, d};
+    int low;
+    int high;
+    low = a;
+    high = a;
+    foreach (values[i]) begin
+      if (values[i] < low) low = values[i];
+      if (values[i] > high) high = values[i];
+    end
+    return (a + b + c + d - low - high) / 2;
+  endfunction
+
+  function automatic int chroma_from_luma(input int value);
+    return (value + ((value & 3) == 3 ? 1 : 0)) >>> 1;
+  endfunction
+
+  task automatic run_sizing(input int seed);
+    mbr_generator generator;
+    mbr_random placement;
+    mbr_picture picture;
+    mbr_macroblock mb;
+    string motion;
+    int latency;
+    localparam int SKIP = 16;
+    localparam int WIDTH = 16;
+    int total;
+    int height;
+    int tail;
+    longint span;
+    int measured;
+    int fetches_at [int];
+    int outstanding_max;
+    int cx;
+    int cy;
+    if (!$value$plusargs("motion=%s", motion)) motion = "workload";
+    if (!$value$plusargs("latency=%d", latency)) latency = 250;
+    if (!$value$plusargs("macroblocks=%d", total)) total = 192;
+    if (!$value$plusargs("height=%d", height)) height = 12;
+    if (!$value$plusargs("tail=%d", tail)) tail = 16;
+    if (height < 1 || total > WIDTH * height || tail < 1 || total - tail <= SKIP) begin
+      report_error($sformatf("%0d macroblocks, %0d rows and a tail of %0d leave no span to measure", total, height,
+                             tail));
+      return;
+    end
+    if (!(motion inside {"workload", "wide", "wide_4mv", "wide_4mv_free", "wide_4mv_chroma"})) begin
+      report_error($sformatf("unknown motion %s", motion));
+      return;
+    end
+    generator = new(64'(seed) + 64'h1000);
+    generator.fractional = 1'b1;
+    generator.coded_percent = 100;
+    generator.vector_spread = (motion == "workload") ? 24 : 72;
+    generator.vector_center_x = (motion == "workload") ? 13 : 0;
+    generator.vector_center_y = (motion == "workload") ? -7 : 0;
+    placement = new(64'(seed) + 64'h2000);
+    set_geometry(WIDTH, height, 16 * WIDTH + 2 * PAD + 32 * placement.range(0, 3),
+                 8 * WIDTH + 2 * PAD + 32 * placement.range(0, 3));
+    void'(add_buffer_placed(placement));
+    slot_buffer = '{0, 0, 0, 0};
+    set_traffic(0);
+    u_fetch.latency_min = latency;
+    u_fetch.latency_max = latency;
+    reset_both();
+    program_registers();
+
+    picture = make_picture(1'b0, 0, 0);
+    send_picture(picture);
+    for (int n = 0; n < total; n++) begin
+      if (motion inside {"workload", "wide"}) begin
+        mb = generator.make(picture, generator.rng.chance(50) ? MB_FOUR : MB_FORWARD, n % WIDTH, n / WIDTH);
+      end else begin
+        mb = generator.make(picture, MB_FOUR, n % WIDTH, n / WIDTH);
+      end
+      mb.dir = 1;
+      if (motion == "wide_4mv") begin
+        for (int d = 0; d < 2; d++) begin
+          do begin
+            for (int s = 0; s < 4; s++) begin
+              mb.mv_x[d][s] = quarter_pel(generator.rng, 0, 72, 1'b1);
+              mb.mv_y[d][s] = quarter_pel(generator.rng, 0, 72, 1'b1);
+            end
+            cx = chroma_from_luma(median4(mb.mv_x[d][0], mb.mv_x[d][1], mb.mv_x[d][2], mb.mv_x[d][3]));
+            cy = chroma_from_luma(median4(mb.mv_y[d][0], mb.mv_y[d][1], mb.mv_y[d][2], mb.mv_y[d][3]));
+          end while ((cx & 3) == 0 || (cy & 3) == 0);
+          mb.mv_x[d][4] = cx;
+          mb.mv_y[d][4] = cy;
+        end
+      end
+      if (motion == "wide_4mv_chroma") begin
+        for (int d = 0; d < 2; d++) begin
+          mb.mv_x[d][4] = quarter_pel(generator.rng, 0, 72, 1'b1);
+          mb.mv_y[d][4] = quarter_pel(generator.rng, 0, 72, 1'b1);
+        end
+      end
+      send_macroblock(mb);
+    end
+    outstanding_max = 0;
+    while (mb_done < total) begin
+      @(posedge clk);
+      if (!fetches_at.exists(mb_done)) fetches_at[mb_done] = u_fetch.requests_total;
+      if (u_fetch.pending.size() > outstanding_max) outstanding_max = u_fetch.pending.size();
+    end
+    drain();
+
+    measured = total - tail - SKIP;
+    span = first_beat_cycle[SKIP + measured] - first_beat_cycle[SKIP];
+    $display("SIZING motion %s latency %0d seed %0d lanes %0d macroblocks %0d height %0d from %0d to %0d strides %0d %0d bases %h %h %h cycles_per_mb %0.1f fetches_per_mb %0.1f outstanding_max %0d",
+             motion, latency, seed, LANES, total, height, SKIP, SKIP + measured, luma_stride, chroma_stride,
+             buffer_base[0][0], buffer_base[0][1], buffer_base[0][2], real'(span) / real'(measured),
+             real'(fetches_at[SKIP + measured] - fetches_at[SKIP]) / real'(measured), outstanding_max);
+    check_status_idle();
+  endtask
+
   // random streams with back-pressure on every port
 
   // profile 0 mixes everything, 1 keeps reads queued behind a stalled output while fills return at once, 2 is a
@@ -1861,6 +2007,7 @@ module mbr_tb;
       "errors": run_errors(seed);
       "core_reset": run_core_reset(seed);
       "cfg_reset": run_cfg_reset(seed);
+      "sizing": run_sizing(seed);
       default: report_error($sformatf("unknown test %s", test));
     endcase
     if (expected.size() != 0) report_error($sformatf("%0d macroblocks never came out", expected.size()));

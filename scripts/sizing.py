@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Cycles per macroblock at a long fetch latency, over many draws of each motion of the Sizing table.
+
+Builds the main testbench once and runs its sizing run for every motion and seed. Each seed is one draw of
+picture placement and vectors. Every run must pass and print its SIZING line, or the script fails. Writes
+one row a draw and prints each motion's spread.
+"""
+import argparse
+import csv
+import json
+import statistics
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from patch_tests import build, run  # noqa: E402
+
+MOTIONS = ["workload", "wide", "wide_4mv", "wide_4mv_free", "wide_4mv_chroma"]
+FIELDS = ["motion", "seed", "latency", "lanes", "macroblocks", "height", "from", "to", "luma_stride", "chroma_stride", "luma_base", "cb_base", "cr_base",
+          "cycles_per_mb", "fetches_per_mb", "outstanding_max"]
+
+
+def fail(message):
+    print(f"sizing: FAIL, {message}")
+    sys.exit(1)
+
+
+def parse(text):
+    lines = [line for line in text.splitlines() if line.startswith("SIZING ")]
+    if len(lines) != 1:
+        return None
+    words = lines[0].split()[1:]
+    values = {}
+    index = 0
+    while index < len(words):
+        key = words[index]
+        if key == "strides":
+            values["luma_stride"], values["chroma_stride"] = words[index + 1:index + 3]
+            index += 3
+        elif key == "bases":
+            values["luma_base"], values["cb_base"], values["cr_base"] = words[index + 1:index + 4]
+            index += 4
+        else:
+            values[key] = words[index + 1]
+            index += 2
+    if set(values) != set(FIELDS):
+        return None
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the design description that names RTL and bench")
+    parser.add_argument("--models", nargs="+", required=True, help="macro and clock gate models")
+    parser.add_argument("--motions", nargs="+", default=MOTIONS)
+    parser.add_argument("--draws", type=int, default=162)
+    parser.add_argument("--streams", nargs="+", default=["192,12,16"],
+                        help="MACROBLOCKS,ROWS,TAIL: a stream of that many macroblocks over a picture 16 wide and "
+                             "ROWS high, measured from macroblock 16 to TAIL macroblocks before its end")
+    parser.add_argument("--latencies", type=int, nargs="+", default=[250],
+                        help="fetch latencies, each fixed for every read of a run")
+    parser.add_argument("--limit", type=float, default=256.0, help="cycles per macroblock that the rate allows")
+    parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--csv", required=True, help="table of every draw")
+    parser.add_argument("--threads", type=int, default=8, help="threads of the build")
+    parser.add_argument("--jobs", type=int, default=8, help="runs at once")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    period = design["clocks"][0]["period_ns"]
+    out = Path(args.out)
+    binary = build("sizing", args.models, design["files"], design["bench"], out, args.threads)
+
+    streams = []
+    for stream in args.streams:
+        try:
+            total, rows, tail = (int(value) for value in stream.split(","))
+        except ValueError:
+            fail(f"--streams {stream} is not MACROBLOCKS,ROWS,TAIL")
+        streams.append((total, rows, tail))
+    draws = [(latency, stream, motion, seed) for latency in args.latencies for stream in streams
+             for motion in args.motions for seed in range(1, args.draws + 1)]
+
+    def one(draw):
+        latency, (total, rows, tail), motion, seed = draw
+        plusargs = (f"+test=sizing +seed={seed} +motion={motion} +latency={latency} +macroblocks={total} "
+                    f"+height={rows} +tail={tail}")
+        log = out / f"{motion}.{latency}.{total}.{seed}.log"
+        passed, text, code = run(binary, plusargs, period, log, args.timeout)
+        return draw, passed, code, parse(text), log
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(one, draws))
+
+    rows = []
+    for (latency, (total, _, _), motion, seed), passed, code, values, log in results:
+        if not passed:
+            fail(f"{motion} seed {seed} of {total} macroblocks did not pass (exit {code}), see {log}")
+        if values is None or values["motion"] != motion or int(values["seed"]) != seed \
+                or int(values["macroblocks"]) != total or int(values["latency"]) != latency:
+            fail(f"{motion} seed {seed} of {total} macroblocks printed no SIZING line that reads, see {log}")
+        rows.append(values)
+
+    with open(args.csv, "w", newline="") as handle:
+        handle.write(f"# Generated by make sizing (scripts/sizing.py): {args.draws} draws of each motion, stream and "
+                     f"fetch latency. Do not edit.\n")
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+    print(f"sizing: {args.draws} draws of each motion")
+    for latency in args.latencies:
+        for total, rows_high, tail in streams:
+            chosen = [row for row in rows if int(row["latency"]) == latency and int(row["macroblocks"]) == total
+                      and int(row["height"]) == rows_high]
+            print(f"  fetch latency {latency} cycles, {total} macroblocks over 16 x {rows_high}, cycles per "
+                  f"macroblock from macroblock {chosen[0]['from']} to {chosen[0]['to']}")
+            print(f"    {'motion':15s} {'min':>7s} {'median':>7s} {'max':>7s} {'over':>5s}  fetches per macroblock   "
+                  f"most outstanding")
+            for motion in args.motions:
+                mine = [row for row in chosen if row["motion"] == motion]
+                cycles = [float(row["cycles_per_mb"]) for row in mine]
+                fetches = [float(row["fetches_per_mb"]) for row in mine]
+                outstanding = [int(row["outstanding_max"]) for row in mine]
+                over = sum(value > args.limit for value in cycles)
+                print(f"    {motion:15s} {min(cycles):7.1f} {statistics.median(cycles):7.1f} {max(cycles):7.1f} "
+                      f"{over:5d}  {min(fetches):5.1f} {statistics.median(fetches):5.1f} {max(fetches):5.1f}        "
+                      f"{min(outstanding)} to {max(outstanding)}")
+    print(f"sizing: PASS, {len(rows)} runs")
+
+
+if __name__ == "__main__":
+    main()
