@@ -145,7 +145,7 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
    * - DR25
      - high
      - With the fabric 250 cycles away the rate is lost, because every read waits behind the misses ahead of it in the in-order queue and two open macroblocks cannot cover the latency.
-     - The read queue is 80 deep (48 before), which holds the ``workload`` run's motion at 234 cycles against 256 at LANES = 3 and a fixed latency of 250. Wider motion needs more fills and is slower at that latency (specification, section Sizing). The interface states the supported latency and the motion it holds for.
+     - The read queue is 80 deep (48 before), which holds the ``workload`` run's motion at 234 cycles (seed 1), and 225 to 247 cycles over 162 draws of picture placement and vectors, against 256 at LANES = 3 and a fixed latency of 250. Wider motion needs more fills and is slower at that latency (specification, section Sizing). The interface states the supported latency and the motion it holds for.
      - ``workload_far``.
    * - DR26
      - high

@@ -359,16 +359,16 @@ Reference fetch and throughput
      - 147 (147 x 3 = 441, limit 768)
      - ``workload`` run, fifth whole sign-off run, commit e95fc46
    * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles
-     - 234 (234 x 3 = 702)
-     - run record "Fetch latency and the read queue", seed 1
-   * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles, all 4MV with vectors and chroma vectors independent within 18 pixels
-     - 272 to 290 (limit 256)
+     - 234 (234 x 3 = 702) for seed 1; 225 to 247 over 162 draws of picture placement and vectors
+     - run record "Fetch latency and the read queue", seed 1; specification, section Sizing
+   * - cycles per macroblock at LANES = 3, fetch latency fixed at 250 cycles, all 4MV with vectors within 18 pixels and chroma vectors apart from them within 18 chroma pixels
+     - about 255 to 300 (limit 256)
      - specification, section Sizing
 
 The fabric must return the two beats of each read in order, with ``m_axi_rlast`` on the second, and uses one ID.
 The figures at 250 cycles take the first R beat of every read 250 cycles after its AR handshake, or as soon after that as the in-order R channel is free.
 They hold for the motion of the ``workload`` run, whose macroblocks are forward and fully coded, half of them 4MV, with every vector within 6 pixels of (3.25, -1.75) at two-dimensional quarter-pel phases and each chroma vector within half a chroma pixel of half a luma vector (specification, section Verification).
-Wider motion needs more fills and is slower at that latency, and at the ``workload`` run's latency of 60 to 100 cycles every motion measured stays within 256 cycles.
+Wider motion needs more fills and is slower at that latency, and with the latency fixed at 100 cycles, the top of the ``workload`` run's range, every motion measured stays within 256 cycles (at most 160.3).
 At LANES = 6 the block does not reach its 128 cycles at any latency.
 A fetch latency above 250 cycles lowers the rate, since the read queue no longer covers it.
 Each sign-off run checks the rate at 250 cycles with the ``workload_far`` run.

@@ -227,7 +227,8 @@ At LANES = 3 the block keeps its rate of 768/LANES = 256 cycles per macroblock i
 This figure assumes a fabric that returns the first R beat of every read 250 cycles after its AR handshake, or as soon after that as the in-order R channel is free.
 The sustained workload is that of the ``workload`` run, whose draw the specification gives in section Verification.
 Its macroblocks are forward and fully coded, half of them 4MV, with every vector within 6 pixels of (3.25, -1.75) at two-dimensional quarter-pel phases and each chroma vector within half a chroma pixel of half a luma vector.
-Wider motion needs more fills and takes longer at this latency, up to 290 cycles per macroblock with independent 4MV and chroma vectors within 18 pixels, while at the ``workload`` run's latency of 60 to 100 cycles every motion measured keeps the rate (specification, section Sizing).
+The ``workload`` run's motion takes 225 to 247 cycles per macroblock at this latency, over the placements of the picture and the vectors drawn in the specification's Sizing section.
+Wider motion needs more fills and takes longer at this latency: about 255 to 300 cycles per macroblock with every macroblock 4MV, its vectors within 18 pixels and its chroma vector apart from them within 18 chroma pixels, while with the latency fixed at 100 cycles, the top of the ``workload`` run's range, every motion measured keeps the rate (specification, section Sizing).
 At LANES = 6 the block does not reach 128 cycles at any latency.
 A latency above 250 cycles lowers the rate, since the read queue no longer covers it.
 ``m_axi_rready`` comes from a flop, and is low in the first cycle after reset and while both line buffers of the fetch master are full.

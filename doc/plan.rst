@@ -1281,31 +1281,51 @@ The data reads leave the queue in order, so every read waits for the fabric's la
 A macroblock makes about 64 data reads, so at 256 cycles a macroblock about L/4 reads must be queued, and the two open macroblocks bound the rate at about (L + 200)/2 cycles beyond that.
 The figures below are for the motion of the ``workload`` run (section Verification) at LANES = 3, with a fixed latency at which the first R beat of every read comes L cycles after its AR handshake, or as soon after that as the in-order R channel is free.
 With a queue of 48 this workload gave 206, 266 and 326 cycles at latencies of 150, 200 and 250 cycles.
-A queue of 80 gives 174, 202, 234 and 271 cycles at 150, 200, 250 and 300 (seed 1), so at LANES = 3 the block supports a fetch latency of up to 250 cycles with 48 reads outstanding for this motion.
+A queue of 80 gives 174, 202, 234 and 271 cycles at 150, 200, 250 and 300 (seed 1), and 227.5 to 246.9 cycles at 250 over the 162 draws of the table below, so at LANES = 3 the block supports a fetch latency of up to 250 cycles with 48 reads outstanding for this motion.
 The fill list stays at 48, since a queue of 96 with 64 fills gained only 10 cycles at 250.
 The ``workload_far`` run keeps the latency at 250 cycles and checks the rate.
 Six lanes reach 128 cycles at no latency (table above), so the supported latency is given for three lanes only.
 
 Wider motion reads more lines, so it needs more fills and takes longer at the same latency.
-The table gives cycles per macroblock at LANES = 3 and a latency of 250 cycles, with every block at two-dimensional quarter-pel phases and no back-pressure.
+The table gives cycles per macroblock at LANES = 3 and a fixed latency of 250 cycles, with every block inter and coded at two-dimensional quarter-pel phases and no back-pressure, as the least, median and greatest of 162 draws of each motion (``make sizing`` at commit eb2278a, which keeps every draw).
+Each draw puts the three planes at new 32-byte aligned bases, with luma and chroma strides of the padded width (288 and 160 bytes) plus 0 to 3 lines of 32 bytes each, and draws new vectors.
+The steady stream is that of the ``workload`` run, 192 macroblocks over a 16 x 12 picture measured from macroblock 16 to macroblock 176; the short stream is 64 macroblocks over a 16 x 8 picture measured from macroblock 16 to its last, macroblock 63, whose shorter span and stream end widen the spread.
+Vectors are drawn as in the ``workload`` run (section Verification) within the stated distance, and drawn again while a component falls on a whole pixel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 46 18 18 18
 
    * - Motion
-     - Cycles per macroblock (limit 256)
-   * - the ``workload`` run's: vectors within 6 pixels of (3.25, -1.75), half 4MV, chroma vector half the luma vector within half a chroma pixel
-     - 229 to 237
+     - Steady stream: least, median, greatest (limit 256)
+     - Short stream: least, median, greatest
+     - Fills a macroblock, steady stream
+   * - the ``workload`` run's: vectors within 6 pixels of (3.25, -1.75), half 4MV, chroma vector half the luma vector (in 4MV half a fifth vector) within half a chroma pixel
+     - 227.5, 233.5, 246.9
+     - 224.9, 232.2, 242.9
+     - 21.0 to 31.3
    * - the same with vectors within 18 pixels of 0
-     - 250 to 261
-   * - all 4MV, vectors within 18 pixels, chroma vector from the luma vector
-     - 258 to 266
-   * - all 4MV, vectors and chroma vectors independent within 18 pixels
-     - 272 to 290
+     - 248.5, 259.6, 275.4
+     - 242.2, 259.0, 276.1
+     - 31.8 to 40.8
+   * - all 4MV, vectors within 18 pixels of 0, chroma vector from the four luma vectors by the 4MV rule (the median of four, halved with three quarters rounded up)
+     - 252.0, 262.6, 277.3
+     - 245.3, 261.1, 286.3
+     - 33.1 to 42.1
+   * - all 4MV, vectors within 18 pixels of 0, chroma vector half a fifth vector drawn in the same way, within half a chroma pixel
+     - 252.6, 265.9, 281.4
+     - 244.9, 265.4, 285.6
+     - 35.3 to 44.0
+   * - all 4MV, vectors within 18 pixels of 0, chroma vector drawn apart from them within 18 chroma pixels of 0
+     - 260.4, 277.8, 294.3
+     - 257.7, 277.3, 298.0
+     - 39.8 to 48.1
 
-The last row is motion of the sizing bench's kind (4MV with independent vectors), which needs 42 to 48 fills a macroblock and keeps all 48 reads that can be outstanding in flight.
-At the ``workload`` run's latency of 60 to 100 cycles every row meets 256 cycles.
+The ``workload`` run's motion stays within 256 cycles in every draw of both streams.
+The wider motions go above 256 cycles in 130 to 162 of the 162 steady draws.
+The last row is motion of the sizing bench's kind (4MV with independent vectors), which keeps all 48 reads that can be outstanding in flight.
+At a fixed latency of 100 cycles, the top of the ``workload`` run's range of 60 to 100, the same draws give 148.6 to 150.5 cycles per macroblock for the ``workload`` run's motion and at most 157.7 cycles (steady) and 160.3 cycles (short) for the widest, so every row meets 256 cycles there.
+The draws were not repeated with the latency drawn from 60 to 100 for each read, as the ``workload`` run draws it (147 cycles, seed 1).
 
 The prediction path alone synthesizes flat to 55,800 cells at four lanes (RVT cells, registers kept as written, clock gating inferred), of which 8,100 are in each lane and 13,200 in the eleven vertical filters of the four lanes that the three-edge hit latency needs for every phase.
 That is above the 50,000 cells planned for the whole block.
@@ -1454,6 +1474,10 @@ Every ready output and ``pix_valid`` must be low 1 ps after the fall and at ever
 Each domain's reset itself is not visible at the ports, so the reset testbench ``mbr_reset_tb`` probes it by hierarchical name (``rst_done`` of ``u_core_reset_sync`` and ``u_cfg_reset_sync``) and is not part of the sign-off testbench.
 With every stream idle it moves the two reset ports alone and together, 60 times, each change 0.05 to 1.95 ns before a ``cfg_clk`` edge in steps of 0.1 ns.
 It fails when a domain's reset changes other than at a rising edge of its own clock, asserts at other than the second edge after the port falls, or ends at other than the fourth edge at which the port is high, and it checks the ready outputs and ``pix_valid`` as above.
+
+The main testbench also has a ``sizing`` run, which the sign-off does not run: ``make sizing`` runs it for many seeds to give the rate table of section Sizing.
+Each seed places the three planes at new 32-byte aligned bases with new strides and draws the vectors of one of five motions (``+motion``), at a fixed fetch latency (``+latency``), over a stream that ``+macroblocks``, ``+height`` and ``+tail`` set, and the run prints cycles and line fetches per macroblock and the most reads outstanding.
+It checks every pixel beat as the other runs do, and sets no rate limit of its own.
 
 The cache unit testbench ``mbr_refcache_tb`` drives ``mbr_mc`` with the same fetch model and frame memory and probes the cache and lanes by hierarchical name.
 It is not part of the sign-off testbench.

@@ -568,3 +568,13 @@ standard-cell area without macros, taps and fill.
      - 83,123
      - 15,020
      - Functional ECO: reset entry (release 1.6)
+   * - 162 draws of picture placement and vectors for each motion of the Sizing table, at 250 and 100 cycles (simulation, ``make sizing``, eb2278a)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Fetch latency and the read queue
