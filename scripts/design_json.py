@@ -41,6 +41,9 @@ def bench_files(source):
 # The runs are the tests that the bench's own run selection names. The random run covers seeds 1 and 2 in one
 # simulation, since the sign-off bench takes at most twelve runs.
 SEEDS = {"random": [1]}
+# The sizing run measures the rate over many draws for the specification's Sizing table (make sizing) and checks
+# no limit of its own, so the sign-off does not run it.
+NOT_SIGNED_OFF = {"sizing"}
 
 
 def bench_runs(source):
@@ -50,6 +53,8 @@ def bench_runs(source):
         sys.exit("design_json: no tests found in the bench's run selection")
     runs = []
     for test in tests:
+        if test in NOT_SIGNED_OFF:
+            continue
         if test in SEEDS:
             runs += [f"+test={test} +seed={seed}" for seed in SEEDS[test]]
         else:
