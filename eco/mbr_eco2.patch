@@ -144,7 +144,7 @@ index ea445ef..d9e0e2a 100644
      .pix_last      (pix_last),
      .slot_free     (slot_free),
 diff --git a/tb/mbr_axil_master.sv b/tb/mbr_axil_master.sv
-index b0312bd..a41f757 100644
+index abb8c16..32f1f1b 100644
 --- a/tb/mbr_axil_master.sv
 +++ b/tb/mbr_axil_master.sv
 @@ -30,6 +30,12 @@ module mbr_axil_master (
@@ -235,8 +235,8 @@ index b0312bd..a41f757 100644
      end else begin
        if (held_b && (!bvalid || bresp !== held_bresp)) report_error("s_axil_bvalid or s_axil_bresp changed before s_axil_bready");
        if (held_r && (!rvalid || rdata !== held_rdata || rresp !== held_rresp)) begin
-@@ -213,6 +269,27 @@ module mbr_axil_master (
-     bready = 1'b0;
+@@ -241,6 +297,27 @@ module mbr_axil_master (
+     end
    endtask
  
 +  // a write and a read raised at once, and left up for the given number of edges whatever the reset does
@@ -425,7 +425,7 @@ index 9395d27..a949b72 100644
      if (error_count == 0) begin
        $display("BENCH PASS");
 diff --git a/tb/mbr_tb.sv b/tb/mbr_tb.sv
-index f7e1e57..36feb32 100644
+index 16fcc03..44839c8 100644
 --- a/tb/mbr_tb.sv
 +++ b/tb/mbr_tb.sv
 @@ -16,9 +16,11 @@ module mbr_tb;
@@ -524,10 +524,10 @@ index f7e1e57..36feb32 100644
    endtask
  
    realtime response_raised = 0.0;
-@@ -1983,6 +2055,231 @@ module mbr_tb;
-     cfg_rst_n = 1'b1;
-     check_register(REG_CTRL, 32'h0);
-     check_register(REG_MB_COUNT, 32'(mb_done));
+@@ -2007,6 +2079,231 @@ module mbr_tb;
+                              write_time, control_reset_end + 2.0 * period_ns));
+     end
+     check_register(REG_PIC_SIZE, 32'h0000_0304);
 +
 +    // cfg_rst_n falling as a W1C is offered, and short pulses with responses waiting
 +    reset_entry_clear(seed);

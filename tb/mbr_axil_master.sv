@@ -213,6 +213,34 @@ module mbr_axil_master (
     bready = 1'b0;
   endtask
 
+  // a write's data beat offered with no address; returns once the slave takes it
+  task automatic write_data_only(input logic [31:0] value, input logic [3:0] strobe, output real accepted);
+    int waited;
+    accepted = -1;
+    waited = 0;
+    if (clk) @(negedge clk or negedge rst_n);
+    if (!rst_n) return;
+    wvalid = 1'b1;
+    wdata = value;
+    wstrb = strobe;
+    forever begin
+      @(posedge clk or negedge rst_n);
+      if (!rst_n) return;
+      if (wvalid && wready) begin
+        accepted = $realtime;
+        @(negedge clk or negedge rst_n);
+        wvalid = 1'b0;
+        return;
+      end
+      if (expired(waited, "write data with no address")) begin
+        wvalid = 1'b0;
+        return;
+      end
+      @(negedge clk or negedge rst_n);
+      if (!rst_n) return;
+    end
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] value, output int response,
                       output real accepted);
     int delay;

@@ -1898,6 +1898,7 @@ module mbr_tb;
     int read_response;
     real write_time;
     real read_time;
+    real data_time;
     generator = new(64'(seed) + 64'hB000);
     generator.vector_spread = 80;
     set_geometry(6, 3, 128, 64);
@@ -1983,6 +1984,29 @@ module mbr_tb;
     cfg_rst_n = 1'b1;
     check_register(REG_CTRL, 32'h0);
     check_register(REG_MB_COUNT, 32'(mb_done));
+
+    // A write's data taken with no address when the control reset comes: the master, reset with it, drops the
+    // write, and a write offered in the first cycle after the reset is taken at once and carries its own data.
+    step("control reset with a write's data taken and no address");
+    u_control.write_data_only(32'h0000_0505, 4'hF, data_time);
+    if (data_time < 0) report_error("bench: the write data offered alone was not taken");
+    wait_cycles(4);
+    @(negedge clk);
+    while (cfg_clk) @(negedge clk);
+    cfg_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    while (cfg_clk) @(negedge clk);
+    cfg_rst_n = 1'b1;
+    u_control.skew_max = 0;
+    u_control.write(REG_PIC_SIZE, 32'h0000_0304, 4'hF, write_response, write_time);
+    u_control.skew_max = 2;
+    if (write_response != OKAY) report_error("write after a control reset that dropped a write's data not answered OKAY");
+    if (write_time != control_reset_end + 2.0 * period_ns) begin
+      report_error($sformatf("write after a control reset that dropped a write's data taken at %0t, expected %0t, the end of the first cycle after the reset",
+                             write_time, control_reset_end + 2.0 * period_ns));
+    end
+    check_register(REG_PIC_SIZE, 32'h0000_0304);
   endtask
 
   // run selection
