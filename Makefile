@@ -154,7 +154,7 @@ bench:
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := design bench bench-eco2 patch-tests flow macros power layout equiv early
-SIGNOFF_CI := lock,design,bench,coverage,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants,faults
 
 ci:
 	@passed=0; failed=0; \

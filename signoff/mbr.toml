@@ -70,3 +70,11 @@ sources.VSS = [["M9", 28.336, 1.071], ["M9", 28.336, 7.080], ["M9", 28.336, 14.0
 
 # views/ holds the views of the latest ECO's layout, which its configuration holds to the ones that
 # it builds. Release 1.4's own views are those of its release commit.
+
+# Faults planted in a copy of the project, each of which the named run must catch. The write data
+# holding flag of the control registers left out of the reset keeps a data beat taken with no address
+# through a control reset, so a write offered in the first cycle after it is taken two cycles late.
+[[fault]]
+name = "csr_w_full_reset"
+patch = "tb/faults/csr_w_full_reset.patch"
+fails = "bench:run/test=cfg_reset"

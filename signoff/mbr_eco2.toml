@@ -119,3 +119,12 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# Faults planted in a copy of the project, each of which the named run must catch. The write data
+# holding flag of the control registers left out of the reset keeps a data beat taken with no address
+# through a control reset, so a write offered in the first cycle after it is taken two cycles late.
+[[fault]]
+name = "csr_w_full_reset"
+patch = "tb/faults/csr_w_full_reset.patch"
+build = "make --no-print-directory eco2-source"
+fails = "bench:run/test=cfg_reset"
