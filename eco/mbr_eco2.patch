@@ -425,7 +425,7 @@ index 9395d27..a949b72 100644
      if (error_count == 0) begin
        $display("BENCH PASS");
 diff --git a/tb/mbr_tb.sv b/tb/mbr_tb.sv
-index 16fcc03..44839c8 100644
+index 7988802..ef63c1a 100644
 --- a/tb/mbr_tb.sv
 +++ b/tb/mbr_tb.sv
 @@ -16,9 +16,11 @@ module mbr_tb;
@@ -524,7 +524,7 @@ index 16fcc03..44839c8 100644
    endtask
  
    realtime response_raised = 0.0;
-@@ -2007,6 +2079,231 @@ module mbr_tb;
+@@ -2006,6 +2078,231 @@ module mbr_tb;
                               write_time, control_reset_end + 2.0 * period_ns));
      end
      check_register(REG_PIC_SIZE, 32'h0000_0304);

@@ -1887,6 +1887,17 @@ module mbr_tb;
     check_register(REG_STATUS, 32'h0, 32'h7);
   endtask
 
+  // cfg_rst_n low for 8 clk cycles, falling and rising at a falling clk edge with cfg_clk low
+  task automatic control_reset_pulse();
+    @(negedge clk);
+    while (cfg_clk) @(negedge clk);
+    cfg_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    while (cfg_clk) @(negedge clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
   // control reset alone in mid-traffic
 
   task automatic run_cfg_reset(input int seed);
@@ -1975,13 +1986,7 @@ module mbr_tb;
 
     // a second control reset while every ready is high, and a read in the first cycle after it
     step("control reset while idle");
-    @(negedge clk);
-    while (cfg_clk) @(negedge clk);
-    cfg_rst_n = 1'b0;
-    wait_cycles(8);
-    @(negedge clk);
-    while (cfg_clk) @(negedge clk);
-    cfg_rst_n = 1'b1;
+    control_reset_pulse();
     check_register(REG_CTRL, 32'h0);
     check_register(REG_MB_COUNT, 32'(mb_done));
 
@@ -1991,13 +1996,7 @@ module mbr_tb;
     u_control.write_data_only(32'h0000_0505, 4'hF, data_time);
     if (data_time < 0) report_error("bench: the write data offered alone was not taken");
     wait_cycles(4);
-    @(negedge clk);
-    while (cfg_clk) @(negedge clk);
-    cfg_rst_n = 1'b0;
-    wait_cycles(8);
-    @(negedge clk);
-    while (cfg_clk) @(negedge clk);
-    cfg_rst_n = 1'b1;
+    control_reset_pulse();
     u_control.skew_max = 0;
     u_control.write(REG_PIC_SIZE, 32'h0000_0304, 4'hF, write_response, write_time);
     u_control.skew_max = 2;
