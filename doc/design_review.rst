@@ -46,7 +46,7 @@ In the last column a plain name is a run of the top-level testbench ``mbr_tb``, 
      - high
      - A port accepts while its logic is in reset. An AXI4-Lite write that starts core action during the core reset gets OKAY and is lost, and a write in the first cycle after the control reset is dropped with no B response.
      - Ready rises only when the logic behind it is out of reset, from the synchronizer output. A write that needs the core while it is in reset answers SLVERR with no effect.
-     - ``core_reset``, ``cfg_reset`` (a transfer on every port in the first cycle after release, SLVERR during the core reset).
+     - ``core_reset``, ``cfg_reset`` (a transfer on every port in the first cycle after release, also with a write data beat held with no address when the control reset came, SLVERR during the core reset); the planted fault ``csr_w_full_reset`` of the sign-off's ``faults`` check.
    * - DR6
      - medium
      - A clock gate that is closed by back-pressure stays closed through the synchronous reset, so a lane keeps its row counter and history and writes an old block into the next macroblock.

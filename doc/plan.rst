@@ -1464,6 +1464,7 @@ The sign-off command builds and runs the testbench, and ``+test=NAME`` selects a
        Then two ``rst_n`` pulses of 0.1 ns, 0.3 ns after a ``clk`` edge, with a read waiting on ``m_axi_arready``, the fabric reset by the port and released as it rises or through two flops of its own: ``m_axi_arvalid`` must be low 1 ps after the fall, no AR may be taken until the core reset ends, and six macroblocks of a new picture must come out checked.
    * - ``cfg_reset``
      - ``cfg_rst_n`` while a write waits for its response and macroblocks are in flight, a write and a read offered from the release and taken at the end of the first ``cfg_clk`` cycle after the reset, the picture completing with its latched parameters, and a second reset while every ready is high.
+       Then a third reset two ``cfg_clk`` cycles after a write data beat is taken with no address: the master, reset with the block, drops the write, and a write offered from the release must be taken at the end of the first ``cfg_clk`` cycle after the reset and PIC_SIZE must read its data.
        Then a W1C of a set RD_ERR and a read offered 0.3 ns after a ``cfg_clk`` edge as ``cfg_rst_n`` falls, the master's valids held for two more edges: nothing may be transferred or answered, and RD_ERR and ERR_ADDR must keep their values.
        Then two ``cfg_rst_n`` pulses of 0.1 ns with a write and a read response waiting, the master reset by the port and released as it rises or two edges later with BREADY and RREADY high: BVALID and RVALID must be low from the fall and no response may be taken.
 
@@ -1524,6 +1525,8 @@ That bank's data is used by no lane, so nothing changes at the ports, and the mu
 The checker ``mbr_bank_enable_check``, added after release 1.2, holds that rule in the second testbench (below) and catches the mutant, so a mutant check on the same draw catches 29 of 30.
 ``&lane_idle`` stuck at 1 in ``mc_idle`` changes nothing, because the sequencer reads ``mc_idle`` only when no macroblock slot is open, and a slot is freed only after its last output beat, which needs every prediction row of the macroblock written, so every lane is idle then anyway.
 The reset value 1 of the transpose memory's ``allocated`` count leaves 11 usable slots, but the occupancy never exceeds 10 in any run, since only the two open macroblocks (12 coded blocks at most) have residual jobs and the two oldest have always left for the residual buffers before a later block starts; the capacity step of the intra run catches a ring four slots short (436 beats against 448), not one.
+Faults planted in a copy of the project stand in the sign-off configurations as ``[[fault]]`` entries, each a patch in ``tb/faults/`` that the named run must catch, and the sign-off's ``faults`` check runs each on both testbenches.
+``csr_w_full_reset`` leaves the control registers' write data holding flag out of the reset, so a data beat taken with no address before a control reset is still held after it, ``s_axil_wready`` is low in the first cycle after the reset and the next write is taken two cycles late; ``cfg_reset`` catches it with the port rule above and the third reset's timing check.
 The workload run fails when cycles per macroblock times LANES exceeds 768, and the intra run fails when 8-bit macroblocks taken from a full coefficient queue come out less often than every 60 cycles.
 The exact case in which a queued read's second line shares the set of a later miss is reached only now and then by the random run.
 Picture size and strides stay the same within a run, MB_COUNT is not taken to its wrap, and the fetch model always returns data in order.

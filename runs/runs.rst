@@ -578,3 +578,13 @@ standard-cell area without macros, taps and fill.
      -
      -
      - Fetch latency and the read queue
+   * - planted fault ``csr_w_full_reset`` against the testbenches of ``mbr`` and ``mbr_eco2`` at de73369, and of ``mbr`` at d55a68e (``signoff run --only faults``)
+     - RTL simulation; caught, caught, not caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Planted faults
